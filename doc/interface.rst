@@ -1,0 +1,586 @@
+Interface
+=========
+
+This manual gives what is seen at the ports and registers of ``lpm_slice``:
+the port list, the lookup protocol and its timing, the memory word formats,
+the AXI4-Lite register map, the maintenance operations, and the behaviour
+around each reset. Cycle numbers count rising edges of ``clk``. A transfer
+on a valid/ready pair happens at an edge at which both are sampled high.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 8 58
+
+   * - Port
+     - Edge
+     - Dir
+     - Width
+     - Function
+   * - ``key_valid``
+     - west
+     - in
+     - 1
+     - A key is offered.
+   * - ``key_ready``
+     - west
+     - out
+     - 1
+     - The root slot of this cycle is free for a key.
+   * - ``key_vrf``
+     - west
+     - in
+     - 10
+     - VRF of the lookup.
+   * - ``key_addr``
+     - west
+     - in
+     - 32
+     - IPv4 destination address.
+   * - ``key_tag``
+     - west
+     - in
+     - 8
+     - Returned unchanged with the result.
+   * - ``res_valid``
+     - east
+     - out
+     - 1
+     - A result is presented for one cycle. There is no back-pressure.
+   * - ``res_tag``
+     - east
+     - out
+     - 8
+     - Tag of the key.
+   * - ``res_next_hop``
+     - east
+     - out
+     - 16
+     - Next hop. Zero for a drop.
+   * - ``res_drop``
+     - east
+     - out
+     - 1
+     - The packet is to be dropped.
+   * - ``res_error``
+     - east
+     - out
+     - 1
+     - The drop was caused by a parity error.
+   * - ``res_redirected``
+     - east
+     - out
+     - 1
+     - The result comes from a second pass in a peer VRF.
+   * - ``clk``
+     - north
+     - in
+     - 1
+     - Core clock, 1.0 GHz.
+   * - ``rst_n``
+     - north
+     - in
+     - 1
+     - Core reset, active low.
+   * - ``aclk``
+     - north
+     - in
+     - 1
+     - AXI4-Lite clock, 500 MHz, divided from the source of ``clk`` and
+       rising with it.
+   * - ``aresetn``
+     - north
+     - in
+     - 1
+     - AXI4-Lite reset, active low.
+   * - ``s_axi_awaddr``, ``s_axi_awvalid``, ``s_axi_awready``
+     - north
+     - in, in, out
+     - 12, 1, 1
+     - Write address channel.
+   * - ``s_axi_wdata``, ``s_axi_wstrb``, ``s_axi_wvalid``, ``s_axi_wready``
+     - north
+     - in, in, in, out
+     - 32, 4, 1, 1
+     - Write data channel.
+   * - ``s_axi_bresp``, ``s_axi_bvalid``, ``s_axi_bready``
+     - north
+     - out, out, in
+     - 2, 1, 1
+     - Write response channel.
+   * - ``s_axi_araddr``, ``s_axi_arvalid``, ``s_axi_arready``
+     - north
+     - in, in, out
+     - 12, 1, 1
+     - Read address channel.
+   * - ``s_axi_rdata``, ``s_axi_rresp``, ``s_axi_rvalid``, ``s_axi_rready``
+     - north
+     - out, out, out, in
+     - 32, 2, 1, 1
+     - Read data channel.
+   * - ``scan_en``
+     - south
+     - in
+     - 1
+     - Scan shift enable. Also opens every clock gate.
+   * - ``scan_mode``
+     - south
+     - in
+     - 1
+     - Test mode. Drives both internal resets from their pins, bypassing
+       the reset synchronizers.
+   * - ``scan_in``
+     - south
+     - in
+     - 8
+     - Scan chain inputs.
+   * - ``scan_out``
+     - south
+     - out
+     - 8
+     - Scan chain outputs.
+
+``scan_en`` and ``scan_mode`` must be low in functional operation.
+``aclk`` ports are sampled and driven on ``aclk``, all other ports on
+``clk``.
+
+Lookup
+------
+
+A key is accepted at edge *n* when ``key_valid`` and ``key_ready`` are
+both high there. Its result is presented with ``res_valid`` high in the
+cycle that ends at edge *n* + 10, or *n* + 19 when the lookup is
+redirected. Every accepted key gets exactly one result, unless a core reset
+takes effect before the result is presented. Results leave in the order of
+their final passes, so a redirected key can be overtaken by up to nine later
+keys.
+
+A lookup reads the root table at row ``key_vrf[9:2]`` and takes the entry
+selected by ``key_vrf[1:0]``. An entry that is not valid, or whose level is
+3, returns a drop. Otherwise the lookup starts at the entry's level and node
+and reads one node at each level from there down to a leaf. At each node the
+position *p* is the number of valid keys (the first ``count`` keys) that are
+less than or equal to ``key_addr``, compared as unsigned numbers. The child
+is ``base + p``, modulo 256 for a middle node and modulo 512 for a leaf. At a
+leaf *n*, the result index is ``16n + p``.
+
+.. list-table:: Result kinds
+   :header-rows: 1
+
+   * - Kind
+     - Name
+     - Result
+   * - 0
+     - drop
+     - ``res_drop`` high, ``res_next_hop`` zero.
+   * - 1
+     - next hop
+     - ``res_next_hop`` is the value.
+   * - 2
+     - leak
+     - The lookup is repeated once in the VRF given by ``value[9:0]``, with
+       the same address and tag. ``value[15:10]`` is ignored.
+   * - 3
+     - reserved
+     - Taken as a drop.
+
+A leak found by a second pass returns a drop. Every result of a second pass
+has ``res_redirected`` high. A parity error in any word that a pass reads
+(the root entry, a node's columns or the result half) makes the result a drop
+with ``res_error`` high, and logs the error. A first pass whose result half
+has a leak kind and a parity error is still redirected, and its second pass
+returns a drop with ``res_error`` high. A first pass with an earlier parity
+error is not redirected. A drop with ``res_error`` high has
+``res_next_hop`` zero.
+
+Slot rule
+~~~~~~~~~
+
+In every cycle the root slot is taken, in this order, by a redirect, by a
+maintenance slot, or by a key. ``key_ready`` is high exactly in the cycles
+in which neither a redirect nor a maintenance slot takes the slot and the
+core is out of reset. A redirect takes the root slot in the cycle that ends
+at edge *n* + 9 for a key accepted at edge *n*, so ``key_ready`` is low in
+that cycle. No cycle is lost: with ``key_valid`` held high, every root slot
+carries a key, a redirect or a maintenance slot.
+
+Memories and words
+------------------
+
+Bit 0 is the least significant. Parity is even: the XOR of a protected field
+and its parity bit is zero. The parity bits of a word written through the
+memory window are generated by the maintenance sequencer, and the staged
+values at those places are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Window id
+     - Words
+     - Word width
+     - Window address
+   * - root table
+     - 0
+     - 256
+     - 64
+     - row
+   * - top level
+     - 1
+     - 64
+     - 1024
+     - node
+   * - middle level
+     - 2
+     - 256
+     - 512
+     - node
+   * - leaves
+     - 3
+     - 512
+     - 512
+     - leaf; bit 8 selects bank B
+   * - results
+     - 4
+     - 4096
+     - 39
+     - word; bit 0 selects the macro, bits 11:1 the row
+
+Root entry
+~~~~~~~~~~
+
+Entry *e* of a root row is bits ``16e+15:16e``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 8:0
+     - node index (top: bits 5:0, middle: bits 7:0, leaf: bits 8:0)
+   * - 11:9
+     - unused
+   * - 13:12
+     - level: 0 top, 1 middle, 2 leaf, 3 taken as not valid
+   * - 14
+     - valid
+   * - 15
+     - parity over bits 14:0
+
+Nodes
+~~~~~
+
+A node word is the concatenation of its macro columns, column 0 in bits
+255:0. Bit 255 of each column is that column's parity bit, over the other
+255 bits of the column. The payload fills the remaining bits in order:
+payload bit *j* lies at word bit ``j + floor(j / 255)``. Key *i* is payload
+bits ``32i+31:32i``, and keys must be sorted in ascending order for the
+tree to be a search tree. Keys at or beyond ``count`` are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Columns
+     - Keys
+     - Child base
+     - Count
+   * - top
+     - 4
+     - payload 991:0, ``TOP_KEYS`` keys used (planned 31)
+     - payload 999:992 (middle node)
+     - payload 1004:1000
+   * - middle
+     - 2
+     - payload 479:0, 15 keys
+     - payload 488:480 (leaf)
+     - payload 492:489
+   * - leaf
+     - 2
+     - payload 479:0, 15 keys
+     - none
+     - payload 483:480
+
+Payload bits beyond these fields are unused. A count above the number of
+keys of the level is taken as that number.
+
+Result words
+~~~~~~~~~~~~
+
+Result index *r* lies in word ``r >> 1``, half ``r[0]``. Half 0 is bits
+18:0 and half 1 is bits 37:19. Bit 38 is unused. Leaf *n* owns results
+``16n`` to ``16n + 15`` and words ``8n`` to ``8n + 7``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Half bits
+     - Field
+   * - 15:0
+     - value (next hop, or the peer VRF of a leak)
+   * - 17:16
+     - kind
+   * - 18
+     - parity over bits 17:0
+
+Registers
+---------
+
+The AXI4-Lite target has a 12-bit byte address, and only aligned 32-bit
+words are decoded (address bits 1:0 are ignored). A read or write of an
+address not listed completes with SLVERR and has no effect. Registers marked
+*core* are reached through the maintenance sequencer in the ``clk`` domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 8 8 58
+
+   * - Offset
+     - Name
+     - Access
+     - Domain
+     - Contents
+   * - 0x000
+     - ``ID``
+     - RO
+     - aclk
+     - ``0x4C50_4D00`` plus ``TOP_KEYS``.
+   * - 0x004
+     - ``SCRATCH``
+     - RW
+     - aclk
+     - 32 bits with no effect. Reset to 0.
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - aclk
+     - Bit 0: the core is in reset. Bits 10:8: code of the last update
+       command (reset to 0).
+   * - 0x00C
+     - ``ENDPOINT``
+     - RW
+     - aclk
+     - Endpoint for the next update command. Reset to 0.
+   * - 0x010
+     - ``RESULT``
+     - RW
+     - aclk
+     - Bits 15:0 value and 17:16 kind of the result that INSERT gives the
+       new interval. Other bits read 0. Reset to 0.
+   * - 0x014
+     - ``UPDATE``
+     - WO
+     - core
+     - Starts an update command: bits 8:0 leaf, bit 16 operation (0 INSERT,
+       1 DELETE). Reads return 0.
+   * - 0x018
+     - ``WINDOW``
+     - WO
+     - core
+     - Starts a window access: bits 2:0 memory id, bit 8 direction (0 read
+       into the staging register, 1 write from it), bit 9 inject (a write
+       inverts every parity bit of the word), bits 27:16 word address.
+       Reads return 0.
+   * - 0x020
+     - ``ERRLOG``
+     - RO
+     - core
+     - Bit 31 valid, bit 30 more (a further error came after the logged one),
+       bits 18:16 memory id, bits 11:0 word address, of the first parity
+       error since the last clear.
+   * - 0x024
+     - ``ERRCOUNT``
+     - RO
+     - core
+     - Bits 15:0: parity error events since the last clear, saturating at
+       0xFFFF.
+   * - 0x028
+     - ``ERRCLEAR``
+     - WO
+     - core
+     - Any write clears ``ERRLOG`` and ``ERRCOUNT``. Reads return 0.
+   * - 0x400 + 0x80 *m* + 4 *c*
+     - ``STAGE`` *m*, *c*
+     - RW
+     - core
+     - Bits ``32c+31:32c`` of the staging register of memory *m*. Chunks:
+       root 0-1, top 0-31, middle and leaves 0-15, results 0-1 (chunk 1
+       holds bits 38:32 in its bits 6:0, and its other bits read 0).
+
+Writes to ``SCRATCH``, ``ENDPOINT``, ``RESULT`` and ``STAGE`` take the bytes
+whose ``wstrb`` bit is set. A write to ``UPDATE`` or ``WINDOW`` with
+``wstrb`` other than 0xF, or with a memory id above 4, completes with
+SLVERR and has no effect. Writes to read-only registers are ignored and
+complete with OKAY. An unlisted chunk of a ``STAGE`` range is an unlisted
+address. The staging registers are not reset and hold their data through
+both resets.
+
+Window access
+~~~~~~~~~~~~~
+
+A window read copies one memory word into the memory's staging register
+without a parity check. A window write copies the staging register to one
+memory word, with generated parity. Each takes one maintenance slot, and its
+write response or read data is returned once the access has been made. The
+access is ordered with lookups by its slot: a lookup accepted before the
+slot sees the old word, and one accepted after it sees the new word.
+
+Update commands
+~~~~~~~~~~~~~~~
+
+INSERT adds ``ENDPOINT`` to leaf *n*: the keys and results above it move up
+by one place, and the new interval that starts at the endpoint gets
+``RESULT``. The interval below it keeps its result. DELETE removes
+``ENDPOINT`` from leaf *n*: its interval merges into the one below, which
+keeps its result, and the keys and results above move down by one place.
+Result entries above the new count are not defined after an update.
+
+.. list-table:: Update status codes (``STATUS`` bits 10:8)
+   :header-rows: 1
+
+   * - Code
+     - Meaning
+     - Response
+   * - 0
+     - done
+     - OKAY
+   * - 1
+     - INSERT into a leaf that holds 15 keys
+     - SLVERR
+   * - 2
+     - INSERT of an endpoint that the leaf holds already
+     - SLVERR
+   * - 3
+     - DELETE of an endpoint that the leaf does not hold
+     - SLVERR
+   * - 4
+     - parity error in the leaf or one of its eight result words
+     - SLVERR
+   * - 5
+     - the core was reset before the command ended
+     - SLVERR
+
+A failed command writes nothing. An update takes eight maintenance slots:
+four consecutive read slots, in which no key is accepted and redirects take
+priority, and four consecutive write slots, placed so that the last write
+slot comes nine slots after the last read slot. The write slots never meet a
+redirect. Every lookup sees the leaf and its results either all before or
+all after the update. A parity error found by an update is logged as one
+event, with the first bad word in the order leaf, result words ``8n`` to
+``8n + 7``.
+
+Error log
+~~~~~~~~~
+
+An error event is a result presented with ``res_error`` high, or an update
+that ends with code 4. The log holds the first event after a clear: the
+memory id and word address of the first bad word in pipeline order (root,
+top, middle, leaf, result; the first pass ahead of the second). Later events
+set ``more`` and count. When a lookup event and an update event come in one
+cycle, the lookup's is logged and both count. Window reads check no parity
+and log nothing.
+
+Ordering
+~~~~~~~~
+
+The target serves one access at a time. It accepts at most one write (its
+address and data) and one read, and holds them until each is answered. When
+both are waiting as it becomes free, the write is served first. Core accesses
+are performed in the order served, one maintenance operation at a time, and
+a write's response or a read's data is returned only after the operation
+ends.
+
+.. list-table:: Requests that meet
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Lookup and update on one leaf
+     - The lookup sees the whole old leaf and results, or the whole new ones,
+       by its slot.
+   * - Redirect and new key in one slot
+     - The redirect takes the slot, ``key_ready`` is low.
+   * - Redirect and maintenance slot
+     - The redirect takes the slot, and the maintenance slot moves to the
+       next free slot. A write slot of an update never meets a redirect.
+   * - Maintenance slot and key
+     - The maintenance slot takes the slot, ``key_ready`` is low.
+   * - AXI access during an update
+     - AXI-domain registers answer at once. A core access waits until the
+       update ends.
+   * - ``STAGE`` write and window access of one memory
+     - In the order served. A window read overwrites the whole staging
+       register.
+
+Resets
+------
+
+Both clocks run while a reset is asserted. Each reset pin is synchronized by
+two flip-flops of its own clock, and acts on the registers of its domain at
+the edge after the synchronizer output changes. When ``scan_mode`` is high,
+each internal reset follows its pin directly.
+
+.. list-table:: Core reset, ``rst_n`` first sampled low at ``clk`` edge *k*
+   :header-rows: 1
+
+   * - Edge
+     - Effect
+   * - *k* + 1
+     - The synchronizer output falls. ``key_ready`` is low from here on.
+   * - *k* + 2
+     - The core registers are reset. Lookups in flight are discarded
+       without a result, ``res_valid`` is low from here on, and an
+       outstanding core access or update is abandoned.
+
+.. list-table:: Core reset, ``rst_n`` first sampled high at ``clk`` edge *k*
+   :header-rows: 1
+
+   * - Edge
+     - Effect
+   * - *k* + 1
+     - The synchronizer output rises. The registers are still reset at this
+       edge.
+   * - *k* + 2
+     - ``key_ready`` rises.
+   * - *k* + 3
+     - The first key can be accepted.
+
+While the core is in reset, lookups and the pipeline are idle, and a core
+access completes with SLVERR and no effect. An access outstanding when the
+core reset takes effect completes with SLVERR, with update code 5 for an
+update. Memory contents are kept, but an update abandoned between its write
+slots can leave each word of the leaf and its results either old or new.
+``STATUS`` bit 0 is high from edge *k* + 1 of the assertion to edge *k* + 1
+of the release.
+
+.. list-table:: AXI reset, ``aresetn`` first sampled low at ``aclk`` edge *k*
+   :header-rows: 1
+
+   * - Edge
+     - Effect
+   * - *k* + 1
+     - The synchronizer output falls. Every ready and valid output of the
+       target is low from here on.
+   * - *k* + 2
+     - The ``aclk`` registers are reset, and accesses held by the target
+       are dropped without a response.
+
+.. list-table:: AXI reset, ``aresetn`` first sampled high at ``aclk`` edge *k*
+   :header-rows: 1
+
+   * - Edge
+     - Effect
+   * - *k* + 1
+     - The synchronizer output rises.
+   * - *k* + 2
+     - ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` rise.
+   * - *k* + 3
+     - The first address or data transfer can be accepted.
+
+While the AXI domain is in reset, lookups continue, and the core finishes
+the maintenance operation that it holds but sends no completion. Both ends
+of the request and completion toggles between the domains are cleared by
+either reset, so no side sees a request or completion that was not issued
+after the other side's reset ended.
