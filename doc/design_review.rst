@@ -1,0 +1,119 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work
+started. Every finding was shown with a concrete failing case, worked
+through the plan cycle by cycle or figure by figure, and the plan was
+changed where the finding held. The runs that cover the findings are
+testbench tests (``+test=NAME``), checks in CI and sign-off runs on the
+layout.
+
+A row is closed when the run that covers it passes. None of these runs has
+passed yet, so every row is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 27 20 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - DR-1
+     - Keys arrive back to back and the first one leaks. The key accepted in
+       cycle 9 was due in root slot 10, which the redirect of the first key
+       also took. That key was either lost or, behind nine leaking keys,
+       returned after 20 cycles, against the specification's 14. A key accepted
+       just before an update's read window waited four cycles inside the
+       block, a latency of 15.
+     - high
+     - A key is accepted in its root slot, with ``key_vrf[9:2]`` driving the
+       root table address through the slot mux. ``key_ready`` is low in
+       exactly the slots that a redirect or a maintenance slot takes, and
+       maintenance slots are decided a cycle ahead. The latencies are 10 and
+       19 cycles.
+     - ``+test=redirect``, ``+test=update``
+     - open
+   * - DR-2
+     - The leak decision used the raw result word before its parity was
+       checked. A leak result with one flipped value bit sent the lookup to
+       a wrong VRF and returned that VRF's next hop with ``res_error`` low.
+       Otherwise the first pass returned a drop and the second pass a
+       second result for the same tag. An error flag from an earlier stage
+       did the same. The 19-bit parity tree (about 220 ps at SS) does not
+       fit on the 770 ps redirect path.
+     - high
+     - The leak decision uses the kind field and the error flag carried
+       from the earlier stages. The result half's parity follows the
+       redirect, and a second pass that carries an error returns a drop
+       with ``res_error`` high, so every key gets one result.
+     - ``+test=parity``
+     - open
+   * - DR-3
+     - The kit's simulation models OR each write into the old word. INSERT
+       of 15 into a leaf holding 10, 20 and 30 (count 3) left 10, 31, 30
+       and 30 with count 7. Every rewrite in place (leaf update, root
+       entry, result) failed in simulation. The plan also stated that the
+       64x256 macro ships no Liberty view, which is wrong.
+     - medium
+     - The project has its own behavioural model of each of the four macro
+       types, named in the sign-off configuration. The kit's Liberty views
+       are used as shipped.
+     - ``+test=window``, ``+test=update``
+     - open
+   * - DR-4
+     - The request toggle between the domains went out of step when one
+       domain was reset alone. After an odd number of operations an AXI
+       reset cleared the AXI copy, and the core saw a request that was
+       never issued. A write answered with SLVERR during a core reset was
+       still performed once the core left reset.
+     - high
+     - Both ends of every request and completion toggle are cleared by
+       either reset. An access outstanding at a core reset ends with
+       SLVERR, and a completion after an AXI reset is dropped.
+     - ``+test=core_reset``, ``+test=axi_reset``
+     - open
+   * - DR-5
+     - The reset was asserted asynchronously while the flip-flops reset
+       synchronously. With ``rst_n`` falling just before an edge,
+       ``key_ready`` fell inside the upstream setup window and the key
+       register was reset while it captured, so a transfer could enter
+       logic in reset.
+     - medium
+     - Assertion and release of each reset are synchronized by two
+       flip-flops of its own domain, with the clocks running, and port
+       handshakes change only on clock edges. The port behaviour is
+       specified by cycle after each reset pin changes.
+     - ``+test=core_reset``, ``+test=axi_reset``
+     - open
+   * - DR-6
+     - A clock-gated bank saw its synchronous reset only while its enable
+       was high. The error log kept an error from before a reset, and
+       AXI-loaded registers kept their values through ``aresetn``. At power
+       up such a bank stayed unknown.
+     - medium
+     - The enable of each clock gate includes the reset of its domain.
+     - ``+test=core_reset``, ``+test=axi_reset``
+     - open
+   * - DR-7
+     - With a core 205 to 210 um high, the leaf stack (168 um above the
+       30 um keep-out) left 7 to 12 um before its halo, and the update unit
+       did not fit north of it.
+     - medium
+     - The update unit sits north of the middle stage with the maintenance
+       sequencer. The core height is derived from the leaf stack, and the
+       aspect ratio may move toward 1.8:1.
+     - Floorplan check in CI for both outlines, placement run
+     - open
+   * - DR-8
+     - The result port's 500 ps output delay was said to leave no room for
+       about 410 ps of clock insertion.
+     - medium
+     - None, the case does not fail. Port delays count from the mean clock
+       arrival at the registers, so insertion cancels. What remains is the
+       spread of the port registers around that mean, which sign-off holds
+       to 30 ps.
+     - Sign-off timing and clock checks on the routed layout
+     - open

@@ -1,0 +1,692 @@
+Specification
+=============
+
+``lpm_slice`` finds the route of a 32-bit IPv4 destination address in one of
+1,024 VRFs. It is one of 16 lookup slices of a carrier router ASIC, and the
+control plane places each VRF, together with the VRFs that it leaks to, on
+one slice. A lookup reads one node at each of three tree levels and one
+result, so every lookup takes the same number of cycles. The block accepts
+one lookup per cycle and returns its result after 10 cycles, or after 19
+when the result sends the lookup to a peer VRF. It is built flat in ASAP7 at
+1.0 GHz, from about 48,000 standard cells and 13 SRAM macros, in two
+outlines (``base`` and ``strip``) from one netlist.
+
+What is seen at the ports and registers is specified in ``interface.rst``.
+
+Function
+--------
+
+A prefix covers a contiguous range of addresses. The control plane expands
+the prefixes of each VRF into disjoint half-open intervals and stores each
+interval as its left endpoint, with the result of the longest prefix that
+covers the interval bound to that endpoint (the B-tree route lookup thesis,
+chapter 2, section 2.3). A longest-prefix match then becomes a search for
+the largest endpoint that is at most the address.
+
+The endpoints of a VRF are kept sorted in a subtree of one node pool that all
+VRFs share. A node holds up to ``TOP_KEYS`` keys at the top level and up to
+15 keys at the middle and leaf levels, and the whole node is compared with
+the address at once. The position *p* is the number of valid keys that are
+at most the address. The children of a node lie next to each other, so a
+node holds one child base instead of one pointer per child, and its child is
+``base + p``. The thesis lists this shared pointer among its node
+optimizations (section 1.4), and the shape of a 31-key top level over 15-key
+levels, each node read and compared in one step, follows the lookup front
+end that it describes in section 1.3.2.
+
+The root table maps each VRF to the root of its subtree, which may be a top,
+middle or leaf node, so a small VRF needs no top or middle node. A leaf
+holds up to 15 endpoints, which bound 16 intervals, and leaf *n* owns
+results ``16n`` to ``16n + 15``. A result is a next hop, a drop or a leak. A leak repeats the
+lookup once, with the same address and tag, in the peer VRF that the result
+names. The rules for lookups, results and errors are given in
+``interface.rst`` (Lookup).
+
+.. list-table:: Capacity
+   :header-rows: 1
+
+   * - Item
+     - Number
+   * - VRFs (four root entries a row)
+     - 1,024
+   * - top nodes
+     - 64
+   * - middle nodes
+     - 256
+   * - leaves, in two banks of 256
+     - 512
+   * - endpoints (15 a leaf)
+     - 7,680
+   * - results (16 a leaf)
+     - 8,192
+
+Units
+-----
+
+The compare stages share one comparator module, which compares a node's keys
+with the address and masks the keys at or beyond the node's count. Every
+SRAM, clock gate and reset synchronizer is reached through a wrapper module.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 8 48
+
+   * - Unit
+     - Module
+     - Clock
+     - Contents
+   * - input and root stage
+     - ``lpm_root_stage``
+     - clk
+     - Slot arbiter, ``key_ready`` flip-flop, key registers, root table.
+   * - top stage
+     - ``lpm_top_stage``
+     - clk
+     - Four 64x256 macros, ``TOP_KEYS`` comparators, position and middle
+       address.
+   * - middle stage
+     - ``lpm_middle_stage``
+     - clk
+     - Two 256x256 macros, 15 comparators, leaf address.
+   * - leaf stage
+     - ``lpm_leaf_stage``
+     - clk
+     - Four 256x256 macros in banks A and B, bank mux, 15 comparators,
+       result address.
+   * - result stage
+     - ``lpm_result_stage``
+     - clk
+     - Two 2048x39 macros, leak decision, result decode, output registers.
+   * - leaf update unit
+     - ``lpm_update``
+     - clk
+     - INSERT and DELETE, status codes, its own slot requests.
+   * - maintenance sequencer
+     - ``lpm_maint``
+     - clk
+     - Memory window, update commands, error log, maintenance bus.
+   * - AXI4-Lite target
+     - ``lpm_axi_target``
+     - aclk
+     - AXI-domain registers, request toggle.
+
+Every stage that owns memories also holds their staging register
+(``lpm_staging``). The wrappers are ``lpm_sram_256x64``, ``lpm_sram_64x256``,
+``lpm_sram_256x256``, ``lpm_sram_2048x39``, ``lpm_clock_gate`` and
+``lpm_reset_sync``.
+
+Pipeline
+--------
+
+A lookup moves one stage a cycle and never stalls. Cycle 0 is the root slot,
+and a key is accepted in that same cycle. ``key_vrf[9:2]`` reaches the root
+table address through the slot mux, and the rest of the key is registered
+beside the root table. An SRAM takes its address at the end of one cycle and
+gives its word in the next.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 22 54
+
+   * - Cycle
+     - Stage
+     - SRAM address
+     - Work
+   * - 0
+     - root slot
+     - root table
+     - The slot mux takes a redirect, a maintenance slot or the key.
+   * - 1
+     - root read
+     - top level
+     - The entry is selected by ``vrf[1:0]`` and checked. Its level and node
+       give the top address.
+   * - 2
+     - top compare
+     -
+     - The 1,024-bit node meets ``TOP_KEYS`` comparators. The compare vector
+       is registered.
+   * - 3
+     - top index
+     - middle level
+     - Thermometer to position, plus the child base.
+   * - 4
+     - middle compare
+     -
+     - As cycle 2, with 15 comparators.
+   * - 5
+     - middle index
+     - leaves
+     - As cycle 3. Both banks are addressed at the same row.
+   * - 6
+     - leaf compare
+     -
+     - Bank mux and 15 comparators.
+   * - 7
+     - leaf index
+     - results
+     - Result ``16n + p`` selects macro ``p[1]`` and row ``4n + p[3:2]``.
+       Only that macro is enabled.
+   * - 8
+     - result read
+     -
+     - The word is registered beside the macro. The leak decision is
+       registered beside the root stage.
+   * - 9
+     - result decode
+     -
+     - Half select, parity and kind into the output registers at the east
+       edge. A redirect takes the root slot.
+
+``res_valid`` is high in cycle 10 and the next-hop stage takes the result at
+the edge that ends it, so the latency is 10 cycles. A lookup whose root is a
+middle node or a leaf passes the earlier stages without enabling their
+macros, and its latency is the same.
+
+A redirect is the second pass of a lookup, and it takes the root slot in
+cycle 9 of the first pass. Its result therefore leaves 9 + 10 = 19 cycles
+after the key was accepted. With *k* further stages the latencies would be
+10 + *k* and 19 + 2 *k*, so up to three stages can be added within the
+specification's limits of 14 and 25 cycles.
+
+Slot rule
+~~~~~~~~~
+
+The root slot goes to a redirect, to a maintenance slot or to a key, in that
+order (``interface.rst``, Slot rule). A redirect is never delayed. The
+maintenance sequencer asks for a slot one cycle ahead, and the leak decision
+is registered in cycle 8, so both are known a cycle before the slot. This
+lets ``key_ready`` come straight from a flip-flop beside the west pins. No
+slot is lost, so the throughput is one lookup per cycle less one slot for
+each redirect and each maintenance slot.
+
+Redirect
+~~~~~~~~
+
+The leak decision is taken in cycle 8 from the kind field of the raw result
+word and the error flag that the lookup carries from the earlier stages. The
+decision is registered beside the root stage and also feeds the
+``key_ready`` flip-flop. In cycle 9 the peer VRF (``value[9:0]``), the
+address and the tag return from the result registers to the root table
+address. Both paths cross the block in one cycle and are its longest wires.
+The parity of the result half is not known in time for the decision. It is
+checked in cycle 9 and follows the second pass, which then returns a drop
+with ``res_error`` high. A second pass never redirects, because a leak found
+by a second pass returns a drop.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 8 16 40
+
+   * - Memory
+     - Macro
+     - Count
+     - Word
+     - Arrangement
+   * - root table
+     - ``fakeram_256x64``
+     - 1
+     - 64
+     - Four 16-bit root entries a row.
+   * - top level
+     - ``fakeram7_64x256``
+     - 4
+     - 1,024
+     - One 256-bit column in each macro, 64 nodes.
+   * - middle level
+     - ``fakeram7_256x256``
+     - 2
+     - 512
+     - Two columns, 256 nodes.
+   * - leaves
+     - ``fakeram7_256x256``
+     - 4
+     - 512
+     - Bank A (A0, A1) and bank B (B0, B1), two columns each, 256 leaves a
+       bank.
+   * - results
+     - ``fakeram7_2048x39``
+     - 2
+     - 39
+     - Two results a word. Word ``w`` lies in macro ``w[0]`` at row
+       ``w >> 1``.
+
+The bit layouts of the root entry, the nodes and the result words, and their
+parity, are given in ``interface.rst`` (Memories and words). Every column
+of a node carries its own parity bit, so each macro checks its own word.
+Result words ``8n`` to ``8n + 7`` belong to leaf *n* alone, four in each
+results macro, so an update touches rows ``4n`` to ``4n + 3`` of both macros
+and nothing else.
+
+The SRAM Liberty views of the kit are typical-only, so every SRAM timing
+figure in this document is an estimate. They are used as shipped. The kit's
+simulation models of these macros OR each write into the old word, and the
+64x256 model is an empty stub, so the project has its own behavioural model
+of each of the four macro types. These models give the old word on
+``rd_out`` in a write cycle.
+
+Maintenance
+-----------
+
+The AXI4-Lite target runs on ``aclk`` and holds the AXI-domain registers.
+Every access that needs the core goes to the maintenance sequencer on
+``clk``, which owns the memory window, the update commands, the error log and
+parity injection. One maintenance operation is outstanding at a time, and
+the AXI response waits for it. The registers are listed in
+``interface.rst`` (Registers).
+
+A staging register sits beside each memory group (root 64 bits, top 1,024,
+middle 512, leaf 512, result 39). The sequencer loads and reads it over a
+32-bit maintenance bus, one 32-bit chunk at a time, so no wide bus crosses
+the block. The staging registers have no reset and keep their data through
+both resets, so their clock gates open only for a bus write or a window
+read.
+
+A window access takes one maintenance slot. A window write is made by the
+stage of the memory, from its staging register and with generated parity,
+in the same cycle of the slot in which a lookup reads that memory (root
+cycle 0, top 1, middle 3, leaf 5, result 7). A lookup in an earlier slot
+therefore sees the old word and one in a later slot the new word. A window
+read reads the memory in the same cycle of its slot and loads the word into
+the whole staging register in the next cycle. The sequencer counts an
+access as finished 10 cycles after its slot.
+
+Leaf update
+-----------
+
+An update command takes eight maintenance slots. In four read slots the
+endpoint is passed as the key through the leaf comparators of leaf *n*,
+which give the position, and the leaf and its eight result words are read.
+In four write slots the new leaf and result words are written. The
+operations, their status codes and their ordering are given in
+``interface.rst`` (Update commands).
+
+The read slots form the read window. The sequencer holds its request through
+the window, so no key is accepted in it. A redirect can still take a slot of
+the window, and the read slot then moves to the next slot. Let *e* be the
+last read slot. The write slots are *e* + 6 to *e* + 9, the last four slots
+that lie one redirect distance (9 slots) after the read window.
+
+.. list-table:: Update timing, for the read window ending at slot *e*
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Cycle
+     - Event
+   * - read slot *j*, cycle 5 and 6
+     - Leaf *n* is read and compared with the endpoint. Slot 0 returns the
+       leaf word and, a cycle later, the position.
+   * - read slot *j*, cycle 7 and 8
+     - Row ``4n + j`` of both results macros is read (words ``8n + 2j`` and
+       ``8n + 2j + 1``).
+   * - *e* + 8
+     - The last two result words reach the update unit.
+   * - *e* + 9, *e* + 10
+     - The unit checks parity and the command and forms the new words.
+   * - *e* + 11
+     - The leaf is written (write slot *e* + 6, cycle 5).
+   * - *e* + 13 to *e* + 16
+     - Row ``4n + j`` of both results macros is written (write slot
+       *e* + 6 + *j*, cycle 7).
+
+Every write is made at the cycle of its slot in which a lookup in the same
+slot would read that memory, so a pass sees exactly the writes of the slots
+before its own. The four write slots hold no pass. A second pass follows its
+first by 9 slots, so a pass in slot *e* + 6 to *e* + 9 would need a first
+pass in slot *e* - 3 to *e*, and these slots lie in the read window. A pass
+up to slot *e* + 5 therefore sees the whole old leaf and results, and a pass
+from slot *e* + 10 the whole new ones. The first and second pass of one
+lookup can fall on either side of an update, and each pass is consistent on
+its own.
+
+Parity and errors
+-----------------
+
+Parity is even and is generated for every word written, by a window write
+or by an update. Each stage checks the words that it reads: the root entry
+in cycle 1, the node columns in cycles 2, 4 and 6, and the result half in
+cycle 9. A lookup carries an
+error flag and the memory id and address of its first bad word down the
+pipeline. A result with the flag set is a drop with ``res_error`` high, and
+it is logged in the error log when it is presented. A first pass with the
+flag set is not redirected. The result half's own parity joins the second
+pass as described under Redirect. An update that finds a bad word ends with
+code 4, writes nothing and logs one event. The log rules are given in
+``interface.rst`` (Error log).
+
+A window write with the inject bit set inverts every parity bit of the word
+that it writes. The testbench reaches each check through it.
+
+Clocks and resets
+-----------------
+
+``clk`` runs at 1.0 GHz. ``aclk`` runs at 500 MHz and is divided outside the
+block from the source of ``clk``, and it arrives in phase with it. The two
+clocks are timed together, and every path between them has one core period.
+No clock is asynchronous. A signal that crosses between the domains is held
+for a whole ``aclk`` period, and each request and completion is passed as a
+toggle, so that the core, whose clock rises twice in each ``aclk`` period,
+never takes one request twice. Both ends of every toggle are cleared by
+either reset.
+
+Both clocks run while a reset is asserted. Each reset pin is synchronized,
+assertion and release alike, by two flip-flops of its own domain. Every other
+flip-flop has a synchronous reset, because no ASAP7 scan flip-flop has an
+asynchronous one, and port handshakes change only on clock edges. The effect
+of each reset alone, edge by edge, is given in ``interface.rst`` (Resets).
+
+- The core reset alone stops lookups and discards those in flight, and core
+  accesses complete with SLVERR and no effect. The AXI-domain registers keep
+  working, and memory contents are kept.
+- The AXI reset alone stops the AXI target and drops the accesses that it
+  holds. Lookups continue, and the core finishes the maintenance operation it
+  holds without sending its completion.
+
+Clock gating and scan
+---------------------
+
+Every register bank that has an enable is switched by a clock gate, through
+the wrapper around the kit's integrated clock gate. A gate's enable includes
+the reset of its domain, so a gated bank is reset like the others. The
+staging registers, which have no reset, are the exception. ``scan_en`` opens
+every gate.
+
+The block has full scan in eight chains. Chains 0 to 6 hold the ``clk``
+flip-flops and chain 7 (``scan_in[7]``, ``scan_out[7]``) the ``aclk``
+flip-flops, so each chain has flip-flops of one clock only. The seven
+core chains are balanced in length. The reset synchronizers are kept off the
+chains. When ``scan_mode`` is high, each internal reset follows its pin
+directly, so the tester controls the resets.
+
+.. list-table:: Modes
+   :header-rows: 1
+   :widths: 12 30 14 14 30
+
+   * - Mode
+     - Clocks
+     - ``scan_en``
+     - ``scan_mode``
+     - Use
+   * - ``func``
+     - ``clk`` 1.0 ns, ``aclk`` 2.0 ns
+     - 0
+     - 0
+     - Normal operation.
+   * - ``shift``
+     - both 10 ns (100 MHz), in phase
+     - 1
+     - 1
+     - Scan shift through all eight chains.
+
+Floorplan
+---------
+
+The outline is a rectangle of about 2:1, and the data flow runs from west
+to east. Keys and ``key_ready`` are on the west edge and results on the
+east edge. AXI4-Lite, the clocks and the resets are on the north edge, and
+the scan pins on the south edge. Each
+compare stage is a pair of macro columns facing one channel, which holds the
+stage's comparators and registers, so that every wide word runs only from a
+macro edge into the channel beside it.
+
+.. list-table:: Macros, from west to east
+   :header-rows: 1
+   :widths: 14 26 26 34
+
+   * - Stage
+     - Macros
+     - Pins
+     - Channel
+   * - root
+     - root table
+     - east
+     - Key registers, slot arbiter, ``key_ready`` flip-flop.
+   * - top
+     - T0 and T1 above T2 and T3
+     - west column east, east column west
+     - ``TOP_KEYS`` comparators, about eight beside each macro.
+   * - middle
+     - M0 and M1 side by side
+     - facing
+     - 15 comparators.
+   * - leaves
+     - A0 above A1, B0 above B1
+     - A east, B west
+     - Bank mux and comparators, each between the two words that it
+       selects from (A0 faces B0, A1 faces B1).
+   * - results
+     - R0 and R1
+     - toward one channel
+     - Result registers, decode, output registers next to the east pins.
+
+The leaf update unit, the maintenance sequencer and the AXI target sit north
+of the middle stage, because the leaf stack leaves no room above it, and
+close to the AXI pins. Macro pins are on M4 along one edge of the macro, so
+a macro is only mirrored or turned by 180 degrees, and its pins face east or
+west. Rows narrower than 14 um beside a macro get no
+tap cells, so every gap between a macro and the core edge, or between a
+macro and the next macro, is either closed or at least 14 um.
+
+.. list-table:: Pins
+   :header-rows: 1
+   :widths: 10 50 10 30
+
+   * - Edge
+     - Ports
+     - Pins
+     - Placement
+   * - west
+     - ``key_*``
+     - 52
+     - Upper 75% of the edge.
+   * - east
+     - ``res_*``
+     - 28
+     - Upper 75% of the edge.
+   * - north
+     - ``clk``, ``rst_n``, ``aclk``, ``aresetn``, ``s_axi_*``
+     - 110
+     - Clocks near the middle.
+   * - south
+     - ``scan_*``
+     - 18
+     - Order kept in the strip outline.
+
+The west and east pins stay in the upper 75% of their edge because the strip
+outline removes the bottom of the block and these pins must keep their
+exact positions.
+
+The power grid has rails on M1 and M2, straps on M5 and M6 over the core and
+the macros, and straps on M8 and M9 that carry the block's supply pins. The
+M5 straps cross the macros' M4 supply pins. Signals use M1 to M7. The clock
+enters at the middle of the north edge. The SRAM clock pins join the
+register tree, not a tree of their own, so that a macro is clocked with the
+registers that it feeds.
+
+Strip outline
+~~~~~~~~~~~~~
+
+The strip outline gives a strip along the south edge to the neighbouring
+block. The strip's depth is set at RTL freeze as the depth that brings the
+netlist to 48% utilization. No west or east pin lies in the strip. The
+strip outline is placed and routed from the scan netlist of the base
+outline, and its netlist is proved equivalent to the base netlist.
+Placement, routing and macros may move. The west, north and east pins keep
+their exact positions and layers, and the south pins keep their order.
+
+Timing budgets
+--------------
+
+The core period is 1,000 ps with 30 ps of setup uncertainty (8 ps for hold),
+which leaves 970 ps for a path. Sign-off applies 5% derates to cells and
+nets, and 10% to instances that have only a typical view, which covers every
+SRAM. Port delays count from the mean clock arrival at the registers, so the
+clock insertion delay cancels. The port registers must be placed at their
+edges and lie within 30 ps of that mean. The estimates below are for the
+slow corner (SS, 0.63 V, 100 C), and port paths include the delay outside
+the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 18 18
+
+   * - Path
+     - Estimate (ps)
+     - Margin (ps)
+   * - SRAM read (218 ps typical, 10% derate), comparator, register
+     - 600
+     - 370
+   * - compare register, position, add, address to the next SRAM
+     - 530
+     - 440
+   * - raw result word, kind decode, flip-flop beside the root stage
+     - 770
+     - 200
+   * - ``key_vrf`` port (400 ps outside), slot mux, root table address
+     - 570
+     - 400
+   * - result register to root table address
+     - 510
+     - 460
+   * - ``key_ready`` flip-flop to port, 350 ps outside
+     - 460
+     - 510
+   * - result output flip-flop to port, 500 ps outside
+     - 610
+     - 360
+
+Every margin is more than 5% of its path. The AXI4-Lite ports have 1.0 ns
+outside in a 2.0 ns period, which leaves 970 ps inside the block. In
+``shift`` every pin has 5.0 ns outside in the 10 ns period. At most 32% of the cells may be SLVT.
+
+Sizes and margins
+-----------------
+
+The macro sizes come from the kit's LEF views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Size (um)
+     - Count
+     - Area (um2)
+   * - ``fakeram7_256x256``
+     - 33.25 x 84.0
+     - 6
+     - 16,758.0
+   * - ``fakeram7_64x256``
+     - 33.25 x 46.8
+     - 4
+     - 6,224.4
+   * - ``fakeram7_2048x39``
+     - 20.33 x 166.6
+     - 2
+     - 6,774.0
+   * - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - 1
+     - 702.2
+   * - total
+     -
+     - 13
+     - 30,458.6
+
+Utilization is the area of the cells, tap cells and macros over the core
+area. The plan's estimate of the standard-cell area is 7,500 um2 (48,000
+cells at about 0.16 um2, taps included), so the instance area is
+37,958.6 um2.
+
+The leaf stack is 2 x 84.0 = 168 um high and sets the core height. It
+reaches the north core edge, so the gap above it is closed, and the core
+height is *H* = 168 + *b*, where *b* is the band of rows below the stack.
+No macro lies in the south 30 um of the base core, and in the strip outline
+the gap between a macro and the new south edge must be closed or at least
+14 um, so *b* must be at least the strip depth *d* plus 14 um. For a base
+core at 43%, keeping the width, *d* is *H* (1 - 43/48), or 0.104 *H*,
+whatever the cell area. This gives *b* of at least 35.2 um and *H* of at
+least 203.2 um. The plan allows a strip of up to 26 um, which leaves room
+for the measured utilization to differ from 43%. Every macro's south edge
+is therefore at least 26 + 14 = 40 um above the south core edge, and the
+core is 40 + 168 = 208 um high, 208.17 um in whole rows of 0.27 um.
+
+At 43% the core area is 37,958.6 / 0.43 = 88,276 um2, which at 208.17 um
+high is 424.1 um wide, a ratio of 2.04. The height is fixed by the leaf
+stack, and the width takes up any change of cell area. At 10,000 um2 of
+cells the core would be 452.0 um wide. At 48% the core area is
+37,958.6 / 0.48 = 79,080 um2, which at 424.1 um is 186.5 um high, so *d*
+is about 21.7 um. The die extends 2.16 um beyond the core on every side.
+
+.. list-table:: Leaf stack against the core height
+   :header-rows: 1
+
+   * - Outline
+     - Core height (um)
+     - Stack (um)
+     - Gap below (um)
+     - Gap above (um)
+   * - base
+     - 208.2
+     - 40.2 to 208.2
+     - 40.2
+     - 0
+   * - strip
+     - 186.5
+     - 40.2 to 208.2
+     - 18.5
+     - 0
+
+Every macro keeps its place in the strip outline, with at least 18.3 um of
+rows below it. A macro column taller than 208.2 - 40 - 14 = 154.2 um (the
+leaf stack and the results macros) reaches the north core edge, because a
+gap above it would be under 14 um. The lower 25% of the west and east edges
+is 52.0 um, which keeps their pins at least 30.4 um above the strip. The
+macro columns take 256.9 um of the width (root 16.7, top, middle and leaves
+66.5 each, results 40.7), which leaves 167.2 um for the channels.
+
+For static IR drop each 256x256 and 2048x39 macro counts 3 mW and each
+smaller macro 1.5 mW, 31.5 mW for the 13 macros. The drop on each supply net
+must stay within 3% of the supply (21 mV at the typical 0.7 V), measured
+from the block's supply pins on M8 and M9.
+
+Sizing parameter
+~~~~~~~~~~~~~~~~
+
+``TOP_KEYS`` is the number of keys in a top-level node, from 15 to 31, and
+it moves the size of the block most (comparators, the top compare vector and
+the position logic). The plan is 31. It is set at the first synthesis to the
+value whose netlist comes nearest to 48,000 standard cells, and it does not
+change the macros, the word layouts or the register map. The ``ID`` register
+reports it.
+
+Implemented floorplan
+---------------------
+
+The figures below are the plan's estimates, made before synthesis. They are
+replaced by the figures measured from synthesis and placement of each
+outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Estimate
+   * - ``TOP_KEYS``
+     - 31
+   * - standard cells
+     - 48,000
+   * - standard-cell area
+     - 7,500 um2
+   * - macro area
+     - 30,458.6 um2
+   * - base core
+     - 424.1 x 208.2 um, 43%
+   * - strip depth
+     - 21.7 um
+   * - strip core
+     - 424.1 x 186.5 um, 48%
+   * - gap below the leaf stack (base, strip)
+     - 40.2 um, 18.5 um
