@@ -70,9 +70,12 @@ passed yet, so every row is open.
        never issued. A write answered with SLVERR during a core reset was
        still performed once the core left reset.
      - high
-     - Both ends of every request and completion toggle are cleared by
-       either reset. An access outstanding at a core reset ends with
-       SLVERR, and a completion after an AXI reset is dropped.
+     - An AXI reset clears both ends of the request and completion
+       toggles, and the core drops the completion of the operation that it
+       finishes. A core reset answers the outstanding request with SLVERR
+       and performs nothing for it. Clearing the toggles on a core reset
+       too was tried and dropped, because the aborted access was then read
+       as completed.
      - ``+test=core_reset``, ``+test=axi_reset``
      - open
    * - DR-5

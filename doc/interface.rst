@@ -581,7 +581,8 @@ of the release.
      - The first address or data transfer can be accepted.
 
 While the AXI domain is in reset, lookups continue, and the core finishes
-the maintenance operation that it holds but sends no completion. Both ends
-of the request and completion toggles between the domains are cleared by
-either reset, so no side sees a request or completion that was not issued
-after the other side's reset ended.
+the maintenance operation that it holds but sends no completion. Neither
+domain sees a request or a completion that was not issued after its own or
+the other domain's reset ended: an AXI reset clears both ends of the request
+and completion toggles, and a core reset answers the request that it finds
+outstanding with SLVERR and performs nothing for it.
