@@ -1,0 +1,2539 @@
+`timescale 1ns / 1ps
+
+module lpm_slice_tb;
+
+  import lpm_model_pkg::*;
+
+  localparam logic [11:0] ID = 12'h000;
+  localparam logic [11:0] SCRATCH = 12'h004;
+  localparam logic [11:0] STATUS = 12'h008;
+  localparam logic [11:0] ENDPOINT = 12'h00c;
+  localparam logic [11:0] RESULT_REG = 12'h010;
+  localparam logic [11:0] UPDATE = 12'h014;
+  localparam logic [11:0] WINDOW = 12'h018;
+  localparam logic [11:0] ERRLOG = 12'h020;
+  localparam logic [11:0] ERRCOUNT = 12'h024;
+  localparam logic [11:0] ERRCLEAR = 12'h028;
+
+  localparam logic [1:0] OKAY = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+
+  localparam int OP_NONE = 0;
+  localparam int OP_WINDOW_WRITE = 1;
+  localparam int OP_WINDOW_READ = 2;
+  localparam int OP_UPDATE = 3;
+
+  // ports
+
+  logic clk;
+  logic aclk;
+  logic rst_n;
+  logic aresetn;
+
+  logic key_valid;
+  wire key_ready;
+  logic [9:0] key_vrf;
+  logic [31:0] key_addr;
+  logic [7:0] key_tag;
+
+  wire res_valid;
+  wire [7:0] res_tag;
+  wire [15:0] res_next_hop;
+  wire res_drop;
+  wire res_error;
+  wire res_redirected;
+
+  logic [11:0] s_axi_awaddr;
+  logic s_axi_awvalid;
+  wire s_axi_awready;
+  logic [31:0] s_axi_wdata;
+  logic [3:0] s_axi_wstrb;
+  logic s_axi_wvalid;
+  wire s_axi_wready;
+  wire [1:0] s_axi_bresp;
+  wire s_axi_bvalid;
+  logic s_axi_bready;
+  logic [11:0] s_axi_araddr;
+  logic s_axi_arvalid;
+  wire s_axi_arready;
+  wire [31:0] s_axi_rdata;
+  wire [1:0] s_axi_rresp;
+  wire s_axi_rvalid;
+  logic s_axi_rready;
+
+  logic scan_en;
+  logic scan_mode;
+  logic [7:0] scan_in;
+  wire [7:0] scan_out;
+
+  lpm_slice dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .aclk(aclk),
+    .aresetn(aresetn),
+    .key_valid(key_valid),
+    .key_ready(key_ready),
+    .key_vrf(key_vrf),
+    .key_addr(key_addr),
+    .key_tag(key_tag),
+    .res_valid(res_valid),
+    .res_tag(res_tag),
+    .res_next_hop(res_next_hop),
+    .res_drop(res_drop),
+    .res_error(res_error),
+    .res_redirected(res_redirected),
+    .s_axi_awaddr(s_axi_awaddr),
+    .s_axi_awvalid(s_axi_awvalid),
+    .s_axi_awready(s_axi_awready),
+    .s_axi_wdata(s_axi_wdata),
+    .s_axi_wstrb(s_axi_wstrb),
+    .s_axi_wvalid(s_axi_wvalid),
+    .s_axi_wready(s_axi_wready),
+    .s_axi_bresp(s_axi_bresp),
+    .s_axi_bvalid(s_axi_bvalid),
+    .s_axi_bready(s_axi_bready),
+    .s_axi_araddr(s_axi_araddr),
+    .s_axi_arvalid(s_axi_arvalid),
+    .s_axi_arready(s_axi_arready),
+    .s_axi_rdata(s_axi_rdata),
+    .s_axi_rresp(s_axi_rresp),
+    .s_axi_rvalid(s_axi_rvalid),
+    .s_axi_rready(s_axi_rready),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  lpm_model model;
+  string test_name;
+  int errors;
+  int max_edges;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 200)
+      $display("ERROR at edge %0d: %s", s_edge, message);
+  endfunction
+
+  // clocks
+
+  real period_ns;
+  realtime aclk_rise_time;
+
+  initial begin
+    period_ns = 1.0;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk = 1'b0;
+    aclk = 1'b0;
+    aclk_rise_time = -1.0;
+    forever begin
+      #(period_ns / 2.0);
+      if (!aclk)
+        aclk_rise_time = $realtime;
+      clk = 1'b1;
+      aclk = !aclk;
+      #(period_ns / 2.0);
+      clk = 1'b0;
+    end
+  end
+
+  // sampled port values: taken at the falling edge of clk, so they hold what the next rising edge samples
+
+  int s_edge;
+  logic s_key_ready;
+  logic s_res_valid;
+  logic [7:0] s_res_tag;
+  logic [15:0] s_res_next_hop;
+  logic s_res_drop;
+  logic s_res_error;
+  logic s_res_redirected;
+  logic s_awready;
+  logic s_wready;
+  logic [1:0] s_bresp;
+  logic s_bvalid;
+  logic s_arready;
+  logic [31:0] s_rdata;
+  logic [1:0] s_rresp;
+  logic s_rvalid;
+  logic s_rst_n;
+  logic s_aresetn;
+
+  // reset bookkeeping in clk edge numbers
+  int core_low_edge;
+  int core_high_edge;
+  bit core_in_reset;
+  int axi_low_edge;
+  int axi_high_edge;
+  bit axi_in_reset;
+  bit checks_core;
+  bit checks_axi;
+
+  int writes_open;
+  int reads_open;
+  logic [1:0] held_bresp;
+  logic [31:0] held_rdata;
+  logic [1:0] held_rresp;
+  bit held_b;
+  bit held_r;
+
+  initial begin
+    s_edge = 0;
+    errors = 0;
+    core_low_edge = -100;
+    core_high_edge = -100;
+    core_in_reset = 1'b1;
+    axi_low_edge = -100;
+    axi_high_edge = -100;
+    axi_in_reset = 1'b1;
+    checks_core = 1'b0;
+    checks_axi = 1'b0;
+    writes_open = 0;
+    reads_open = 0;
+    held_b = 1'b0;
+    held_r = 1'b0;
+  end
+
+  function automatic bit axi_outputs_forced_low(int edge_number);
+    if (axi_low_edge < 0)
+      return 1'b0;
+    if (edge_number < axi_low_edge + 3)
+      return 1'b0;
+    return axi_in_reset || edge_number <= axi_high_edge + 4;
+  endfunction
+
+  bit verbose;
+
+  always @(negedge clk) begin
+    s_edge = s_edge + 1;
+    if (verbose && ((core_low_edge >= 0 && s_edge - core_low_edge < 5) || (core_high_edge >= 0 && s_edge - core_high_edge < 6)
+                    || (axi_low_edge >= 0 && s_edge - axi_low_edge < 7) || (axi_high_edge >= 0 && s_edge - axi_high_edge < 8)))
+      $display("edge %0d: rst_n %b key_ready %b res_valid %b aresetn %b awready %b wready %b arready %b bvalid %b rvalid %b",
+               s_edge, rst_n, key_ready, res_valid, aresetn, s_axi_awready, s_axi_wready, s_axi_arready,
+               s_axi_bvalid, s_axi_rvalid);
+    s_key_ready = key_ready;
+    s_res_valid = res_valid;
+    s_res_tag = res_tag;
+    s_res_next_hop = res_next_hop;
+    s_res_drop = res_drop;
+    s_res_error = res_error;
+    s_res_redirected = res_redirected;
+    s_awready = s_axi_awready;
+    s_wready = s_axi_wready;
+    s_bresp = s_axi_bresp;
+    s_bvalid = s_axi_bvalid;
+    s_arready = s_axi_arready;
+    s_rdata = s_axi_rdata;
+    s_rresp = s_axi_rresp;
+    s_rvalid = s_axi_rvalid;
+    s_rst_n = rst_n;
+    s_aresetn = aresetn;
+
+    // reset edges, settled before the rising edge so that every process sees them alike
+    if (s_rst_n === 1'b0 && !core_in_reset) begin
+      core_in_reset = 1'b1;
+      core_low_edge = s_edge;
+      if (verbose)
+        $display("rst_n first sampled low at edge %0d", s_edge);
+    end else if (s_rst_n === 1'b1 && core_in_reset) begin
+      core_in_reset = 1'b0;
+      core_high_edge = s_edge;
+      if (core_low_edge < 0)
+        core_low_edge = 0;
+      if (verbose)
+        $display("rst_n first sampled high at edge %0d", s_edge);
+    end
+    if (!aclk) begin
+      if (s_aresetn === 1'b0 && !axi_in_reset) begin
+        axi_in_reset = 1'b1;
+        axi_low_edge = s_edge;
+        if (op_open)
+          op.orphan = 1'b1;
+        if (verbose)
+          $display("aresetn first sampled low at edge %0d", s_edge);
+      end else if (s_aresetn === 1'b1 && axi_in_reset) begin
+        axi_in_reset = 1'b0;
+        axi_high_edge = s_edge;
+        if (axi_low_edge < 0)
+          axi_low_edge = 0;
+        checks_axi = 1'b1;
+        if (verbose)
+          $display("aresetn first sampled high at edge %0d", s_edge);
+      end
+    end
+
+    // target outputs while the AXI domain is in reset
+    if (checks_axi && axi_outputs_forced_low(s_edge))
+      if (s_awready || s_wready || s_arready || s_bvalid || s_rvalid)
+        fail("AXI target ready or valid high while its domain is in reset");
+
+    // responses only for accepted requests, held until taken
+    if (checks_axi && !axi_outputs_forced_low(s_edge)) begin
+      if (s_bvalid !== 1'b0 && writes_open == 0)
+        fail("write response with no write outstanding");
+      if (s_rvalid !== 1'b0 && reads_open == 0)
+        fail("read data with no read outstanding");
+      if (held_b && (s_bvalid !== 1'b1 || s_bresp !== held_bresp))
+        fail("write response changed before it was taken");
+      if (held_r && (s_rvalid !== 1'b1 || s_rresp !== held_rresp || s_rdata !== held_rdata))
+        fail("read data changed before it was taken");
+    end
+  end
+
+  // key source
+
+  typedef struct {
+    logic [9:0] vrf;
+    logic [31:0] addr;
+  } key_t;
+
+  key_t key_queue[$];
+  bit key_stream;
+  int key_idle_percent;
+  bit keys_enabled;
+  logic [9:0] vrf_pool[$];
+  logic [31:0] addr_pool[$];
+  logic [7:0] next_tag;
+  bit tag_busy[256];
+
+  function automatic key_t random_key();
+    key_t k;
+    k.vrf = vrf_pool[$urandom_range(vrf_pool.size() - 1)];
+    case ($urandom_range(3))
+      0: k.addr = $urandom;
+      default: begin
+        k.addr = addr_pool[$urandom_range(addr_pool.size() - 1)];
+        case ($urandom_range(3))
+          0: k.addr = k.addr - 1;
+          1: k.addr = k.addr + 1;
+          default: ;
+        endcase
+      end
+    endcase
+    return k;
+  endfunction
+
+  // scoreboard
+
+  typedef struct {
+    logic [7:0] tag;
+    logic [9:0] vrf;
+    logic [31:0] addr;
+    int accepted;
+    int due;
+    bit leak;
+    pass_t first;
+    outcome_t expected;
+  } flight_t;
+
+  flight_t flight[$];
+  int accepted_count;
+  int result_count;
+  int redirect_count;
+  int discarded_count;
+  int latency_max;
+  int redirect_latency_max;
+  int kind_seen[8];
+
+  // measured window
+  bit window_on;
+  int window_cycles;
+  int window_keys;
+  int window_redirects;
+  int window_maintenance;
+  int lost_slots;
+  realtime window_start_ns;
+  realtime window_end_ns;
+
+  // maintenance operation in flight, for slot accounting
+  typedef struct {
+    int kind;
+    int mem;
+    int addr;
+    bit inject;
+    int leaf;
+    update_t plan;
+    int slots;
+    int last_read;
+    bit writes_skipped;
+    bit orphan;
+    bit aborted;
+    bit applied;
+    word_t old_value[9];
+    word_t old_known[9];
+    logic [3:0] old_bad[9];
+    bit old_held[9];
+  } op_t;
+
+  op_t op;
+  bit op_open;
+
+  initial begin
+    op_open = 1'b0;
+    key_stream = 1'b0;
+    key_idle_percent = 0;
+    keys_enabled = 1'b1;
+    next_tag = 8'd0;
+    accepted_count = 0;
+    result_count = 0;
+    redirect_count = 0;
+    discarded_count = 0;
+    latency_max = 0;
+    redirect_latency_max = 0;
+    window_on = 1'b0;
+    window_cycles = 0;
+    window_keys = 0;
+    window_redirects = 0;
+    window_maintenance = 0;
+    lost_slots = 0;
+    foreach (tag_busy[i])
+      tag_busy[i] = 1'b0;
+    foreach (kind_seen[i])
+      kind_seen[i] = 0;
+  end
+
+  function automatic bit core_forced_low(int edge_number);
+    if (core_low_edge < 0 || edge_number < core_low_edge + 2)
+      return 1'b0;
+    return core_in_reset || edge_number <= core_high_edge + 2;
+  endfunction
+
+  function automatic void lost_slot(string why);
+    fail($sformatf("key_ready low with no redirect or maintenance slot due (%s)", why));
+    if (window_on && key_valid)
+      lost_slots++;
+  endfunction
+
+  function automatic int op_words(int leaf, int index);
+    return index == 0 ? leaf : 8 * leaf + index - 1;
+  endfunction
+
+  function automatic int op_mem(int index);
+    return index == 0 ? LEAF : RESULT;
+  endfunction
+
+  function automatic void maintenance_slot();
+    int edge_number = s_edge;
+    if (!op_open || op.kind == OP_NONE) begin
+      lost_slot("no maintenance operation outstanding");
+      return;
+    end
+    if (op.aborted) begin
+      lost_slot("operation abandoned by a core reset");
+      return;
+    end
+    op.slots++;
+    if (window_on)
+      window_maintenance++;
+    case (op.kind)
+      OP_WINDOW_WRITE: begin
+        if (op.slots > 1) begin
+          lost_slot("second slot for one window write");
+          return;
+        end
+        op.old_held[0] = model.holds(op.mem, op.addr);
+        op.old_value[0] = model.get(op.mem, op.addr);
+        op.old_known[0] = model.get_known(op.mem, op.addr);
+        op.old_bad[0] = model.get_bad(op.mem, op.addr);
+        model.window_write(op.mem, op.addr, op.inject);
+        op.applied = 1'b1;
+      end
+      OP_WINDOW_READ: begin
+        if (op.slots > 1) begin
+          lost_slot("second slot for one window read");
+          return;
+        end
+        model.window_read(op.mem, op.addr);
+        op.applied = 1'b1;
+      end
+      OP_UPDATE: begin
+        if (op.slots <= 4) begin
+          if (op.slots == 4)
+            op.last_read = edge_number;
+        end else if (op.slots <= 8) begin
+          if (op.writes_skipped || edge_number != op.last_read + op.slots + 1) begin
+            lost_slot($sformatf("update slot %0d at %0d cycles after the last read slot",
+                                op.slots, edge_number - op.last_read));
+            return;
+          end
+          if (op.slots == 5 && op.plan.codes[0]) begin
+            for (int i = 0; i < 9; i++) begin
+              op.old_held[i] = model.holds(op_mem(i), op_words(op.leaf, i));
+              op.old_value[i] = model.get(op_mem(i), op_words(op.leaf, i));
+              op.old_known[i] = model.get_known(op_mem(i), op_words(op.leaf, i));
+              op.old_bad[i] = model.get_bad(op_mem(i), op_words(op.leaf, i));
+            end
+            model.apply_update(op.leaf, op.plan);
+            op.applied = 1'b1;
+          end
+        end else
+          lost_slot("more than eight slots for one update");
+      end
+      default: lost_slot("operation takes no slot");
+    endcase
+  endfunction
+
+  // a cycle in which the root slot is not a maintenance slot
+  function automatic void non_maintenance_cycle(bit key_slot);
+    int edge_number = s_edge;
+    if (!op_open || op.kind != OP_UPDATE || op.aborted)
+      return;
+    if (key_slot && op.slots >= 1 && op.slots <= 3)
+      fail("key slot inside the read window of an update");
+    if (op.slots >= 4 && op.slots < 8 && !op.writes_skipped) begin
+      if (edge_number == op.last_read + 6 && op.slots == 4 && !op.plan.codes[0])
+        op.writes_skipped = 1'b1;
+      else if (edge_number >= op.last_read + 6 && edge_number <= op.last_read + 9)
+        fail($sformatf("update write slot missing at %0d cycles after the last read slot",
+                       edge_number - op.last_read));
+    end
+  endfunction
+
+  function automatic void slot_check();
+    bit redirect = 1'b0;
+    for (int i = 0; i < flight.size(); i++)
+      if (flight[i].leak && flight[i].accepted + 9 == s_edge) begin
+        redirect = 1'b1;
+        flight[i].expected = model.second_pass(flight[i].first, flight[i].addr);
+        if (flight[i].expected.unknown)
+          fail($sformatf("bench: second pass of tag %0d reads a word the bench never wrote", flight[i].tag));
+      end
+    if (window_on)
+      window_cycles++;
+    if (core_forced_low(s_edge)) begin
+      if (s_key_ready !== 1'b0)
+        fail("key_ready high while the core is in reset");
+      return;
+    end
+    if (redirect) begin
+      redirect_count++;
+      if (window_on)
+        window_redirects++;
+      if (s_key_ready !== 1'b0)
+        fail("key_ready high in the slot of a redirect");
+      non_maintenance_cycle(1'b0);
+      return;
+    end
+    if (s_key_ready === 1'b0)
+      maintenance_slot();
+    else if (s_key_ready === 1'b1)
+      non_maintenance_cycle(1'b1);
+    else
+      fail("key_ready unknown");
+  endfunction
+
+  function automatic void accept_check();
+    flight_t f;
+    if (!(key_valid && s_key_ready === 1'b1))
+      return;
+    f.tag = key_tag;
+    f.vrf = key_vrf;
+    f.addr = key_addr;
+    f.accepted = s_edge;
+    f.first = model.first_pass(key_vrf, key_addr);
+    f.leak = f.first.leak;
+    f.expected = model.final_outcome(f.first, 1'b0);
+    f.due = s_edge + (f.leak ? 19 : 10);
+    if (f.first.unknown)
+      fail($sformatf("bench: key vrf %0d addr %h reads a word the bench never wrote", key_vrf, key_addr));
+    kind_seen[f.first.error ? 4 : (f.first.leak ? 2 : f.first.kind)]++;
+    flight.push_back(f);
+    accepted_count++;
+    if (window_on)
+      window_keys++;
+  endfunction
+
+  function automatic void result_check();
+    int found = -1;
+    for (int i = flight.size() - 1; i >= 0; i--)
+      if (flight[i].due < s_edge) begin
+        fail($sformatf("no result for tag %0d accepted at edge %0d (due at %0d)",
+                       flight[i].tag, flight[i].accepted, flight[i].due));
+        tag_busy[flight[i].tag] = 1'b0;
+        flight.delete(i);
+      end
+    if (s_res_valid === 1'b0)
+      return;
+    if (s_res_valid !== 1'b1) begin
+      fail("res_valid unknown");
+      return;
+    end
+    for (int i = 0; i < flight.size(); i++)
+      if (flight[i].tag == s_res_tag && found < 0)
+        found = i;
+    if (found < 0) begin
+      fail($sformatf("result for tag %0d with no key outstanding", s_res_tag));
+      return;
+    end
+    begin
+      flight_t f = flight[found];
+      outcome_t e = f.expected;
+      int latency = s_edge - f.accepted;
+      if (s_edge != f.due)
+        fail($sformatf("tag %0d accepted at edge %0d: result after %0d cycles, expected %0d",
+                       f.tag, f.accepted, latency, f.due - f.accepted));
+      if (s_res_drop !== e.drop || s_res_error !== e.error || s_res_redirected !== e.redirected
+          || s_res_next_hop !== (e.drop ? 16'h0 : e.next_hop))
+        fail($sformatf("tag %0d vrf %0d addr %h: seen drop %b error %b redirected %b hop %h, expected %b %b %b %h",
+                       f.tag, f.vrf, f.addr, s_res_drop, s_res_error, s_res_redirected, s_res_next_hop,
+                       e.drop, e.error, e.redirected, e.drop ? 16'h0 : e.next_hop));
+      if (f.leak)
+        redirect_latency_max = latency > redirect_latency_max ? latency : redirect_latency_max;
+      else
+        latency_max = latency > latency_max ? latency : latency_max;
+      if (e.error)
+        model.log_event(e.error_mem, e.error_addr);
+      tag_busy[f.tag] = 1'b0;
+      flight.delete(found);
+      result_count++;
+    end
+  endfunction
+
+  function automatic void track_core_reset();
+    if (core_low_edge >= 0 && s_edge == core_low_edge + 2 && core_high_edge < core_low_edge) begin
+      model.clear_log();
+      if (op_open)
+        op.aborted = 1'b1;
+    end
+    if (core_low_edge >= 0 && s_edge == core_low_edge + 2)
+      for (int i = flight.size() - 1; i >= 0; i--)
+        if (flight[i].due > s_edge) begin
+          discarded_count++;
+          tag_busy[flight[i].tag] = 1'b0;
+          flight.delete(i);
+        end
+    if (core_high_edge >= 0 && s_edge == core_high_edge)
+      checks_core = 1'b1;
+  endfunction
+
+  function automatic void track_axi_reset();
+    if (aclk_rise_time != $realtime)
+      return;
+    if (axi_low_edge >= 0 && s_edge == axi_low_edge + 4) begin
+      writes_open = 0;
+      reads_open = 0;
+      held_b = 1'b0;
+      held_r = 1'b0;
+    end
+  endfunction
+
+  function automatic void drive_key();
+    key_t k;
+    bit taken = key_valid && s_key_ready === 1'b1;
+    if (key_valid && !taken)
+      return;
+    if (keys_enabled && key_queue.size() > 0)
+      k = key_queue.pop_front();
+    else if (keys_enabled && key_stream && $urandom_range(99) >= key_idle_percent)
+      k = random_key();
+    else begin
+      key_valid <= 1'b0;
+      key_vrf <= 10'($urandom);
+      key_addr <= $urandom;
+      return;
+    end
+    while (tag_busy[next_tag])
+      next_tag++;
+    tag_busy[next_tag] = 1'b1;
+    key_valid <= 1'b1;
+    key_vrf <= k.vrf;
+    key_addr <= k.addr;
+    key_tag <= next_tag;
+    next_tag++;
+  endfunction
+
+  always @(posedge clk) begin
+    track_core_reset();
+    track_axi_reset();
+    if (checks_core) begin
+      slot_check();
+      accept_check();
+      result_check();
+    end else if (key_valid && s_key_ready === 1'b1)
+      tag_busy[key_tag] = 1'b0;
+    drive_key();
+    if (s_edge > max_edges) begin
+      $display("ERROR: watchdog expired at edge %0d in test %s", s_edge, test_name);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+  // AXI4-Lite master
+
+  int b_delay;
+  int r_delay;
+  int w_skew;
+  bit axi_abort;
+  int last_aw_edge;
+  int last_ar_edge;
+
+  initial begin
+    b_delay = 0;
+    r_delay = 0;
+    w_skew = 0;
+    axi_abort = 1'b0;
+    write_busy = 1'b0;
+    read_busy = 1'b0;
+    s_axi_awaddr = '0;
+    s_axi_awvalid = 1'b0;
+    s_axi_wdata = '0;
+    s_axi_wstrb = '0;
+    s_axi_wvalid = 1'b0;
+    s_axi_bready = 1'b0;
+    s_axi_araddr = '0;
+    s_axi_arvalid = 1'b0;
+    s_axi_rready = 1'b0;
+  end
+
+  task automatic aclk_align();
+    if (aclk_rise_time != $realtime)
+      @(posedge aclk);
+  endtask
+
+  bit write_busy;
+  bit read_busy;
+
+  task automatic axi_write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strobe,
+                           output logic [1:0] resp, output bit done);
+    while (write_busy)
+      @(posedge aclk);
+    write_busy = 1'b1;
+    axi_write_body(addr, data, strobe, resp, done);
+    write_busy = 1'b0;
+  endtask
+
+  task automatic axi_read(input logic [11:0] addr, output logic [31:0] data, output logic [1:0] resp,
+                          output bit done);
+    while (read_busy)
+      @(posedge aclk);
+    read_busy = 1'b1;
+    axi_read_body(addr, data, resp, done);
+    read_busy = 1'b0;
+  endtask
+
+  task automatic axi_write_body(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strobe,
+                                output logic [1:0] resp, output bit done);
+    bit address_done = 1'b0;
+    bit data_done = 1'b0;
+    int cycles = 0;
+    int waited = 0;
+    done = 1'b0;
+    resp = 2'bxx;
+    aclk_align();
+    if (axi_abort)
+      return;
+    if (w_skew >= 0) begin
+      s_axi_awaddr <= addr;
+      s_axi_awvalid <= 1'b1;
+    end
+    if (w_skew <= 0) begin
+      s_axi_wdata <= data;
+      s_axi_wstrb <= strobe;
+      s_axi_wvalid <= 1'b1;
+    end
+    while (!(address_done && data_done)) begin
+      @(posedge aclk);
+      cycles++;
+      if (axi_abort) begin
+        s_axi_awvalid <= 1'b0;
+        s_axi_wvalid <= 1'b0;
+        return;
+      end
+      if (cycles > 4000) begin
+        fail($sformatf("write to %h not accepted", addr));
+        return;
+      end
+      if (s_axi_awvalid && s_awready === 1'b1) begin
+        address_done = 1'b1;
+        last_aw_edge = s_edge;
+        s_axi_awvalid <= 1'b0;
+      end
+      if (s_axi_wvalid && s_wready === 1'b1) begin
+        data_done = 1'b1;
+        s_axi_wvalid <= 1'b0;
+      end
+      if (!address_done && !s_axi_awvalid && cycles >= w_skew) begin
+        s_axi_awaddr <= addr;
+        s_axi_awvalid <= 1'b1;
+      end
+      if (!data_done && !s_axi_wvalid && cycles >= -w_skew) begin
+        s_axi_wdata <= data;
+        s_axi_wstrb <= strobe;
+        s_axi_wvalid <= 1'b1;
+      end
+    end
+    writes_open++;
+    s_axi_bready <= (b_delay == 0);
+    cycles = 0;
+    forever begin
+      @(posedge aclk);
+      cycles++;
+      if (axi_abort) begin
+        s_axi_bready <= 1'b0;
+        return;
+      end
+      if (cycles > 4000) begin
+        fail($sformatf("no write response from %h", addr));
+        return;
+      end
+      if (s_axi_bready && s_bvalid === 1'b1) begin
+        resp = s_bresp;
+        s_axi_bready <= 1'b0;
+        writes_open--;
+        held_b = 1'b0;
+        done = 1'b1;
+        return;
+      end
+      if (s_bvalid === 1'b1) begin
+        held_b = 1'b1;
+        held_bresp = s_bresp;
+        waited++;
+        if (waited >= b_delay)
+          s_axi_bready <= 1'b1;
+      end
+    end
+  endtask
+
+  task automatic axi_read_body(input logic [11:0] addr, output logic [31:0] data, output logic [1:0] resp,
+                               output bit done);
+    int cycles = 0;
+    int waited = 0;
+    done = 1'b0;
+    data = 'x;
+    resp = 2'bxx;
+    aclk_align();
+    if (axi_abort)
+      return;
+    s_axi_araddr <= addr;
+    s_axi_arvalid <= 1'b1;
+    forever begin
+      @(posedge aclk);
+      cycles++;
+      if (axi_abort) begin
+        s_axi_arvalid <= 1'b0;
+        return;
+      end
+      if (cycles > 4000) begin
+        fail($sformatf("read of %h not accepted", addr));
+        return;
+      end
+      if (s_arready === 1'b1) begin
+        last_ar_edge = s_edge;
+        s_axi_arvalid <= 1'b0;
+        break;
+      end
+    end
+    reads_open++;
+    s_axi_rready <= (r_delay == 0);
+    cycles = 0;
+    forever begin
+      @(posedge aclk);
+      cycles++;
+      if (axi_abort) begin
+        s_axi_rready <= 1'b0;
+        return;
+      end
+      if (cycles > 4000) begin
+        fail($sformatf("no read data from %h", addr));
+        return;
+      end
+      if (s_axi_rready && s_rvalid === 1'b1) begin
+        data = s_rdata;
+        resp = s_rresp;
+        s_axi_rready <= 1'b0;
+        reads_open--;
+        held_r = 1'b0;
+        done = 1'b1;
+        return;
+      end
+      if (s_rvalid === 1'b1) begin
+        held_r = 1'b1;
+        held_rdata = s_rdata;
+        held_rresp = s_rresp;
+        waited++;
+        if (waited >= r_delay)
+          s_axi_rready <= 1'b1;
+      end
+    end
+  endtask
+
+  // register expectations
+
+  logic [31:0] scratch_value;
+  logic [31:0] endpoint_value;
+  logic [31:0] result_value;
+  int status_code;
+  bit any_response;
+
+  initial begin
+    scratch_value = '0;
+    endpoint_value = '0;
+    result_value = '0;
+    status_code = 0;
+    any_response = 1'b0;
+  end
+
+  function automatic logic [31:0] merge_bytes(logic [31:0] old_value, logic [31:0] data, logic [3:0] strobe);
+    for (int b = 0; b < 4; b++)
+      if (strobe[b])
+        old_value[8 * b +: 8] = data[8 * b +: 8];
+    return old_value;
+  endfunction
+
+  function automatic bit core_down();
+    return core_in_reset || s_edge < core_high_edge;
+  endfunction
+
+  function automatic bit stage_address(logic [11:0] addr, output int mem, output int chunk);
+    mem = (int'(addr) - 'h400) >> 7;
+    chunk = (int'(addr) >> 2) & 31;
+    return addr >= 12'h400 && mem <= 4 && chunk < chunk_count(mem);
+  endfunction
+
+  function automatic void open_op(int kind, int mem, int addr, bit inject, int leaf);
+    if (op_open && !op.orphan)
+      fail("bench: two maintenance operations at once");
+    op.plan = empty_update();
+    op.slots = 0;
+    op.last_read = 0;
+    op.writes_skipped = 1'b0;
+    op.orphan = 1'b0;
+    op.aborted = 1'b0;
+    op.applied = 1'b0;
+    op.kind = kind;
+    op.mem = mem;
+    op.addr = addr;
+    op.inject = inject;
+    op.leaf = leaf;
+    op_open = 1'b1;
+  endfunction
+
+  // words that a core reset may have left old or new
+  typedef struct {
+    int mem;
+    int addr;
+    bit old_held;
+    word_t old_value;
+    word_t old_known;
+    logic [3:0] old_bad;
+    word_t new_value;
+    word_t new_known;
+  } either_t;
+
+  either_t either[$];
+
+  function automatic void abandon_op();
+    if (!op.applied)
+      return;
+    if (op.kind == OP_WINDOW_WRITE) begin
+      either_t x;
+      x.mem = op.mem;
+      x.addr = op.addr;
+      x.old_held = op.old_held[0];
+      x.old_value = op.old_value[0];
+      x.old_known = op.old_known[0];
+      x.old_bad = op.old_bad[0];
+      x.new_value = model.get(op.mem, op.addr);
+      x.new_known = model.get_known(op.mem, op.addr);
+      either.push_back(x);
+      model.forget(op.mem, op.addr);
+    end else if (op.kind == OP_UPDATE)
+      for (int i = 0; i < 9; i++) begin
+        either_t x;
+        x.mem = op_mem(i);
+        x.addr = op_words(op.leaf, i);
+        x.old_held = op.old_held[i];
+        x.old_value = op.old_value[i];
+        x.old_known = op.old_known[i];
+        x.old_bad = op.old_bad[i];
+        x.new_value = model.get(x.mem, x.addr);
+        x.new_known = model.get_known(x.mem, x.addr);
+        either.push_back(x);
+        model.forget(x.mem, x.addr);
+      end
+    else if (op.kind == OP_WINDOW_READ)
+      model.stage_known[op.mem] = '0;
+  endfunction
+
+  // request servers: one process per channel pair, so the channel code exists once
+
+  typedef struct {
+    logic [11:0] addr;
+    logic [31:0] data;
+    logic [3:0] strobe;
+    bit raw;
+    int ticket;
+  } request_t;
+
+  request_t write_requests[$];
+  request_t read_requests[$];
+  int write_tickets;
+  int read_tickets;
+  int writes_served;
+  int reads_served;
+  logic [31:0] read_results[int];
+  event write_posted;
+  event read_posted;
+  event write_served;
+  event read_served;
+
+  initial begin
+    write_tickets = 0;
+    read_tickets = 0;
+    writes_served = 0;
+    reads_served = 0;
+  end
+
+  task automatic reg_write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strobe = 4'hf);
+    request_t r;
+    r.addr = addr;
+    r.data = data;
+    r.strobe = strobe;
+    r.raw = 1'b0;
+    r.ticket = ++write_tickets;
+    write_requests.push_back(r);
+    ->write_posted;
+    while (writes_served < r.ticket)
+      @(write_served);
+  endtask
+
+  task automatic post_read(input logic [11:0] addr, input bit raw, output logic [31:0] data);
+    request_t r;
+    r.addr = addr;
+    r.data = '0;
+    r.strobe = '0;
+    r.raw = raw;
+    r.ticket = ++read_tickets;
+    read_requests.push_back(r);
+    ->read_posted;
+    while (reads_served < r.ticket)
+      @(read_served);
+    data = read_results[r.ticket];
+    read_results.delete(r.ticket);
+  endtask
+
+  task automatic reg_read(input logic [11:0] addr, output logic [31:0] data);
+    post_read(addr, 1'b0, data);
+  endtask
+
+  // the value only, with no check
+  task automatic peek(input logic [11:0] addr, output logic [31:0] data);
+    post_read(addr, 1'b1, data);
+  endtask
+
+  task automatic read_status_code(output int code);
+    logic [31:0] data;
+    peek(STATUS, data);
+    code = data[10:8];
+  endtask
+
+  initial begin
+    request_t r;
+    forever begin
+      while (write_requests.size() == 0)
+        @(write_posted);
+      r = write_requests.pop_front();
+      serve_write(r.addr, r.data, r.strobe);
+      writes_served = r.ticket;
+      ->write_served;
+    end
+  end
+
+  initial begin
+    request_t r;
+    logic [31:0] data;
+    forever begin
+      while (read_requests.size() == 0)
+        @(read_posted);
+      r = read_requests.pop_front();
+      serve_read(r.addr, r.raw, data);
+      read_results[r.ticket] = data;
+      reads_served = r.ticket;
+      ->read_served;
+    end
+  end
+
+  task automatic serve_write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strobe);
+    logic [1:0] resp;
+    logic [1:0] expect_resp = OKAY;
+    bit done;
+    bit down = core_down();
+    bit any = any_response;
+    int mem;
+    int chunk;
+    int kind = OP_NONE;
+    logic [11:0] offset = {addr[11:2], 2'b00};
+
+    if (offset == UPDATE) begin
+      if (strobe != 4'hf || down)
+        expect_resp = SLVERR;
+      else begin
+        open_op(OP_UPDATE, LEAF, 0, 1'b0, data[8:0]);
+        op.plan = model.plan_update(data[8:0], data[16], endpoint_value, result_value[17:0]);
+        if (op.plan.unknown)
+          fail($sformatf("bench: update of leaf %0d whose words the bench never wrote", data[8:0]));
+        expect_resp = op.plan.codes == 8'h01 ? OKAY : SLVERR;
+        kind = OP_UPDATE;
+      end
+    end else if (offset == WINDOW) begin
+      if (strobe != 4'hf || data[2:0] > 4 || down)
+        expect_resp = SLVERR;
+      else begin
+        open_op(data[8] ? OP_WINDOW_WRITE : OP_WINDOW_READ, data[2:0], data[27:16], data[9], 0);
+        kind = op.kind;
+      end
+    end else if (offset >= 12'h400) begin
+      if (!stage_address(offset, mem, chunk) || down)
+        expect_resp = SLVERR;
+    end else if (offset == ERRCLEAR) begin
+      if (down)
+        expect_resp = SLVERR;
+    end else if (!(offset inside {ID, SCRATCH, STATUS, ENDPOINT, RESULT_REG, ERRLOG, ERRCOUNT}))
+      expect_resp = SLVERR;
+
+    axi_write(addr, data, strobe, resp, done);
+
+    if (!done) begin
+      if (kind != OP_NONE)
+        op.orphan = 1'b1;
+      return;
+    end
+    if (!any && resp !== expect_resp)
+      fail($sformatf("write %h to %h strobe %h: response %b, expected %b", data, addr, strobe, resp, expect_resp));
+
+    if (kind != OP_NONE) begin
+      if (resp === SLVERR && kind != OP_UPDATE)
+        abandon_op();
+      else if (kind == OP_UPDATE && resp === SLVERR && (op.plan.codes[0] || down || any))
+        abandon_op();
+      else if (kind != OP_UPDATE && op.slots != 1)
+        fail($sformatf("window access took %0d slots", op.slots));
+      else if (kind == OP_UPDATE && op.plan.codes[0] && op.slots != 8)
+        fail($sformatf("update took %0d slots", op.slots));
+      else if (kind == OP_UPDATE && !op.plan.codes[0] && op.slots != 4 && op.slots != 8)
+        fail($sformatf("failed update took %0d slots", op.slots));
+    end
+    if (kind == OP_UPDATE) begin
+      int code;
+      read_status_code(code);
+      if (resp === OKAY)
+        status_code = 0;
+      else if (op.applied || op.plan.codes[0] || any) begin
+        if (code != 5)
+          fail($sformatf("update abandoned by a core reset: status code %0d, expected 5", code));
+        status_code = code;
+      end else begin
+        if (!op.plan.codes[code])
+          fail($sformatf("update of leaf %0d: status code %0d, expected one of %b", op.leaf, code, op.plan.codes));
+        status_code = code;
+        if (code == 4)
+          model.log_event(op.plan.error_mem, op.plan.error_addr);
+      end
+      if (code != status_code)
+        fail($sformatf("status code %0d, expected %0d", code, status_code));
+    end
+    if (kind != OP_NONE)
+      op_open = 1'b0;
+
+    if (resp !== OKAY)
+      return;
+    case (offset)
+      SCRATCH: scratch_value = merge_bytes(scratch_value, data, strobe);
+      ENDPOINT: endpoint_value = merge_bytes(endpoint_value, data, strobe);
+      RESULT_REG: result_value = merge_bytes(result_value, data, strobe) & 32'h3ffff;
+      ERRCLEAR: model.clear_log();
+      default:
+        if (offset >= 12'h400 && stage_address(offset, mem, chunk))
+          model.stage_write(mem, chunk, data, strobe);
+    endcase
+  endtask
+
+  task automatic serve_read(input logic [11:0] addr, input bit raw, output logic [31:0] data);
+    logic [1:0] resp;
+    logic [1:0] expect_resp = OKAY;
+    logic [31:0] expect_data = '0;
+    logic [31:0] mask = '1;
+    bit done;
+    bit down = core_down();
+    int mem;
+    int chunk;
+    logic [11:0] offset = {addr[11:2], 2'b00};
+
+    axi_read(addr, data, resp, done);
+    if (!done)
+      return;
+    case (offset)
+      ID: expect_data = 32'h4c50_4d00 + model.top_keys;
+      SCRATCH: expect_data = scratch_value;
+      STATUS: begin
+        expect_data = {21'b0, 3'(status_code), 7'b0, down};
+        mask = 32'h0000_0701;
+      end
+      ENDPOINT: expect_data = endpoint_value;
+      RESULT_REG: expect_data = result_value;
+      UPDATE, WINDOW, ERRCLEAR: begin
+        expect_data = '0;
+        if (down)
+          expect_resp = SLVERR;
+      end
+      ERRLOG: begin
+        expect_data = model.errlog_word();
+        mask = model.errlog_mask();
+        if (down)
+          expect_resp = SLVERR;
+      end
+      ERRCOUNT: begin
+        expect_data = model.log_count;
+        mask = 32'h0000_ffff;
+        if (down)
+          expect_resp = SLVERR;
+      end
+      default:
+        if (offset >= 12'h400 && stage_address(offset, mem, chunk)) begin
+          model.stage_read(mem, chunk, expect_data, mask);
+          if (down)
+            expect_resp = SLVERR;
+        end else
+          expect_resp = SLVERR;
+    endcase
+    if (any_response || raw)
+      return;
+    if (resp !== expect_resp)
+      fail($sformatf("read of %h: response %b, expected %b", addr, resp, expect_resp));
+    else if (resp === OKAY && ((data ^ expect_data) & mask) != 0)
+      fail($sformatf("read of %h: %h, expected %h (mask %h)", addr, data, expect_data, mask));
+  endtask
+
+  task automatic check_reg(input logic [11:0] addr);
+    logic [31:0] data;
+    reg_read(addr, data);
+  endtask
+
+  // memory access through the window
+
+  function automatic logic [31:0] window_command(int mem, int addr, bit write, bit inject);
+    logic [31:0] command = '0;
+    command[2:0] = mem[2:0];
+    command[8] = write;
+    command[9] = inject;
+    command[27:16] = addr[11:0];
+    return command;
+  endfunction
+
+  function automatic logic [11:0] stage_offset(int mem, int chunk);
+    return 12'(12'h400 + 12'h80 * mem + 4 * chunk);
+  endfunction
+
+  typedef struct {
+    int kind;
+    int mem;
+    int addr;
+    word_t word;
+    bit inject;
+    int ticket;
+  } job_t;
+
+  job_t jobs[$];
+  int job_tickets;
+  int jobs_served;
+  word_t job_results[int];
+  event job_posted;
+  event job_served;
+
+  task automatic post_job(int kind, int mem, int addr, word_t word, bit inject, output word_t result);
+    job_t j;
+    j.kind = kind;
+    j.mem = mem;
+    j.addr = addr;
+    j.word = word;
+    j.inject = inject;
+    j.ticket = ++job_tickets;
+    jobs.push_back(j);
+    ->job_posted;
+    while (jobs_served < j.ticket)
+      @(job_served);
+    result = job_results[j.ticket];
+    job_results.delete(j.ticket);
+  endtask
+
+  task automatic load_word(int mem, int addr, word_t word, bit inject = 1'b0);
+    word_t result;
+    post_job(0, mem, addr, word, inject, result);
+  endtask
+
+  // window read, then every chunk of the staging register against the model
+  task automatic check_word(int mem, int addr);
+    word_t result;
+    post_job(1, mem, addr, '0, 1'b0, result);
+  endtask
+
+  task automatic read_word(int mem, int addr, output word_t word);
+    post_job(2, mem, addr, '0, 1'b0, word);
+  endtask
+
+  initial begin
+    job_t j;
+    word_t result;
+    job_tickets = 0;
+    jobs_served = 0;
+    forever begin
+      while (jobs.size() == 0)
+        @(job_posted);
+      j = jobs.pop_front();
+      result = '0;
+      case (j.kind)
+        0: do_load_word(j.mem, j.addr, j.word, j.inject);
+        1: do_check_word(j.mem, j.addr);
+        default: do_read_word(j.mem, j.addr, result);
+      endcase
+      job_results[j.ticket] = result;
+      jobs_served = j.ticket;
+      ->job_served;
+    end
+  end
+
+  task automatic do_load_word(int mem, int addr, word_t word, bit inject);
+    for (int c = 0; c < chunk_count(mem); c++) begin
+      logic [31:0] data;
+      logic [31:0] have;
+      logic [31:0] mask;
+      data = word[32 * c +: 32];
+      model.stage_read(mem, c, have, mask);
+      if (mask != '1 || have != data)
+        reg_write(stage_offset(mem, c), data);
+    end
+    reg_write(WINDOW, window_command(mem, addr, 1'b1, inject));
+  endtask
+
+  task automatic do_check_word(int mem, int addr);
+    reg_write(WINDOW, window_command(mem, addr, 1'b0, 1'b0));
+    for (int c = 0; c < chunk_count(mem); c++)
+      check_reg(stage_offset(mem, c));
+  endtask
+
+  task automatic do_read_word(int mem, int addr, output word_t word);
+    logic [31:0] data;
+    word = '0;
+    reg_write(WINDOW, window_command(mem, addr, 1'b0, 1'b0));
+    for (int c = 0; c < chunk_count(mem); c++) begin
+      reg_read(stage_offset(mem, c), data);
+      word[32 * c +: 32] = data;
+    end
+    word &= width_mask(mem);
+  endtask
+
+  // words left old or new by a core reset: each must be one of the two
+  task automatic settle_either();
+    while (either.size() > 0) begin
+      either_t x = either.pop_front();
+      word_t seen;
+      bit old_match;
+      bit new_match;
+      read_word(x.mem, x.addr, seen);
+      old_match = x.old_held && ((seen ^ x.old_value) & x.old_known) == 0;
+      new_match = ((seen ^ x.new_value) & x.new_known) == 0;
+      if (!x.old_held)
+        old_match = 1'b1;
+      if (!old_match && !new_match)
+        fail($sformatf("memory %0d word %0d is neither its old nor its new value after a core reset", x.mem, x.addr));
+      model.put(x.mem, x.addr, seen, width_mask(x.mem), parity_errors(x.mem, seen));
+    end
+  endtask
+
+  task automatic run_update(int leaf, bit remove, logic [31:0] endpoint, logic [17:0] result = 18'h0);
+    logic [31:0] command = '0;
+    if (endpoint_value != endpoint)
+      reg_write(ENDPOINT, endpoint);
+    if (!remove && result_value[17:0] != result)
+      reg_write(RESULT_REG, {14'b0, result});
+    command[8:0] = leaf[8:0];
+    command[16] = remove;
+    reg_write(UPDATE, command);
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic drain();
+    int quiet = 0;
+    keys_enabled = 1'b0;
+    while (quiet < 30) begin
+      @(posedge clk);
+      quiet = (flight.size() == 0 && !key_valid) ? quiet + 1 : 0;
+    end
+    keys_enabled = 1'b1;
+  endtask
+
+  // resets
+
+  // reset pins change a quarter period after the edge, because Verilator
+  // lets the synchronizer take a nonblocking write made by a task at that edge
+  task automatic core_reset(int cycles);
+    @(posedge clk);
+    rst_n <= #(period_ns / 4.0) 1'b0;
+    repeat (cycles) @(posedge clk);
+    rst_n <= #(period_ns / 4.0) 1'b1;
+  endtask
+
+  task automatic axi_reset(int cycles);
+    aclk_align();
+    aresetn <= #(period_ns / 4.0) 1'b0;
+    axi_abort = 1'b1;
+    s_axi_awvalid <= 1'b0;
+    s_axi_wvalid <= 1'b0;
+    s_axi_arvalid <= 1'b0;
+    s_axi_bready <= 1'b0;
+    s_axi_rready <= 1'b0;
+    repeat (cycles) @(posedge aclk);
+    aresetn <= #(period_ns / 4.0) 1'b1;
+    scratch_value = '0;
+    endpoint_value = '0;
+    result_value = '0;
+    status_code = 0;
+    @(posedge aclk);
+    axi_abort = 1'b0;
+  endtask
+
+  // tree
+
+  int leaf_set[$];
+  int update_leaves[$];
+
+  function automatic key_list_t sorted_keys(int count);
+    key_list_t keys;
+    while (keys.size() < count) begin
+      logic [31:0] k = $urandom;
+      bit seen = 1'b0;
+      if ($urandom_range(9) == 0)
+        k = $urandom_range(1) ? 32'h0 : 32'hffff_ffff;
+      foreach (keys[i])
+        if (keys[i] == k)
+          seen = 1'b1;
+      if (!seen)
+        keys.push_back(k);
+    end
+    keys.sort();
+    return keys;
+  endfunction
+
+  function automatic logic [18:0] random_half();
+    int pick = $urandom_range(99);
+    if (pick < 64)
+      return result_half(1, $urandom_range(16'hffff));
+    if (pick < 74)
+      return result_half(0, $urandom_range(16'hffff));
+    if (pick < 94)
+      return result_half(2, int'($urandom_range(63) << 10) | int'(vrf_pool[$urandom_range(vrf_pool.size() - 1)]));
+    return result_half(3, $urandom_range(16'hffff));
+  endfunction
+
+  task automatic load_leaf(int leaf, int count, bit all_words);
+    key_list_t keys = sorted_keys(count);
+    foreach (keys[i])
+      addr_pool.push_back(keys[i]);
+    load_word(LEAF, leaf, leaf_node(keys, count));
+    for (int k = 0; k < 8; k++)
+      if (all_words || 2 * k <= count)
+        load_word(RESULT, 8 * leaf + k, result_word(random_half(), random_half()));
+  endtask
+
+  task automatic load_middle(int node, int count, int base);
+    key_list_t keys = sorted_keys(count);
+    foreach (keys[i])
+      addr_pool.push_back(keys[i]);
+    load_word(MIDDLE, node, middle_node(keys, count, base));
+  endtask
+
+  task automatic build_tree();
+    int bases[5] = '{510, 20, 44, 60, 300};
+    key_list_t top_keys;
+
+    vrf_pool = '{0, 1, 2, 3, 4, 5, 6, 7, 512, 513, 514, 515, 1020, 1021, 1022, 1023};
+    addr_pool = '{32'h0, 32'hffff_ffff, 32'h8000_0000};
+    leaf_set = '{0, 1, 7, 20, 21, 22, 23, 44, 45, 46, 47, 300, 301, 302, 303, 510, 511};
+    for (int n = 60; n <= 75; n++)
+      leaf_set.push_back(n);
+    update_leaves = '{7, 300, 511};
+
+    // root rows
+    load_word(ROOT, 0, root_row(root_entry(1, 1, 100), root_entry(1, 2, 300),
+                                root_entry(1, 2, 7), root_entry(1, 1, 255)));
+    load_word(ROOT, 1, root_row(root_entry(0, 0, 0), root_entry(1, 0, 0),
+                                root_entry(1, 0, 63), root_entry(1, 3, 5)));
+    load_word(ROOT, 128, root_row(root_entry(1, 2, 510), root_entry(1, 0, 63),
+                                  root_entry(0, 2, 3), root_entry(1, 2, 511)));
+    load_word(ROOT, 255, root_row(root_entry(1, 0, 0), root_entry(1, 2, 511),
+                                  root_entry(1, 1, 17), root_entry(0, 1, 17)));
+
+    // top level: node 0 with a full key set and wrapping children, node 63 with the extreme keys
+    top_keys = sorted_keys(31);
+    foreach (top_keys[i])
+      addr_pool.push_back(top_keys[i]);
+    load_word(TOP, 0, top_node(top_keys, 31, 240));
+    top_keys = '{32'h0, 32'h8000_0000, 32'hffff_ffff};
+    load_word(TOP, 63, top_node(top_keys, 3, 100));
+
+    // middle level
+    for (int i = 0; i < 32; i++) begin
+      int base = bases[$urandom_range(4)];
+      load_middle((240 + i) % 256, base == 60 ? $urandom_range(15) : $urandom_range(3), base);
+    end
+    for (int i = 100; i <= 103; i++)
+      load_middle(i, $urandom_range(3), bases[$urandom_range(4)]);
+    load_middle(17, 15, 60);
+
+    // leaves and their results
+    foreach (leaf_set[i]) begin
+      int leaf = leaf_set[i];
+      bit all_words = 1'b0;
+      foreach (update_leaves[j])
+        if (update_leaves[j] == leaf)
+          all_words = 1'b1;
+      load_leaf(leaf, leaf == 510 ? 2 : $urandom_range(15), all_words);
+    end
+
+    // leaf 510 leaks everywhere, so keys that reach it in a second pass leak twice
+    for (int k = 0; k < 2; k++)
+      load_word(RESULT, 8 * 510 + k, result_word(result_half(2, 5), result_half(2, 1021)));
+  endtask
+
+  // bring-up
+
+  task automatic start();
+    logic [31:0] id;
+    logic [1:0] resp;
+    bit done;
+    model = new();
+    max_edges = 400000;
+    rst_n = 1'b0;
+    aresetn = 1'b0;
+    key_valid = 1'b0;
+    key_vrf = '0;
+    key_addr = '0;
+    key_tag = '0;
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    scan_in = '0;
+    repeat (12) @(posedge clk);
+    rst_n <= #(period_ns / 4.0) 1'b1;
+    aresetn <= #(period_ns / 4.0) 1'b1;
+    repeat (6) @(posedge aclk);
+    peek(ID, id);
+    if (id[31:8] != 24'h4c504d || id[7:0] < 15 || id[7:0] > 31)
+      fail($sformatf("ID reads %h", id));
+    else
+      model.top_keys = id[7:0];
+  endtask
+
+  task automatic finish();
+    drain();
+    if (flight.size() != 0)
+      fail($sformatf("%0d keys without a result at the end", flight.size()));
+    $display("keys accepted %0d, results %0d, redirects %0d, discarded by reset %0d",
+             accepted_count, result_count, redirect_count, discarded_count);
+    if (accepted_count > 0) begin
+      $display("FIGURE latency %0d", latency_max);
+      $display("FIGURE redirect_latency %0d", redirect_latency_max);
+    end
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", errors);
+    $finish;
+  endtask
+
+  // test helpers
+
+  function automatic key_list_t leaf_keys(int leaf);
+    key_list_t keys;
+    word_t payload = word_to_payload(model.get(LEAF, leaf), 2);
+    int count = node_count(LEAF, payload, model.top_keys);
+    for (int i = 0; i < count; i++)
+      keys.push_back(payload[32 * i +: 32]);
+    return keys;
+  endfunction
+
+  // a random key whose first pass matches: 0 no leak, 1 one leak, 2 two leaks, 3 leaf given, 4 result word given
+  function automatic bit find_key(int want, int target, output key_t k);
+    for (int tries = 0; tries < 20000; tries++) begin
+      pass_t p;
+      k = random_key();
+      p = model.first_pass(k.vrf, k.addr);
+      if (p.unknown || p.error)
+        continue;
+      case (want)
+        0: if (!p.leak) return 1'b1;
+        1, 2: if (p.leak && !p.carried) begin
+          pass_t q = model.run_pass(p.peer, k.addr);
+          if (!q.unknown && !q.error && !q.carried && q.leak == (want == 2))
+            return 1'b1;
+        end
+        3: if (p.leaf == target) return 1'b1;
+        4: if (p.result_addr == target) return 1'b1;
+        5: if (p.leak && !p.carried && p.leaf == target) return 1'b1;
+        6: if (!p.leak && p.leaf == target) return 1'b1;
+        default: ;
+      endcase
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic key_t key_of(int want, int target = 0);
+    key_t k;
+    if (!find_key(want, target, k))
+      fail($sformatf("bench: no key of kind %0d for %0d in the tree", want, target));
+    return k;
+  endfunction
+
+  task automatic send_keys(key_t keys[$]);
+    foreach (keys[i])
+      key_queue.push_back(keys[i]);
+    while (key_queue.size() > 0)
+      @(posedge clk);
+  endtask
+
+  task automatic errlog_check();
+    check_reg(ERRLOG);
+    check_reg(ERRCOUNT);
+  endtask
+
+  task automatic clear_errors();
+    reg_write(ERRCLEAR, 32'h1);
+    errlog_check();
+  endtask
+
+  task automatic wait_slots(int slots);
+    int limit = 0;
+    while (!(op_open && op.slots >= slots) && limit < 3000) begin
+      @(posedge clk);
+      limit++;
+    end
+  endtask
+
+  // workload
+
+  bit workload_running;
+
+  task automatic workload_maintenance();
+    while (workload_running) begin
+      int leaf = update_leaves[$urandom_range(update_leaves.size() - 1)];
+      key_list_t keys = leaf_keys(leaf);
+      wait_cycles($urandom_range(40, 160));
+      if (!workload_running)
+        break;
+      case ($urandom_range(3))
+        0, 1: begin
+          if (keys.size() >= 12 || (keys.size() > 0 && $urandom_range(1)))
+            run_update(leaf, 1'b1, keys[$urandom_range(keys.size() - 1)]);
+          else begin
+            logic [31:0] endpoint = $urandom;
+            addr_pool.push_back(endpoint);
+            run_update(leaf, 1'b0, endpoint, {2'd1, 16'($urandom)});
+          end
+        end
+        2: begin
+          int word = 8 * leaf + $urandom_range(7);
+          load_word(RESULT, word, result_word(random_half(), random_half()));
+        end
+        default:
+          load_word(ROOT, 128, root_row(root_entry(1, 2, 510), root_entry(1, 0, 63),
+                                        root_entry($urandom_range(1), 2, 7), root_entry(1, 2, 511)));
+      endcase
+    end
+  endtask
+
+  task automatic test_workload();
+    build_tree();
+    key_stream = 1'b1;
+    key_idle_percent = 0;
+    wait_cycles(40);
+    window_on = 1'b1;
+    window_start_ns = $realtime;
+    workload_running = 1'b1;
+    fork
+      workload_maintenance();
+      begin
+        wait_cycles(6000);
+        workload_running = 1'b0;
+      end
+    join
+    window_on = 1'b0;
+    window_end_ns = $realtime;
+    key_stream = 1'b0;
+    $display("window: %0d cycles, %0d keys, %0d redirects, %0d maintenance slots",
+             window_cycles, window_keys, window_redirects, window_maintenance);
+    if (window_keys + window_redirects + window_maintenance != window_cycles)
+      fail("root slots in the window do not add up to its cycles");
+    $display("FIGURE lost_slots %0d", lost_slots);
+    $display("FIGURE window_start_ns %0d", int'(window_start_ns));
+    $display("FIGURE window_end_ns %0d", int'(window_end_ns));
+  endtask
+
+  // basic
+
+  task automatic test_basic();
+    key_t keys[$];
+    build_tree();
+    foreach (vrf_pool[i]) begin
+      keys.push_back(key_t'{vrf_pool[i], 32'h0});
+      keys.push_back(key_t'{vrf_pool[i], 32'hffff_ffff});
+      for (int j = 0; j < 12; j++)
+        keys.push_back(key_t'{vrf_pool[i], addr_pool[$urandom_range(addr_pool.size() - 1)]});
+    end
+    send_keys(keys);
+    drain();
+    key_stream = 1'b1;
+    key_idle_percent = 30;
+    wait_cycles(2500);
+    key_stream = 1'b0;
+    drain();
+    for (int kind = 0; kind < 4; kind++)
+      if (kind_seen[kind] == 0)
+        fail($sformatf("basic: no lookup ended in result kind %0d", kind));
+  endtask
+
+  // redirect
+
+  task automatic test_redirect();
+    key_t keys[$];
+    build_tree();
+
+    // back-to-back leaks, then one more key
+    for (int i = 0; i < 12; i++)
+      keys.push_back(key_of(1));
+    keys.push_back(key_of(0));
+    send_keys(keys);
+    drain();
+
+    // exactly nine leaks fill the redirect distance
+    keys = {};
+    for (int i = 0; i < 9; i++)
+      keys.push_back(key_of(1));
+    keys.push_back(key_of(0));
+    keys.push_back(key_of(0));
+    send_keys(keys);
+    drain();
+
+    // second leaks
+    keys = {};
+    for (int i = 0; i < 6; i++)
+      keys.push_back(key_of(2));
+    keys.push_back(key_of(0));
+    send_keys(keys);
+    drain();
+
+    // leaks and plain keys mixed back to back
+    keys = {};
+    for (int i = 0; i < 600; i++)
+      keys.push_back(key_of($urandom_range(3) == 0 ? 0 : ($urandom_range(4) == 0 ? 2 : 1)));
+    send_keys(keys);
+    drain();
+  endtask
+
+  // window
+
+  function automatic word_t random_word(int mem);
+    word_t word;
+    for (int i = 0; i < 32; i++)
+      word[32 * i +: 32] = $urandom;
+    return word & width_mask(mem);
+  endfunction
+
+  task automatic test_window();
+    int addresses[5][4] = '{'{0, 255, 77, 128}, '{0, 63, 31, 1}, '{0, 255, 128, 7},
+                            '{0, 255, 256, 511}, '{0, 1, 4094, 4095}};
+    build_tree();
+
+    // rewrites in place while keys run
+    key_stream = 1'b1;
+    key_idle_percent = 10;
+    for (int round = 0; round < 6; round++) begin
+      load_word(ROOT, 0, root_row(root_entry(1, 1, 100), root_entry(1, 2, round % 2 ? 7 : 300),
+                                  root_entry(1, 2, round % 2 ? 300 : 7), root_entry(round % 3 != 0, 1, 255)));
+      foreach (update_leaves[i])
+        load_word(RESULT, 8 * update_leaves[i] + $urandom_range(7), result_word(random_half(), random_half()));
+      wait_cycles(20);
+    end
+    key_stream = 1'b0;
+    drain();
+
+    // every memory: write, read back with generated parity, inject, clear bits in place
+    for (int mem = 0; mem < 5; mem++)
+      for (int i = 0; i < 4; i++) begin
+        int addr = addresses[mem][i];
+        word_t first = random_word(mem);
+        load_word(mem, addr, first);
+        check_word(mem, addr);
+        load_word(mem, addr, first & random_word(mem));
+        check_word(mem, addr);
+        load_word(mem, addr, random_word(mem), 1'b1);
+        check_word(mem, addr);
+      end
+
+    // byte strobes on the staging registers
+    for (int mem = 0; mem < 5; mem++)
+      for (int c = 0; c < 2; c++) begin
+        reg_write(stage_offset(mem, c), 32'h1122_3344);
+        check_reg(stage_offset(mem, c));
+        for (int strobe = 0; strobe < 16; strobe += 5) begin
+          reg_write(stage_offset(mem, c), $urandom, 4'(strobe));
+          check_reg(stage_offset(mem, c));
+        end
+        reg_write(stage_offset(mem, c), 32'hffff_ffff, 4'b1010);
+        check_reg(stage_offset(mem, c));
+      end
+    reg_write(stage_offset(TOP, 31), 32'hdead_beef, 4'b0110);
+    check_reg(stage_offset(TOP, 31));
+
+    // a window read replaces the whole staging register
+    for (int mem = 0; mem < 5; mem++) begin
+      for (int c = 0; c < chunk_count(mem); c++)
+        reg_write(stage_offset(mem, c), $urandom);
+      check_word(mem, addresses[mem][0]);
+    end
+
+    // both results macros and both leaf banks keep their own words
+    load_word(RESULT, 2, result_word(result_half(1, 16'h1234), result_half(0, 0)));
+    load_word(RESULT, 3, result_word(result_half(3, 16'h4321), result_half(2, 16'h03ff)));
+    load_word(LEAF, 5, random_word(LEAF));
+    load_word(LEAF, 261, random_word(LEAF));
+    check_word(RESULT, 2);
+    check_word(RESULT, 3);
+    check_word(LEAF, 5);
+    check_word(LEAF, 261);
+  endtask
+
+  // update
+
+  task automatic set_leaf(int leaf, key_list_t keys);
+    load_word(LEAF, leaf, leaf_node(keys, keys.size()));
+    for (int k = 0; k < 8; k++)
+      load_word(RESULT, 8 * leaf + k, result_word(random_half(), random_half()));
+  endtask
+
+  task automatic check_leaf(int leaf);
+    check_word(LEAF, leaf);
+    for (int k = 0; k < 8; k++)
+      check_word(RESULT, 8 * leaf + k);
+  endtask
+
+  task automatic test_update();
+    key_list_t keys;
+    int first_slot_delay;
+    build_tree();
+    vrf_pool = '{1, 2, 515, 1021};
+
+    // known contents in both banks
+    set_leaf(300, '{32'd100, 32'd200, 32'd300});
+    set_leaf(7, '{32'h1000_0000, 32'h8000_0000});
+    foreach (update_leaves[i]) begin
+      keys = leaf_keys(update_leaves[i]);
+      foreach (keys[j])
+        addr_pool.push_back(keys[j]);
+    end
+    addr_pool.push_back(32'd150);
+    addr_pool.push_back(32'd50);
+    addr_pool.push_back(32'd400);
+
+    // updates while keys run on the same leaves
+    key_stream = 1'b1;
+    key_idle_percent = 0;
+    run_update(300, 1'b0, 150, {2'd1, 16'h0150});
+    run_update(300, 1'b0, 50, {2'd1, 16'h0050});
+    run_update(300, 1'b0, 400, {2'd2, 16'h0005});
+    run_update(300, 1'b0, 150, {2'd1, 16'h0bad});
+    run_update(300, 1'b1, 999);
+    run_update(300, 1'b1, 50);
+    run_update(300, 1'b1, 200);
+    run_update(300, 1'b1, 400);
+    run_update(7, 1'b0, 32'h0, {2'd1, 16'h0007});
+    run_update(7, 1'b0, 32'hffff_ffff, {2'd0, 16'h0});
+    run_update(7, 1'b1, 32'h8000_0000);
+    run_update(511, 1'b0, 32'h4000_0000, {2'd1, 16'h0511});
+    key_stream = 1'b0;
+    drain();
+    check_leaf(300);
+    check_leaf(7);
+
+    // fill a leaf, then the failing cases
+    key_stream = 1'b1;
+    keys = leaf_keys(300);
+    while (keys.size() < 15) begin
+      logic [31:0] endpoint = $urandom;
+      bit seen = 1'b0;
+      foreach (keys[i])
+        if (keys[i] == endpoint)
+          seen = 1'b1;
+      if (seen)
+        continue;
+      addr_pool.push_back(endpoint);
+      run_update(300, 1'b0, endpoint, random_half() & 18'h3ffff);
+      keys = leaf_keys(300);
+    end
+    run_update(300, 1'b0, 32'h1234_5678, {2'd1, 16'h1});
+    run_update(300, 1'b0, keys[3], {2'd1, 16'h1});
+    while (keys.size() > 0) begin
+      run_update(300, 1'b1, keys[$urandom_range(keys.size() - 1)]);
+      keys = leaf_keys(300);
+    end
+    run_update(300, 1'b1, 32'd100);
+    run_update(300, 1'b0, 32'd100, {2'd1, 16'h0100});
+    key_stream = 1'b0;
+    drain();
+    check_leaf(300);
+
+    // a key offered around the start of the read window
+    reg_write(ENDPOINT, 32'h2000_0000);
+    run_update(7, 1'b0, 32'h2000_0000, {2'd1, 16'h0002});
+    first_slot_delay = op.last_read - 3 - last_aw_edge;
+    for (int offset = -3; offset <= 2; offset++) begin
+      key_t k = key_of(3, 7);
+      int aw_edge = last_aw_edge;
+      fork
+        run_update(7, (offset + 3) % 2 == 0, 32'h2000_0000, {2'd1, 16'h0002});
+        begin
+          while (last_aw_edge == aw_edge)
+            @(posedge clk);
+          while (s_edge < last_aw_edge + first_slot_delay + offset - 1)
+            @(posedge clk);
+          key_queue.push_back(k);
+        end
+      join
+      drain();
+    end
+
+    // AXI-domain registers answer during an update, core registers wait for it
+    begin
+      int update_end;
+      int scratch_edge;
+      int count_edge;
+      fork
+        begin
+          run_update(511, 1'b1, 32'h4000_0000);
+          update_end = s_edge;
+        end
+        begin
+          wait_slots(1);
+          check_reg(SCRATCH);
+          scratch_edge = s_edge;
+          check_reg(ERRCOUNT);
+          count_edge = s_edge;
+        end
+      join
+      if (scratch_edge >= update_end)
+        fail("SCRATCH read waited for the update");
+      if (count_edge < op.last_read + 9)
+        fail("ERRCOUNT read answered before the update ended");
+    end
+    check_leaf(511);
+  endtask
+
+  // parity
+
+  task automatic one_key(key_t k);
+    key_t keys[$];
+    keys.push_back(k);
+    send_keys(keys);
+    drain();
+  endtask
+
+  task automatic test_parity();
+    key_t k;
+    word_t saved;
+    build_tree();
+    clear_errors();
+
+    // root, then a second event behind it
+    saved = model.get(ROOT, 0);
+    load_word(ROOT, 0, saved, 1'b1);
+    one_key(key_t'{10'd2, 32'h1234_5678});
+    errlog_check();
+    saved = model.get(TOP, 0);
+    load_word(TOP, 0, saved, 1'b1);
+    one_key(key_t'{10'd5, 32'h1234_5678});
+    errlog_check();
+    one_key(key_t'{10'd1020, 32'h0});
+    errlog_check();
+    clear_errors();
+    load_word(ROOT, 0, model.get(ROOT, 0));
+
+    // top alone, middle, leaf, result
+    one_key(key_t'{10'd1020, 32'h8765_4321});
+    errlog_check();
+    load_word(TOP, 0, model.get(TOP, 0));
+    clear_errors();
+    load_word(MIDDLE, 100, model.get(MIDDLE, 100), 1'b1);
+    one_key(key_t'{10'd0, 32'h1});
+    errlog_check();
+    load_word(MIDDLE, 100, model.get(MIDDLE, 100));
+    clear_errors();
+    load_word(LEAF, 7, model.get(LEAF, 7), 1'b1);
+    one_key(key_t'{10'd2, 32'h7});
+    errlog_check();
+    load_word(LEAF, 7, model.get(LEAF, 7));
+    clear_errors();
+    k = key_of(6, 300);
+    load_word(RESULT, model.first_pass(k.vrf, k.addr).result_addr,
+              model.get(RESULT, model.first_pass(k.vrf, k.addr).result_addr), 1'b1);
+    one_key(k);
+    errlog_check();
+
+    // a window read checks nothing
+    check_word(RESULT, model.first_pass(k.vrf, k.addr).result_addr);
+    errlog_check();
+    load_word(RESULT, model.first_pass(k.vrf, k.addr).result_addr,
+              model.get(RESULT, model.first_pass(k.vrf, k.addr).result_addr));
+    clear_errors();
+
+    // leak word with a bad parity: redirected, second pass drops with error
+    for (int i = 0; i < 4; i++) begin
+      int word;
+      k = key_of(1);
+      word = model.first_pass(k.vrf, k.addr).result_addr;
+      load_word(RESULT, word, model.get(RESULT, word), 1'b1);
+      one_key(k);
+      errlog_check();
+      load_word(RESULT, word, model.get(RESULT, word));
+    end
+    clear_errors();
+
+    // leaf of a leaking lookup: no redirect
+    begin
+      int leaf = -1;
+      foreach (leaf_set[i])
+        if (leaf < 0 && find_key(5, leaf_set[i], k))
+          leaf = leaf_set[i];
+      if (leaf < 0)
+        fail("bench: no leaking key on an update leaf");
+      else begin
+        key_t keys[$];
+        load_word(LEAF, leaf, model.get(LEAF, leaf), 1'b1);
+        keys.push_back(k);
+        for (int i = 0; i < 14; i++)
+          keys.push_back(key_t'{10'd4, $urandom});
+        send_keys(keys);
+        drain();
+        errlog_check();
+        load_word(LEAF, leaf, model.get(LEAF, leaf));
+      end
+    end
+    clear_errors();
+
+    // second pass reads a bad root row
+    k = key_of(1);
+    while (k.vrf[9:2] == model.first_pass(k.vrf, k.addr).peer[9:2])
+      k = key_of(1);
+    begin
+      logic [9:0] peer = model.first_pass(k.vrf, k.addr).peer;
+      load_word(ROOT, peer[9:2], model.get(ROOT, peer[9:2]), 1'b1);
+      one_key(k);
+      errlog_check();
+      load_word(ROOT, peer[9:2], model.get(ROOT, peer[9:2]));
+    end
+    clear_errors();
+
+    // updates that meet a parity error
+    set_leaf(300, '{32'd10, 32'd20, 32'd30});
+    load_word(LEAF, 300, model.get(LEAF, 300), 1'b1);
+    run_update(300, 1'b0, 32'h7777_0000, {2'd1, 16'h7});
+    errlog_check();
+    load_word(LEAF, 300, model.get(LEAF, 300));
+    load_word(RESULT, 8 * 300 + 5, model.get(RESULT, 8 * 300 + 5), 1'b1);
+    run_update(300, 1'b0, 32'h7777_0000, {2'd1, 16'h7});
+    errlog_check();
+    load_word(RESULT, 8 * 300 + 2, model.get(RESULT, 8 * 300 + 2), 1'b1);
+    clear_errors();
+    run_update(300, 1'b0, 32'h7777_0000, {2'd1, 16'h7});
+    errlog_check();
+    check_leaf(300);
+    load_word(RESULT, 8 * 300 + 2, model.get(RESULT, 8 * 300 + 2));
+    load_word(RESULT, 8 * 300 + 5, model.get(RESULT, 8 * 300 + 5));
+    clear_errors();
+
+    // random traffic over injected words
+    load_word(LEAF, 22, model.get(LEAF, 22), 1'b1);
+    load_word(MIDDLE, 243, model.get(MIDDLE, 243), 1'b1);
+    load_word(RESULT, 8 * 511, model.get(RESULT, 8 * 511), 1'b1);
+    key_stream = 1'b1;
+    key_idle_percent = 20;
+    wait_cycles(1500);
+    key_stream = 1'b0;
+    drain();
+    errlog_check();
+
+    // the count saturates
+    key_stream = 1'b0;
+    vrf_pool = '{10'd2, 10'd3, 10'd1};
+    load_word(ROOT, 0, model.get(ROOT, 0), 1'b1);
+    key_stream = 1'b1;
+    key_idle_percent = 0;
+    while (model.log_count < 16'hffff)
+      @(posedge clk);
+    wait_cycles(50);
+    key_stream = 1'b0;
+    drain();
+    errlog_check();
+    clear_errors();
+  endtask
+
+  // core reset
+
+  task automatic test_core_reset();
+    word_t saved;
+    build_tree();
+    reg_write(SCRATCH, 32'h5a5a_0001);
+    reg_write(ENDPOINT, 32'h1234_5678);
+    reg_write(RESULT_REG, 32'h0002_0007);
+
+    // reset alone in mid-traffic, at several offsets
+    key_stream = 1'b1;
+    key_idle_percent = 0;
+    for (int offset = 0; offset < 6; offset++) begin
+      wait_cycles(37 + offset);
+      core_reset(3 + offset);
+      wait_cycles(30);
+    end
+
+    // core accesses while the core is in reset, and an access in the first cycle after it
+    clear_errors();
+    load_word(LEAF, 22, model.get(LEAF, 22), 1'b1);
+    wait_cycles(200);
+    key_stream = 1'b0;
+    drain();
+    errlog_check();
+    load_word(LEAF, 22, model.get(LEAF, 22));
+    key_stream = 1'b1;
+    saved = model.get(ROOT, 255);
+    fork
+      core_reset(120);
+      begin
+        wait_cycles(8);
+        check_reg(STATUS);
+        check_reg(ERRLOG);
+        reg_write(stage_offset(ROOT, 0), 32'h0);
+        reg_write(WINDOW, window_command(ROOT, 255, 1'b1, 1'b0));
+        reg_write(ERRCLEAR, 32'h0);
+        begin
+          int code;
+          int previous = status_code;
+          reg_write(UPDATE, 32'd7);
+          read_status_code(code);
+          if (code != previous && code != 5)
+            fail($sformatf("update refused in core reset left status code %0d", code));
+          status_code = code;
+        end
+        check_reg(SCRATCH);
+        check_reg(ENDPOINT);
+        check_reg(RESULT_REG);
+      end
+    join
+    while (!(s_rst_n === 1'b1 && aclk_rise_time == $realtime))
+      @(posedge clk);
+    reg_write(stage_offset(ROOT, 0), saved[31:0]);
+    if (last_aw_edge > core_high_edge + 3)
+      fail($sformatf("first access after the core reset accepted at %0d cycles after release",
+                     last_aw_edge - core_high_edge));
+    read_status_code(status_code);
+    check_reg(STATUS);
+    check_reg(ERRLOG);
+    check_reg(ERRCOUNT);
+    check_reg(SCRATCH);
+    check_reg(ENDPOINT);
+    check_reg(RESULT_REG);
+    check_reg(stage_offset(ROOT, 0));
+    check_word(ROOT, 255);
+
+    // reset during an update, at each of its slots; no keys, because the model cannot predict the words it leaves
+    key_stream = 1'b0;
+    drain();
+    for (int slot = 1; slot <= 8; slot++) begin
+      int leaf = update_leaves[slot % update_leaves.size()];
+      key_list_t keys = leaf_keys(leaf);
+      any_response = 1'b1;
+      fork
+        if (keys.size() < 15)
+          run_update(leaf, 1'b0, $urandom, {2'd1, 16'($urandom)});
+        else
+          run_update(leaf, 1'b1, keys[0]);
+        begin
+          wait_slots(slot);
+          core_reset(4);
+        end
+      join
+      any_response = 1'b0;
+      wait_cycles(10);
+      settle_either();
+      check_reg(STATUS);
+    end
+
+    // reset during a window write and a window read
+    for (int delay = 0; delay < 6; delay++) begin
+      int leaf = leaf_set[delay];
+      any_response = 1'b1;
+      fork
+        load_word(LEAF, leaf, model.get(LEAF, leaf) ^ (word_t'(1) << (32 * 15 + 10)));
+        begin
+          wait_slots(delay % 2);
+          wait_cycles(delay);
+          core_reset(4);
+        end
+      join
+      any_response = 1'b0;
+      model.stage_known[LEAF] = '0;
+      wait_cycles(10);
+      settle_either();
+      load_word(LEAF, leaf, model.get(LEAF, leaf));
+    end
+
+    // an odd number of operations, then a reset with nothing outstanding
+    key_stream = 1'b1;
+    load_word(RESULT, 8 * 7, model.get(RESULT, 8 * 7));
+    core_reset(5);
+    wait_cycles(40);
+    check_word(RESULT, 8 * 7);
+    check_word(ROOT, 0);
+    key_stream = 1'b0;
+    drain();
+  endtask
+
+  // AXI reset
+
+  task automatic test_axi_reset();
+    logic [31:0] data;
+    logic [1:0] resp;
+    bit done;
+    build_tree();
+    key_stream = 1'b1;
+    key_idle_percent = 10;
+
+    // idle reset: registers return to their reset values
+    reg_write(SCRATCH, 32'h1111_2222);
+    reg_write(ENDPOINT, 32'h3333_4444);
+    reg_write(RESULT_REG, 32'h0001_5555);
+    run_update(300, 1'b1, 32'h0bad_0bad);
+    check_reg(STATUS);
+    axi_reset(5);
+    fork
+      reg_write(SCRATCH, 32'hcafe_f00d);
+      begin
+        peek(SCRATCH, data);
+        if (data !== 32'hcafe_f00d)
+          fail($sformatf("read waiting with a write after the AXI reset returned %h", data));
+      end
+    join
+    if (last_aw_edge != axi_high_edge + 6)
+      fail($sformatf("first write after the AXI reset accepted %0d cycles after release",
+                     last_aw_edge - axi_high_edge));
+    check_reg(STATUS);
+    check_reg(ENDPOINT);
+    check_reg(RESULT_REG);
+
+    // a write and a read of one staging chunk waiting together
+    axi_reset(3);
+    fork
+      reg_write(stage_offset(MIDDLE, 3), 32'h600d_cafe);
+      begin
+        peek(stage_offset(MIDDLE, 3), data);
+        if (data !== 32'h600d_cafe)
+          fail($sformatf("staging read waiting with a write returned %h", data));
+      end
+    join
+
+    // reset while the core holds a window write: it finishes, with no response
+    for (int i = 0; i < 3; i++) begin
+      int word = 8 * 7 + i;
+      fork
+        load_word(RESULT, word, result_word(random_half(), random_half()));
+        begin
+          wait_slots(1);
+          axi_reset(4 + i);
+        end
+      join
+      wait_cycles(40);
+      check_word(RESULT, word);
+    end
+
+    // reset while the core holds an update
+    for (int slot = 1; slot <= 6; slot += 5) begin
+      key_list_t keys = leaf_keys(511);
+      fork
+        if (keys.size() < 15)
+          run_update(511, 1'b0, $urandom, {2'd1, 16'($urandom)});
+        else
+          run_update(511, 1'b1, keys[1]);
+        begin
+          wait_slots(slot);
+          axi_reset(4);
+        end
+      join
+      wait_cycles(60);
+      check_reg(STATUS);
+      check_leaf(511);
+    end
+
+    // reset just after a request was accepted, before or after the core saw it
+    for (int delay = 0; delay < 4; delay++) begin
+      int aw_edge = last_aw_edge;
+      fork
+        reg_write(WINDOW, window_command(ROOT, 128, 1'b1, 1'b0));
+        begin
+          while (last_aw_edge == aw_edge)
+            @(posedge clk);
+          wait_cycles(delay);
+          axi_reset(3);
+        end
+      join
+      wait_cycles(40);
+      check_word(ROOT, 128);
+    end
+    key_stream = 1'b0;
+    drain();
+  endtask
+
+  // AXI4-Lite target
+
+  task automatic test_axi();
+    logic [31:0] data;
+    logic [1:0] resp;
+    bit done;
+    logic [11:0] unlisted[$] = '{12'h01c, 12'h02c, 12'h030, 12'h100, 12'h3fc, 12'h408, 12'h47c, 12'h540,
+                                 12'h5c0, 12'h608, 12'h67c, 12'h680, 12'h700, 12'h7fc, 12'h800, 12'hffc};
+
+    // read-only and write-only registers
+    check_reg(ID);
+    reg_write(ID, 32'hffff_ffff);
+    check_reg(ID);
+    check_reg(STATUS);
+    reg_write(STATUS, 32'hffff_ffff);
+    check_reg(STATUS);
+    errlog_check();
+    reg_write(ERRLOG, 32'hffff_ffff);
+    reg_write(ERRCOUNT, 32'hffff_ffff);
+    errlog_check();
+    check_reg(UPDATE);
+    check_reg(WINDOW);
+    check_reg(ERRCLEAR);
+
+    // byte strobes, and address bits 1:0 ignored
+    for (int reg_index = 0; reg_index < 3; reg_index++) begin
+      logic [11:0] addr = reg_index == 0 ? SCRATCH : (reg_index == 1 ? ENDPOINT : RESULT_REG);
+      check_reg(addr);
+      reg_write(addr, 32'hffff_ffff);
+      check_reg(addr);
+      for (int strobe = 0; strobe < 16; strobe++) begin
+        reg_write(addr, $urandom, 4'(strobe));
+        check_reg(addr);
+      end
+      reg_write(addr | 12'h3, 32'h0123_4567);
+      check_reg(addr | 12'h2);
+    end
+
+    // unlisted addresses
+    foreach (unlisted[i]) begin
+      reg_write(unlisted[i], 32'hffff_ffff);
+      check_reg(unlisted[i]);
+    end
+    check_reg(SCRATCH);
+
+    // commands with a partial strobe or a bad memory id
+    for (int strobe = 0; strobe < 15; strobe += 3) begin
+      reg_write(UPDATE, 32'h0000_0007, 4'(strobe));
+      reg_write(WINDOW, window_command(ROOT, 3, 1'b1, 1'b0), 4'(strobe));
+    end
+    for (int mem = 5; mem < 8; mem++) begin
+      reg_write(WINDOW, window_command(mem, 3, 1'b1, 1'b0));
+      reg_write(WINDOW, window_command(mem, 3, 1'b0, 1'b0));
+    end
+    check_reg(STATUS);
+
+    // a write and a read presented together: the write is served first
+    for (int i = 0; i < 3; i++) begin
+      logic [31:0] value = $urandom;
+      fork
+        reg_write(SCRATCH, value);
+        begin
+          peek(SCRATCH, data);
+          if (data !== value)
+            fail($sformatf("read presented with a write returned %h, expected %h", data, value));
+        end
+      join
+      fork
+        reg_write(stage_offset(LEAF, i), value);
+        begin
+          peek(stage_offset(LEAF, i), data);
+          if (data !== value)
+            fail($sformatf("staging read presented with a write returned %h, expected %h", data, value));
+        end
+      join
+    end
+
+    // channel timing: address and data apart, response back-pressure
+    for (int skew = -3; skew <= 3; skew++) begin
+      w_skew = skew;
+      reg_write(SCRATCH, $urandom);
+      reg_write(stage_offset(ROOT, 1), $urandom);
+    end
+    w_skew = 0;
+    b_delay = 6;
+    r_delay = 5;
+    reg_write(SCRATCH, 32'h0f0f_0f0f);
+    check_reg(SCRATCH);
+    reg_write(stage_offset(RESULT, 0), 32'h1234_5678);
+    check_reg(stage_offset(RESULT, 0));
+    load_word(ROOT, 9, random_word(ROOT));
+    check_word(ROOT, 9);
+    b_delay = 0;
+    r_delay = 0;
+
+    // one write is held until its response is taken
+    begin
+      bit address_done = 1'b0;
+      bit data_done = 1'b0;
+      b_delay = 12;
+      fork
+        reg_write(SCRATCH, 32'h0000_0001);
+        begin
+          while (!held_b)
+            @(posedge aclk);
+          s_axi_awaddr <= SCRATCH;
+          s_axi_awvalid <= 1'b1;
+          s_axi_wdata <= 32'h0000_0002;
+          s_axi_wstrb <= 4'hf;
+          s_axi_wvalid <= 1'b1;
+          while (!(address_done && data_done)) begin
+            @(posedge aclk);
+            if (s_axi_awvalid && s_awready === 1'b1) begin
+              if (held_b)
+                fail("second write address accepted while a write response is held");
+              address_done = 1'b1;
+              s_axi_awvalid <= 1'b0;
+            end
+            if (s_axi_wvalid && s_wready === 1'b1) begin
+              if (held_b)
+                fail("second write data accepted while a write response is held");
+              data_done = 1'b1;
+              s_axi_wvalid <= 1'b0;
+            end
+          end
+        end
+      join
+      writes_open++;
+      s_axi_bready <= 1'b1;
+      do
+        @(posedge aclk);
+      while (s_bvalid !== 1'b1);
+      s_axi_bready <= 1'b0;
+      writes_open--;
+      scratch_value = 32'h0000_0002;
+      b_delay = 0;
+    end
+    check_reg(SCRATCH);
+
+    // window accesses with odd addresses in the word
+    load_word(RESULT, 4095, random_word(RESULT));
+    check_word(RESULT, 4095);
+    check_reg(STATUS);
+  endtask
+
+  // each test in a process of its own, to keep the generated functions small
+  event started;
+  bit known_test;
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    verbose = $test$plusargs("verbose");
+    known_test = 1'b0;
+    start();
+    ->started;
+    #1;
+    if (!known_test) begin
+      fail($sformatf("unknown test %s", test_name));
+      finish();
+    end
+  end
+
+  initial begin
+    @(started);
+    if (test_name == "workload") begin
+      known_test = 1'b1;
+      test_workload();
+      finish();
+    end
+  end
+
+  initial begin
+    @(started);
+    if (test_name == "basic") begin
+      known_test = 1'b1;
+      test_basic();
+      finish();
+    end
+  end
+
+  initial begin
+    @(started);
+    if (test_name == "redirect") begin
+      known_test = 1'b1;
+      test_redirect();
+      finish();
+    end
+  end
+
+  initial begin
+    @(started);
+    if (test_name == "window") begin
+      known_test = 1'b1;
+      test_window();
+      finish();
+    end
+  end
+
+  initial begin
+    @(started);
+    if (test_name == "update") begin
+      known_test = 1'b1;
+      test_update();
+      finish();
+    end
+  end
+
+  initial begin
+    @(started);
+    if (test_name == "parity") begin
+      known_test = 1'b1;
+      test_parity();
+      finish();
+    end
+  end
+
+  initial begin
+    @(started);
+    if (test_name == "core_reset") begin
+      known_test = 1'b1;
+      test_core_reset();
+      finish();
+    end
+  end
+
+  initial begin
+    @(started);
+    if (test_name == "axi_reset") begin
+      known_test = 1'b1;
+      test_axi_reset();
+      finish();
+    end
+  end
+
+  initial begin
+    @(started);
+    if (test_name == "axi") begin
+      known_test = 1'b1;
+      test_axi();
+      finish();
+    end
+  end
+
+endmodule
