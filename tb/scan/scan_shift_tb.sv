@@ -17,6 +17,7 @@ module scan_shift_tb;
   int cycles;
   bit pattern [CHAINS][];
   logic observed [CHAINS][];
+  int passes;
   int failures;
 
   lpm_slice dut (
@@ -58,10 +59,15 @@ module scan_shift_tb;
     .scan_out(scan_out)
   );
 
-  // shift clocks, 10 ns and in phase
+  // shift clocks, 10 ns and in phase; either can be held low
+  logic phase = 1'b0;
+  bit run_clk;
+  bit run_aclk;
+
   always #5 begin
-    clk = !clk;
-    aclk = !aclk;
+    phase = !phase;
+    clk = phase & run_clk;
+    aclk = phase & run_aclk;
   end
 
   // chain table
@@ -96,6 +102,8 @@ module scan_shift_tb;
         $fatal(1, "scan: %s lists chain %0d twice", path, chain);
       if (polarity != "true" && polarity != "inverted")
         $fatal(1, "scan: %s line %0d has scan_out '%s'", path, line_number, polarity);
+      if (clock != "clk" && clock != "aclk")
+        $fatal(1, "scan: %s line %0d has clock '%s'", path, line_number, clock);
       seen[chain] = 1'b1;
       length[chain] = count;
       inverted[chain] = polarity == "inverted";
@@ -125,7 +133,7 @@ module scan_shift_tb;
     return 1'b1;
   endfunction
 
-  task automatic judge(int chain);
+  task automatic judge(int chain, string clocks);
     int mismatches;
     int first_mismatch;
     int found_length;
@@ -142,14 +150,15 @@ module scan_shift_tb;
     end
 
     if (mismatches == 0) begin
-      $display("scan: chain %0d (%s) %0d flops, scan_out %s: pass", chain, clock_name[chain], length[chain],
-               inverted[chain] ? "inverted" : "true");
+      $display("scan: chain %0d (%s) %0d flops, scan_out %s, %s: pass", chain, clock_name[chain], length[chain],
+               inverted[chain] ? "inverted" : "true", clocks);
+      passes++;
       return;
     end
 
     failures++;
-    $error("scan: chain %0d (%s) %0d flops, scan_out %s: FAIL, %0d of %0d bits wrong, first after edge %0d",
-           chain, clock_name[chain], length[chain], inverted[chain] ? "inverted" : "true", mismatches,
+    $error("scan: chain %0d (%s) %0d flops, scan_out %s, %s: FAIL, %0d of %0d bits wrong, first after edge %0d",
+           chain, clock_name[chain], length[chain], inverted[chain] ? "inverted" : "true", clocks, mismatches,
            cycles - length[chain], first_mismatch);
 
     found_length = -1;
@@ -167,6 +176,25 @@ module scan_shift_tb;
                found_inverted ? "inverted" : "true");
     else
       $display("scan: chain %0d matches no chain of 1 to %0d flops", chain, cycles - longest - 1);
+  endtask
+
+  // Bit k of a pattern is shifted in at edge k + 1, so after edge e a chain
+  // of n flops shows bit e - n.
+  task automatic shift(bit with_clk, bit with_aclk);
+    @(negedge phase);
+    run_clk = with_clk;
+    run_aclk = with_aclk;
+    foreach (pattern[chain])
+      scan_in[chain] = pattern[chain][0];
+    foreach (observed[chain])
+      observed[chain][0] = scan_out[chain];
+    for (int edge_count = 1; edge_count < cycles; edge_count++) begin
+      @(negedge phase);
+      foreach (observed[chain])
+        observed[chain][edge_count] = scan_out[chain];
+      foreach (pattern[chain])
+        scan_in[chain] = pattern[chain][edge_count];
+    end
   endtask
 
   initial begin
@@ -189,24 +217,26 @@ module scan_shift_tb;
         pattern[chain][index] = pattern_bit(chain, index);
     end
 
-    // Bit k of a pattern is shifted in at edge k + 1, so after edge e a
-    // chain of n flops shows bit e - n.
-    foreach (pattern[chain])
-      scan_in[chain] = pattern[chain][0];
-    foreach (observed[chain])
-      observed[chain][0] = scan_out[chain];
-    for (int edge_count = 1; edge_count < cycles; edge_count++) begin
-      @(negedge clk);
-      foreach (observed[chain])
-        observed[chain][edge_count] = scan_out[chain];
-      foreach (pattern[chain])
-        scan_in[chain] = pattern[chain][edge_count];
-    end
-
+    passes = 0;
     failures = 0;
+
+    // both clocks, as the shift mode runs them
+    shift(1'b1, 1'b1);
     for (int chain = 0; chain < CHAINS; chain++)
-      judge(chain);
-    $display("scan: %0d shifts, %0d passed, %0d failed", cycles - 1, CHAINS - failures, failures);
+      judge(chain, "both clocks");
+
+    // Each clock alone must still shift its own chains, so a chain holds no
+    // flop of the other clock.
+    shift(1'b1, 1'b0);
+    for (int chain = 0; chain < CHAINS; chain++)
+      if (clock_name[chain] == "clk")
+        judge(chain, "clk alone");
+    shift(1'b0, 1'b1);
+    for (int chain = 0; chain < CHAINS; chain++)
+      if (clock_name[chain] == "aclk")
+        judge(chain, "aclk alone");
+
+    $display("scan: %0d shifts, %0d passed, %0d failed", 3 * (cycles - 1), passes, failures);
     $finish;
   end
 

@@ -20,7 +20,7 @@ module xcheck_tb;
   localparam int AXI_WAIT = 200;
   localparam int REPORT_LIMIT = 5;
 
-  // ports
+  // ports; a bus is unknown while its valid is low
 
   logic clk = 1'b0;
   logic aclk = 1'b0;
@@ -29,9 +29,9 @@ module xcheck_tb;
 
   logic key_valid = 1'b0;
   wire key_ready;
-  logic [9:0] key_vrf = '0;
-  logic [31:0] key_addr = '0;
-  logic [7:0] key_tag = '0;
+  logic [9:0] key_vrf = 'x;
+  logic [31:0] key_addr = 'x;
+  logic [7:0] key_tag = 'x;
 
   wire res_valid;
   wire [7:0] res_tag;
@@ -40,17 +40,17 @@ module xcheck_tb;
   wire res_error;
   wire res_redirected;
 
-  logic [11:0] s_axi_awaddr = '0;
+  logic [11:0] s_axi_awaddr = 'x;
   logic s_axi_awvalid = 1'b0;
   wire s_axi_awready;
-  logic [31:0] s_axi_wdata = '0;
-  logic [3:0] s_axi_wstrb = '0;
+  logic [31:0] s_axi_wdata = 'x;
+  logic [3:0] s_axi_wstrb = 'x;
   logic s_axi_wvalid = 1'b0;
   wire s_axi_wready;
   wire [1:0] s_axi_bresp;
   wire s_axi_bvalid;
   logic s_axi_bready = 1'b1;
-  logic [11:0] s_axi_araddr = '0;
+  logic [11:0] s_axi_araddr = 'x;
   logic s_axi_arvalid = 1'b0;
   wire s_axi_arready;
   wire [31:0] s_axi_rdata;
@@ -116,6 +116,7 @@ module xcheck_tb;
   // phase); in shift both run at 10 ns
   bit shift = 1'b0;
   int clk_edges = 0;
+  int shift_edges = 0;
 
   initial begin
     forever begin
@@ -123,6 +124,8 @@ module xcheck_tb;
       clk = 1'b1;
       aclk = shift ? 1'b1 : !aclk;
       clk_edges++;
+      if (shift)
+        shift_edges++;
       #(shift ? 5.0 : 0.5);
       clk = 1'b0;
       if (shift)
@@ -134,7 +137,7 @@ module xcheck_tb;
 
   bit core_checked = 1'b0;
   bit axi_checked = 1'b0;
-  bit scan_checked = 1'b0;
+  int scan_flush = 0;
   int samples = 0;
   int unknown = 0;
   int reported [string];
@@ -163,7 +166,7 @@ module xcheck_tb;
       sample("s_axi_bvalid", s_axi_bvalid);
       sample("s_axi_rvalid", s_axi_rvalid);
     end
-    if (scan_checked && shift)
+    if (shift && shift_edges > scan_flush)
       sample("scan_out", scan_out);
   end
 
@@ -219,10 +222,13 @@ module xcheck_tb;
       if (s_axi_awready === 1'b1 && s_axi_awvalid) begin
         address_done = 1'b1;
         s_axi_awvalid <= 1'b0;
+        s_axi_awaddr <= 'x;
       end
       if (s_axi_wready === 1'b1 && s_axi_wvalid) begin
         data_done = 1'b1;
         s_axi_wvalid <= 1'b0;
+        s_axi_wdata <= 'x;
+        s_axi_wstrb <= 'x;
       end
       if (!aresetn || ++waited > AXI_WAIT) begin
         s_axi_awvalid <= 1'b0;
@@ -264,6 +270,7 @@ module xcheck_tb;
       end
     end while (s_axi_arready !== 1'b1);
     s_axi_arvalid <= 1'b0;
+    s_axi_araddr <= 'x;
     while (s_axi_rvalid !== 1'b1) begin
       @(posedge aclk);
       if (!aresetn || ++waited > AXI_WAIT) begin
@@ -293,15 +300,19 @@ module xcheck_tb;
   always @(posedge clk) begin
     if (key_valid && key_ready === 1'b1)
       keys_accepted++;
-    if (res_valid === 1'b1)
+    if (res_valid === 1'b1 && !shift)
       results++;
     if (keys_on) begin
       key_valid <= 1'b1;
       key_vrf <= 10'($urandom_range(3));
       key_addr <= $urandom;
-      key_tag <= key_tag + 8'd1;
-    end else
+      key_tag <= 8'(keys_accepted);
+    end else begin
       key_valid <= 1'b0;
+      key_vrf <= 'x;
+      key_addr <= 'x;
+      key_tag <= 'x;
+    end
   end
 
   task automatic keys(input int cycles);
@@ -319,6 +330,7 @@ module xcheck_tb;
     logic [18:0] half;
 
     void'($value$plusargs("float=%s", floating));
+    void'($value$plusargs("scan_flush=%d", scan_flush));
     if (floating != "" && floating != "key_valid" && floating != "s_axi_awvalid" &&
         floating != "s_axi_arvalid" && floating != "rst_n")
       $fatal(1, "xcheck: +float=%s names no input that the testbench can leave unknown", floating);
@@ -361,7 +373,9 @@ module xcheck_tb;
     axi_write(RESULT_REG, {14'd0, 2'd1, 16'h00cd});
     axi_write(UPDATE, 32'h0000_0000);
     axi_read(STATUS, data);
+    $display("xcheck: STATUS reads %h after the update", data);
     axi_read(ERRCOUNT, data);
+    $display("xcheck: ERRCOUNT reads %h", data);
 
     // lookups beside register reads
     fork
@@ -410,13 +424,14 @@ module xcheck_tb;
     repeat (200)
       @(posedge clk);
 
-    // shift
+    // shift; scan_out is checked once the longest chain (+scan_flush)
+    // holds only bits shifted in
+    @(negedge aclk);
     @(negedge clk);
     scan_en = 1'b1;
     scan_mode = 1'b1;
     shift = 1'b1;
-    scan_checked = 1'b1;
-    repeat (50) begin
+    repeat (scan_flush + 50) begin
       @(negedge clk);
       scan_in = 8'($urandom);
     end
