@@ -1,0 +1,17 @@
+SYNTH_THREADS := 4
+PNR_THREADS := 8
+
+SYNTH_VERSION = gatesyn --version
+PNR_VERSION = laypnr --version
+
+# synthesis reads its inputs from the environment
+SYNTH_CMD = SYNTH_TOP=$(TOP) SYNTH_OUT=$(BUILD) SYNTH_THREADS=$(SYNTH_THREADS) \
+	SYNTH_MACROS="$(MACROS)" SYNTH_FILES="$(RTL)" SYNTH_SDC=$(FUNC_SDC) \
+	gatesyn tools/synth.tcl
+
+# place and route runs the OpenROAD scripts of flow/
+FLOW_ENV = BUILD=$(BUILD) VARIANT=$(VARIANT) FUNC_SDC=$(FUNC_SDC)
+PNR_CMD = $(FLOW_ENV) laypnr -threads $(PNR_THREADS) -no_splash -exit
+
+# the router draws no pictures, so OpenROAD does
+PICTURE_CMD = $(FLOW_ENV) QT_QPA_PLATFORM=offscreen openroad -threads $(PNR_THREADS) -no_splash -exit
