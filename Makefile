@@ -1,0 +1,85 @@
+VARIANT ?= base
+TOP := lpm_slice
+BUILD := build/$(VARIANT)
+MACROS := fakeram_256x64 fakeram7_64x256 fakeram7_256x256 fakeram7_2048x39
+
+FUNC_SDC ?= constraints/func.sdc
+SHIFT_SDC ?= constraints/shift.sdc
+
+# sources: the design description's list, else packages first
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+ifeq ($(strip $(RTL)),)
+PACKAGES := $(wildcard rtl/*_pkg.sv)
+RTL := $(filter rtl/lpm_pkg.sv,$(PACKAGES)) $(filter-out rtl/lpm_pkg.sv,$(PACKAGES)) \
+	$(filter-out $(PACKAGES),$(wildcard rtl/*.sv))
+endif
+
+include tools/tools.mk
+
+FLOW_COMMON := flow/config.tcl flow/variant/$(VARIANT).tcl $(FUNC_SDC) tools/tools.mk Makefile
+FLOORPLAN_INPUTS := flow/floorplan.tcl flow/scan_swap.tcl flow/power_grid.tcl flow/checks.tcl flow/settings/floorplan.tcl
+PLACE_INPUTS := flow/place.tcl flow/scan_stitch.tcl flow/checks.tcl flow/settings/floorplan.tcl flow/settings/place.tcl \
+	flow/settings/route.tcl
+
+.PHONY: all synth floorplan ci-flow place picture clean FORCE
+.DELETE_ON_ERROR:
+
+all: place picture
+
+synth: $(BUILD)/synth.v
+floorplan: $(BUILD)/floorplan.odb
+ci-flow: $(BUILD)/global.odb
+place: $(BUILD)/placed.odb
+picture: runs/$(VARIANT)_placed.png
+
+# a stage runs again when the content of its inputs changes, not their dates,
+# since every checkout lays the files anew: each sum file holds the hash of the
+# inputs and the tool version, and is rewritten only when that hash changes
+define content_sum
+	@mkdir -p $(@D)
+	@{ $(2); sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(basename $(@F)): inputs changed"; fi
+endef
+
+define run_stage
+	$(3) $(PNR_CMD) $(2) > $(BUILD)/$(1).log 2>&1 || { tail -40 $(BUILD)/$(1).log; exit 1; }
+endef
+
+$(BUILD)/synth.sum: FORCE
+	$(call content_sum,$(RTL) $(FUNC_SDC) tools/synth.tcl tools/tools.mk,$(SYNTH_VERSION); echo $(RTL))
+
+$(BUILD)/synth.v: $(BUILD)/synth.sum
+	$(SYNTH_CMD) > $(BUILD)/synth.log 2>&1 || { tail -40 $(BUILD)/synth.log; exit 1; }
+	@cat $(BUILD)/synth_cells.rpt
+
+$(BUILD)/floorplan.sum: $(BUILD)/synth.v FORCE
+	$(call content_sum,$< $(FLOORPLAN_INPUTS) $(FLOW_COMMON),$(PNR_VERSION))
+
+$(BUILD)/floorplan.odb: $(BUILD)/floorplan.sum
+	$(call run_stage,floorplan,flow/floorplan.tcl)
+	@cat $(BUILD)/outline.rpt
+
+$(BUILD)/global.sum: $(BUILD)/floorplan.odb FORCE
+	$(call content_sum,$< $(PLACE_INPUTS) $(FLOW_COMMON),$(PNR_VERSION))
+
+$(BUILD)/global.odb: $(BUILD)/global.sum
+	$(call run_stage,global,flow/place.tcl,PLACE_STOP=global)
+
+$(BUILD)/placed.sum: $(BUILD)/floorplan.odb FORCE
+	$(call content_sum,$< $(PLACE_INPUTS) $(FLOW_COMMON),$(PNR_VERSION))
+
+$(BUILD)/placed.odb: $(BUILD)/placed.sum
+	$(call run_stage,place,flow/place.tcl)
+	@grep -E "^(tns|wns)" $(BUILD)/place.log
+
+$(BUILD)/picture.sum: $(BUILD)/placed.odb FORCE
+	$(call content_sum,$(BUILD)/placed.def flow/picture.tcl flow/config.tcl tools/tools.mk,$(PNR_VERSION))
+
+runs/$(VARIANT)_placed.png: $(BUILD)/picture.sum
+	PICTURE_DEF=$(BUILD)/placed.def PICTURE_OUT=$@ $(PICTURE_CMD) flow/picture.tcl > $(BUILD)/picture.log 2>&1 \
+		|| { tail -20 $(BUILD)/picture.log; exit 1; }
+
+clean:
+	rm -rf $(BUILD)
+
+-include mk/*.mk

@@ -1,0 +1,304 @@
+source flow/config.tcl
+source flow/settings/floorplan.tcl
+source flow/checks.tcl
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+read_libraries
+read_verilog $build/synth.v
+link_design $design
+read_sdc $func_sdc
+
+source flow/scan_swap.tcl
+
+# area of the scan netlist
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cell_area 0.0
+set macro_area 0.0
+set cell_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+    incr cell_count
+  }
+}
+
+# macros by master and instance name
+proc find_macro {master pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master && [regexp "^$pattern\$" [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "floorplan: [llength $found] instances of $master match $pattern"
+  }
+  return [lindex $found 0]
+}
+
+set root_table [find_macro fakeram_256x64 {u_root_stage[./]u_table[./]u_macro}]
+foreach i {0 1 2 3} {
+  set top$i [find_macro fakeram7_64x256 "u_top_stage\[./\]u_sram$i\[./\]u_macro"]
+}
+foreach i {0 1} {
+  set middle$i [find_macro fakeram7_256x256 "u_middle_stage\[./\]u_sram$i\[./\]u_macro"]
+  set result$i [find_macro fakeram7_2048x39 "u_result_stage\[./\]u_sram$i\[./\]u_macro"]
+}
+foreach bank {a0 a1 b0 b1} {
+  set leaf_$bank [find_macro fakeram7_256x256 "u_leaf_stage\[./\]u_sram_$bank\[./\]u_macro"]
+}
+
+proc width_of {inst} {
+  return [expr {[[$inst getMaster] getWidth] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+proc height_of {inst} {
+  return [expr {[[$inst getMaster] getHeight] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+proc snap {value step} {
+  return [expr {ceil($value / $step - 1e-9) * $step}]
+}
+
+# core height from the leaf stack, which ends at the north edge of the core
+set leaf_stack [expr {[height_of $leaf_a0] + [height_of $leaf_a1]}]
+set core_height [snap [expr {$macro_floor + $leaf_stack}] $row_height]
+
+# core width for the target utilization, with a tap every two tap distances
+# in each row and the end caps of its pieces
+set rows [expr {round($core_height / $row_height)}]
+set tap_master [[ord::get_db] findMaster $tap_cell]
+set tap_area [expr {[$tap_master getWidth] * [$tap_master getHeight] / double($dbu * $dbu)}]
+set core_width [expr {($cell_area + $macro_area) / ($core_utilization / 100.0 * $core_height)}]
+set tap_count [expr {$rows * ($core_width / (2.0 * $tap_distance) + 3)}]
+set core_width [snap [expr {($cell_area + $macro_area + $tap_count * $tap_area) / ($core_utilization / 100.0 * $core_height)}] $site_width]
+
+set core_x0 $core_margin
+set core_y0 $core_margin
+set core_x1 [expr {$core_x0 + $core_width}]
+set core_y1 [expr {$core_y0 + $core_height}]
+set die_x1 [expr {$core_x1 + $core_margin}]
+set die_y1 [expr {$core_y1 + $core_margin}]
+
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_x1 $die_y1] \
+  -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+source $platform/openRoad/make_tracks.tcl
+
+# macro columns west to east; columns whose backs meet abut, so the only
+# channels are those that pins face, and the root table and the second
+# results macro close the west and east edges
+set columns [list \
+  [list $root_table] root \
+  [list $top0 $top2] top \
+  [list $top1 $top3] {} \
+  [list $middle0] middle \
+  [list $middle1] {} \
+  [list $leaf_a0 $leaf_a1] leaf \
+  [list $leaf_b0 $leaf_b1] {} \
+  [list $result0] result \
+  [list $result1] {}]
+
+set macro_width 0.0
+set weight_sum 0.0
+foreach {column channel} $columns {
+  set macro_width [expr {$macro_width + [width_of [lindex $column 0]]}]
+  if {$channel ne ""} {
+    set weight_sum [expr {$weight_sum + [dict get $channel_weights $channel]}]
+  }
+}
+# every channel gets its least width, and the rest goes by weight
+set free_width [expr {$core_width - $macro_width}]
+set spare_width [expr {$free_width - [dict size $channel_weights] * $channel_min}]
+if {$spare_width < 0} {
+  error "floorplan: the macro columns leave $free_width um for [dict size $channel_weights] channels of $channel_min um"
+}
+set channel_width [dict create]
+set used_width 0.0
+foreach {channel weight} $channel_weights {
+  set width [expr {$channel_min + $spare_width * $weight / $weight_sum}]
+  set width [expr {floor($width / $site_width) * $site_width}]
+  dict set channel_width $channel $width
+  set used_width [expr {$used_width + $width}]
+}
+# the leaf channel takes what the rounding left
+dict set channel_width leaf [expr {[dict get $channel_width leaf] + $free_width - $used_width}]
+
+set column_x [dict create]
+set x $core_x0
+foreach {column channel} $columns {
+  foreach inst $column {
+    dict set column_x [$inst getName] $x
+  }
+  set x [expr {$x + [width_of [lindex $column 0]]}]
+  if {$channel ne ""} {
+    set x [expr {$x + [dict get $channel_width $channel]}]
+  }
+}
+
+# Macro pins lie on the west edge in R0 with the read data at the south end.
+# MY turns the pins east, and R180 and MX put the read data north. The leaf
+# banks face each other word by word for the bank mux. In the top stage the
+# left column reads at its ends and the right column in its middle, so that
+# no two read buses meet the comparator channel at one height.
+# Each macro goes to the nearest place up or down that puts its pins on the
+# M4 tracks, so stacked and flush macros keep a gap under one track.
+proc pin_offset {master} {
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL"} {
+      set box [$mterm getBBox]
+      return [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+  }
+}
+proc on_track {inst orientation y direction} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set pitch [expr {round($::pin_track_pitch * $dbu)}]
+  set offset [expr {round($::pin_track_offset * $dbu)}]
+  set master [$inst getMaster]
+  set y [expr {round($y * $dbu)}]
+  if {$orientation in {MX R180}} {
+    set pin [expr {$y + [$master getHeight] - [pin_offset $master]}]
+  } else {
+    set pin [expr {$y + [pin_offset $master]}]
+  }
+  set miss [expr {($pin - $offset) % $pitch}]
+  if {$miss != 0} {
+    set y [expr {$direction eq "up" ? $y + $pitch - $miss : $y - $miss}]
+  }
+  return [expr {$y / double($dbu)}]
+}
+proc place_on_track {inst orientation y direction} {
+  set y [on_track $inst $orientation $y $direction]
+  place_macro -macro_name [$inst getName] -orientation $orientation -exact \
+    -location [list [dict get $::column_x [$inst getName]] $y]
+  $inst setPlacementStatus FIRM
+  return $y
+}
+
+set floor [expr {$core_y0 + $macro_floor}]
+place_on_track $root_table MY $floor up
+place_on_track $middle0 MY $floor up
+place_on_track $middle1 R0 $floor up
+
+set stack_height [expr {[height_of $top0] + [height_of $top2]}]
+set top_floor [expr {$core_y0 + ($core_height - $stack_height) / 2}]
+set y [place_on_track $top2 MY $top_floor up]
+place_on_track $top0 R180 [expr {$y + [height_of $top2]}] up
+set y [place_on_track $top3 MX $top_floor up]
+place_on_track $top1 R0 [expr {$y + [height_of $top3]}] up
+
+set y [place_on_track $leaf_a0 R180 [expr {$core_y1 - [height_of $leaf_a0]}] down]
+place_on_track $leaf_a1 MY [expr {$y - [height_of $leaf_a1]}] down
+set y [place_on_track $leaf_b0 MX [expr {$core_y1 - [height_of $leaf_b0]}] down]
+place_on_track $leaf_b1 R0 [expr {$y - [height_of $leaf_b1]}] down
+
+place_on_track $result0 MY [expr {$core_y1 - [height_of $result0]}] down
+place_on_track $result1 R0 [expr {$core_y1 - [height_of $result1]}] down
+
+# pins
+# West and east pins keep their places in the strip outline, so they keep to
+# the upper 75% of its shorter edge too. The east pins are on M6, which passes
+# over the results macro at that edge.
+proc bus {name width} {
+  set bits {}
+  for {set i 0} {$i < $width} {incr i} {
+    lappend bits "$name\[$i\]"
+  }
+  return $bits
+}
+proc place_pin_row {names layer edge start pitch} {
+  set position $start
+  foreach name $names {
+    switch $edge {
+      west  { set location [list 0 $position] }
+      east  { set location [list $::die_x1 $position] }
+      north { set location [list $position $::die_y1] }
+      south { set location [list $position 0] }
+    }
+    place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+    set position [expr {$position + $pitch}]
+  }
+}
+
+set west_pins [concat [bus key_vrf 10] key_valid key_ready [bus key_tag 8] [bus key_addr 32]]
+set root_top [expr {[[$root_table getBBox] yMax] / double($dbu)}]
+set pin_floor [expr {$strip_allowance + 0.25 * ($die_y1 - $strip_allowance)}]
+set west_start [expr {max($root_top + $macro_halo, $pin_floor) + $pin_pitch_we}]
+place_pin_row $west_pins $pin_layer_we west $west_start $pin_pitch_we
+
+set east_pins [concat res_valid [bus res_tag 8] [bus res_next_hop 16] res_drop res_error res_redirected]
+set east_start [expr {$pin_floor + $pin_pitch_we}]
+place_pin_row $east_pins $pin_layer_east east $east_start $pin_pitch_we
+
+set write_pins [concat [bus s_axi_awaddr 12] s_axi_awvalid s_axi_awready [bus s_axi_wdata 32] [bus s_axi_wstrb 4] \
+  s_axi_wvalid s_axi_wready [bus s_axi_bresp 2] s_axi_bvalid s_axi_bready]
+set read_pins [concat [bus s_axi_araddr 12] s_axi_arvalid s_axi_arready [bus s_axi_rdata 32] [bus s_axi_rresp 2] \
+  s_axi_rvalid s_axi_rready]
+set north_pins [concat $write_pins rst_n clk aclk aresetn $read_pins]
+set middle_x [expr {$die_x1 / 2}]
+set north_start [expr {$middle_x - ([llength $write_pins] + 1.5) * $pin_pitch_ns}]
+place_pin_row $north_pins $pin_layer_ns north $north_start $pin_pitch_ns
+
+# one scan pair for each core chain, spread west to east as the chains are
+# cut; the aclk chain and the enables at the middle
+for {set chain 0} {$chain < 7} {incr chain} {
+  set x [expr {$core_x0 + $core_width * (2 * $chain + 1) / 14.0}]
+  place_pin_row [list "scan_in\[$chain\]" "scan_out\[$chain\]"] $pin_layer_ns south $x [expr {4 * $pin_pitch_ns}]
+}
+place_pin_row [list scan_mode scan_en "scan_in\[7\]" "scan_out\[7\]"] $pin_layer_ns south \
+  [expr {$middle_x + 12 * $pin_pitch_ns}] [expr {4 * $pin_pitch_ns}]
+
+# taps
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+source flow/power_grid.tcl
+
+# outline record
+set tap_area 0.0
+set tap_count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $tap_cell} {
+    incr tap_count
+    set tap_area [expr {$tap_area + [width_of $inst] * [height_of $inst]}]
+  }
+}
+set core_area [expr {$core_width * $core_height}]
+set record {}
+lappend record [format "die       %8.3f x %8.3f um" $die_x1 $die_y1]
+lappend record [format "core      %8.3f x %8.3f um  (%8.3f %8.3f %8.3f %8.3f), ratio %.2f" \
+  $core_width $core_height $core_x0 $core_y0 $core_x1 $core_y1 [expr {$core_width / $core_height}]]
+lappend record [format "cells     %8d  %10.1f um2 (scan netlist)" $cell_count $cell_area]
+lappend record [format "taps      %8d  %10.1f um2" $tap_count $tap_area]
+lappend record [format "macros    %8d  %10.1f um2" 13 $macro_area]
+lappend record [format "utilization %.1f %% of %.1f um2" \
+  [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}] $core_area]
+lappend record [format "leaf stack %.1f um from %.1f um above the south core edge" $leaf_stack $macro_floor]
+foreach {channel width} $channel_width {
+  lappend record [format "channel %-8s %7.3f um" $channel $width]
+}
+foreach inst [concat $root_table $top0 $top1 $top2 $top3 $middle0 $middle1 $leaf_a0 $leaf_a1 $leaf_b0 $leaf_b1 $result0 $result1] {
+  set box [$inst getBBox]
+  lappend record [format "%-34s %-12s %-4s %8.3f %8.3f %8.3f %8.3f" [$inst getName] [[$inst getMaster] getName] \
+    [$inst getOrient] [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+    [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+}
+set file [open $build/outline.rpt w]
+puts $file [join $record \n]
+close $file
+puts [join $record \n]
+
+write_db $build/floorplan.odb
+write_def $build/floorplan.def
+
+check_macros $macro_keepout_south
+check_rows $min_row_span
+check_supplies floorplan
+end_checks floorplan

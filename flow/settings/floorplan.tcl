@@ -1,0 +1,46 @@
+# outline
+set core_utilization 43
+set site asap7sc7p5t
+set row_height 0.27
+set site_width 0.054
+# a multiple of both the row height and the M4 track pitch
+set core_margin 2.16
+
+# the strip outline cedes up to 26 um of the south edge, and macros start
+# 14 um above that, so that the rows below them keep taps there
+set strip_allowance 26.0
+set min_row_span 14.0
+set macro_floor [expr {$strip_allowance + $min_row_span}]
+set macro_halo 2.0
+set macro_keepout_south 30.0
+
+# channels west to east: each gets the least width that keeps taps in its
+# rows and a share of the rest by weight; the leaf channel holds the bank mux
+# and the comparators between four read buses
+set channel_weights {root 1.0 top 2.0 middle 2.0 leaf 4.0 result 0.5}
+set channel_min [expr {$min_row_span + 2 * $macro_halo}]
+
+set synchronizer_pattern {^u_rst_sync_(core|axi)[./]}
+
+# platform M4 tracks, which the macro pins must meet
+set pin_track_pitch 0.048
+set pin_track_offset 0.012
+
+# pins
+set pin_layer_we M4
+set pin_layer_east M6
+set pin_layer_ns M5
+set pin_pitch_we 1.2
+set pin_pitch_ns 0.96
+
+# taps
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# power grid
+set rail_width 0.018
+set grid_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set grid_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set grid_m7 {width 0.544 spacing 0.544 pitch 21.6 offset 2.0}
+set grid_m8 {width 1.6 spacing 1.6 pitch 21.6 offset 4.0}
+set grid_m9 {width 1.6 spacing 1.6 pitch 21.6 offset 4.0}

@@ -1,0 +1,2 @@
+# full outline, no strip given away
+set strip_depth 0.0
