@@ -1,0 +1,30 @@
+SIGNOFF_CONFIG := signoff/lpm_slice.toml
+SIGNOFF_RUN := signoff run $(SIGNOFF_CONFIG) -j 4
+VARIANT ?= base
+PLACED_DEF ?= build/$(VARIANT)/global.def
+FLOORPLAN_CHECK = openroad -threads 1 -no_splash -no_init -exit scripts/check_floorplan.tcl
+
+.PHONY: bench early check-floorplan floorplan-case ci
+
+bench:
+	$(SIGNOFF_RUN) --only lock,design,bench --out build/signoff_bench
+
+early:
+	$(SIGNOFF_RUN) -D variant=$(VARIANT) --early $(PLACED_DEF) --out build/$(VARIANT)/early
+
+check-floorplan:
+	VARIANT=$(VARIANT) FLOORPLAN_DEF=$(PLACED_DEF) $(FLOORPLAN_CHECK)
+
+# the check must refuse a west pin in the bottom quarter and a turned macro
+floorplan-case:
+	@mkdir -p build/cases
+	! VARIANT=base FLOORPLAN_DEF=tests/cases/floorplan_misses.def $(FLOORPLAN_CHECK) > build/cases/floorplan_misses.log 2>&1
+	grep "MISS port key_valid lies .* in the bottom quarter" build/cases/floorplan_misses.log
+	grep "MISS macro .* is turned (R90)" build/cases/floorplan_misses.log
+
+ci:
+	$(SIGNOFF_RUN) --only lock,design,bench --out build/ci/signoff
+	$(MAKE) ci-flow VARIANT=base
+	$(MAKE) eq VARIANT=base
+	$(SIGNOFF_RUN) --early build/base/global.def --out build/ci/early
+	$(MAKE) check-floorplan VARIANT=base PLACED_DEF=build/base/global.def
