@@ -33,7 +33,7 @@ set_dont_touch [get_cells -hierarchical -filter {ref_name =~ ICG*}]
 # the port budgets come from the sign-off helper
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 
-synthesize
+synthesize -stages $out/stages
 report_results
 report_results > $out/synth_results.rpt
 write_netlist $out/synth.v
