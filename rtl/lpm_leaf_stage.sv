@@ -10,6 +10,7 @@ module lpm_leaf_stage (
   input  lpm_pkg::pass_t  pass_in,
   input  logic            route_in,
   input  logic [8:0]      leaf_in,
+  input  logic [31:0]     addr_in,
   input  lpm_pkg::maint_t maint_in,
 
   input  logic            mbus_wr,
@@ -49,8 +50,9 @@ module lpm_leaf_stage (
   logic         access;
   logic         write;
   logic [7:0]   row;
-  logic [511:0] source;
   logic [511:0] staged;
+  logic [1:0]   staged_parity;
+  logic [511:0] window_word;
   logic [511:0] write_word;
   logic [511:0] word_a;
   logic [511:0] word_b;
@@ -81,14 +83,13 @@ module lpm_leaf_stage (
   assign write = (window & read_maint.write) | update_write;
   assign row = read_maint.valid ? read_maint.waddr[7:0] : leaf_node[7:0];
 
-  // write data with parity
-  assign source = read_maint.op[1] ? upd_leaf_wdata : staged;
-
+  // write data, parity generated for a window write and given by the update unit
   for (genvar c = 0; c < 2; c++) begin : g_column
-    assign write_word[256*c +: 255] = source[256*c +: 255];
-    assign write_word[256*c+255] = ^source[256*c +: 255] ^ (read_maint.inject & !read_maint.op[1]);
-    assign column_error[c] = ^word[256*c +: 256];
+    assign window_word[256*c +: 255] = staged[256*c +: 255];
+    assign window_word[256*c+255] = staged_parity[c] ^ read_maint.inject;
   end
+
+  assign write_word = read_maint.op[1] ? upd_leaf_wdata : window_word;
 
   lpm_sram_256x256 u_sram_a0 (
     .clk        (clk),
@@ -127,8 +128,18 @@ module lpm_leaf_stage (
   );
 
   // bank select and compare
-  assign bank = maint_in.valid ? maint_in.waddr[8] : leaf_in[8];
+  // The bank select is registered here from the read address, not decoded from the pipeline registers, because it
+  // reaches every bit of the bank mux in the cycle of the SRAM read.
+  always_ff @(posedge clk) begin
+    bank <= read_maint.valid ? read_maint.waddr[8] : leaf_node[8];
+  end
+
   assign word = bank ? word_b : word_a;
+
+  // Each bank's columns are checked ahead of the bank mux, which keeps the select off the parity trees.
+  for (genvar c = 0; c < 2; c++) begin : g_check
+    assign column_error[c] = bank ? ^word_b[256*c +: 256] : ^word_a[256*c +: 256];
+  end
 
   for (genvar j = 0; j < 510; j++) begin : g_payload
     assign payload[j] = word[j + j/255];
@@ -140,7 +151,7 @@ module lpm_leaf_stage (
   ) u_compare (
     .keys  (payload[479:0]),
     .count (payload[483:480]),
-    .addr  (pass_in.addr),
+    .addr  (addr_in),
     .ge    (ge)
   );
 
@@ -214,6 +225,7 @@ module lpm_leaf_stage (
 
   lpm_staging #(
     .WIDTH  (512),
+    .FIELD  (256),
     .MEMORY (MEM_LEAF)
   ) u_staging (
     .clk        (clk),
@@ -226,6 +238,7 @@ module lpm_leaf_stage (
     .load       (window_read),
     .load_data  (word),
     .data       (staged),
+    .parity     (staged_parity),
     .rdata      (stage_rdata)
   );
 

@@ -55,6 +55,7 @@ module lpm_maint (
   logic           start;
   logic           finish;
   logic           simple;
+  logic           stage_wait;
   logic           command_clk;
   logic           command_write;
   register_t      command_register;
@@ -109,9 +110,11 @@ module lpm_maint (
   always_ff @(posedge clk) begin
     if (rst) begin
       mbus_wr <= 1'b0;
+      stage_wait <= 1'b0;
       upd_start <= 1'b0;
     end else begin
       mbus_wr <= start & areq.write & (areq.register_name == REGISTER_STAGE);
+      stage_wait <= start & !areq.write & (areq.register_name == REGISTER_STAGE);
       upd_start <= start & areq.write & (areq.register_name == REGISTER_UPDATE);
     end
   end
@@ -155,8 +158,9 @@ module lpm_maint (
   assign mreq = upd_mreq_valid ? upd_mreq : window_mreq;
 
   // completion
+  // A STAGE read ends a cycle later than other reads, because each stage registers its chunk before it is sent here.
   assign simple = !command_write | ((command_register != REGISTER_WINDOW) & (command_register != REGISTER_UPDATE));
-  assign finish = busy & (simple | (window_count == WINDOW_CYCLES) | upd_done);
+  assign finish = busy & !stage_wait & (simple | (window_count == WINDOW_CYCLES) | upd_done);
 
   always_ff @(posedge clk) begin
     if (rst) begin

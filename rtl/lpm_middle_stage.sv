@@ -25,6 +25,7 @@ module lpm_middle_stage (
   output lpm_pkg::pass_t  pass_out,
   output logic            route_out,
   output logic [8:0]      leaf_out,
+  output logic [31:0]     addr_out,
   output lpm_pkg::maint_t maint_out
 );
 
@@ -34,6 +35,7 @@ module lpm_middle_stage (
   logic         window_read;
   logic [7:0]   node;
   logic [511:0] staged;
+  logic [1:0]   staged_parity;
   logic [511:0] write_word;
   logic [511:0] word;
   logic [509:0] payload;
@@ -57,7 +59,7 @@ module lpm_middle_stage (
 
   for (genvar c = 0; c < 2; c++) begin : g_column
     assign write_word[256*c +: 255] = staged[256*c +: 255];
-    assign write_word[256*c+255] = ^staged[256*c +: 255] ^ read_maint.inject;
+    assign write_word[256*c+255] = staged_parity[c] ^ read_maint.inject;
     assign column_error[c] = ^word[256*c +: 256];
   end
 
@@ -146,10 +148,17 @@ module lpm_middle_stage (
     end
   end
 
+  // The leaf comparators get their own copy of the address, so that it is placed in the leaf channel and not with
+  // the pipeline registers, two macro columns west of it.
+  always_ff @(posedge clk) begin
+    addr_out <= index_pass.addr;
+  end
+
   assign window_read = maint_in.valid & (maint_in.op == OP_WINDOW) & (maint_in.mem == MEM_MIDDLE) & !maint_in.write;
 
   lpm_staging #(
     .WIDTH  (512),
+    .FIELD  (256),
     .MEMORY (MEM_MIDDLE)
   ) u_staging (
     .clk        (clk),
@@ -162,6 +171,7 @@ module lpm_middle_stage (
     .load       (window_read),
     .load_data  (word),
     .data       (staged),
+    .parity     (staged_parity),
     .rdata      (stage_rdata)
   );
 

@@ -55,11 +55,10 @@ module lpm_result_stage (
   logic [10:0]  maint_row;
   logic [10:0]  row;
   logic [38:0]  staged;
-  logic [38:0]  source0;
-  logic [38:0]  source1;
+  logic [1:0]   staged_parity;
+  logic [38:0]  window_word;
   logic [38:0]  write_word0;
   logic [38:0]  write_word1;
-  logic         flip;
   logic [38:0]  word0;
   logic [38:0]  word1;
   logic [38:0]  word;
@@ -84,12 +83,11 @@ module lpm_result_stage (
   assign maint_row = window ? read_maint.waddr[11:1] : {read_maint.waddr[8:0], read_maint.index};
   assign row = read_maint.valid ? maint_row : result_row;
 
-  // write data with parity
-  assign source0 = read_maint.op[1] ? upd_res_words[78*read_maint.index +: 39] : staged;
-  assign source1 = read_maint.op[1] ? upd_res_words[78*read_maint.index+39 +: 39] : staged;
-  assign flip = read_maint.inject & !read_maint.op[1];
-  assign write_word0 = {source0[38], ^source0[36:19] ^ flip, source0[36:19], ^source0[17:0] ^ flip, source0[17:0]};
-  assign write_word1 = {source1[38], ^source1[36:19] ^ flip, source1[36:19], ^source1[17:0] ^ flip, source1[17:0]};
+  // write data, parity generated for a window write and given by the update unit
+  assign window_word[18:0] = {staged_parity[0] ^ read_maint.inject, staged[17:0]};
+  assign window_word[38:19] = {staged[38], staged_parity[1] ^ read_maint.inject, staged[36:19]};
+  assign write_word0 = read_maint.op[1] ? upd_res_words[78*read_maint.index +: 39] : window_word;
+  assign write_word1 = read_maint.op[1] ? upd_res_words[78*read_maint.index+39 +: 39] : window_word;
 
   lpm_sram_2048x39 u_sram0 (
     .clk        (clk),
@@ -183,6 +181,7 @@ module lpm_result_stage (
 
   lpm_staging #(
     .WIDTH  (39),
+    .FIELD  (19),
     .MEMORY (MEM_RESULT)
   ) u_staging (
     .clk        (clk),
@@ -195,6 +194,7 @@ module lpm_result_stage (
     .load       (window_read_in),
     .load_data  (word),
     .data       (staged),
+    .parity     (staged_parity),
     .rdata      (stage_rdata)
   );
 

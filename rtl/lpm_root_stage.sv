@@ -48,6 +48,7 @@ module lpm_root_stage (
   logic [7:0]  row;
   logic        enable;
   logic [63:0] staged;
+  logic [3:0]  staged_parity;
   logic [63:0] write_word;
   logic [63:0] read_word;
   logic        read_valid;
@@ -92,7 +93,7 @@ module lpm_root_stage (
 
   for (genvar e = 0; e < 4; e++) begin : g_entry
     assign write_word[16*e +: 15] = staged[16*e +: 15];
-    assign write_word[16*e+15] = ^staged[16*e +: 15] ^ mreq_q.inject;
+    assign write_word[16*e+15] = staged_parity[e] ^ mreq_q.inject;
   end
 
   lpm_sram_256x64 u_table (
@@ -165,6 +166,7 @@ module lpm_root_stage (
 
   lpm_staging #(
     .WIDTH  (64),
+    .FIELD  (16),
     .MEMORY (MEM_ROOT)
   ) u_staging (
     .clk        (clk),
@@ -177,6 +179,7 @@ module lpm_root_stage (
     .load       (window_read),
     .load_data  (read_word),
     .data       (staged),
+    .parity     (staged_parity),
     .rdata      (stage_rdata)
   );
 

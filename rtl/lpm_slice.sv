@@ -120,6 +120,7 @@ module lpm_slice #(
   lpm_pkg::pass_t         leaf_pass;
   logic                   leaf_route;
   logic [8:0]             leaf_index;
+  logic [31:0]            leaf_addr;
   lpm_pkg::maint_t        leaf_maint;
 
   lpm_pkg::maint_t        result_read_maint;
@@ -335,6 +336,7 @@ module lpm_slice #(
     .pass_out    (leaf_pass),
     .route_out   (leaf_route),
     .leaf_out    (leaf_index),
+    .addr_out    (leaf_addr),
     .maint_out   (leaf_maint)
   );
 
@@ -348,6 +350,7 @@ module lpm_slice #(
     .pass_in         (leaf_pass),
     .route_in        (leaf_route),
     .leaf_in         (leaf_index),
+    .addr_in         (leaf_addr),
     .maint_in        (leaf_maint),
     .mbus_wr         (mbus_wr),
     .mbus_mem        (mbus_mem),

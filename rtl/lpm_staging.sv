@@ -1,24 +1,27 @@
 module lpm_staging #(
   parameter int         WIDTH = 64,
+  parameter int         FIELD = 16,
   parameter logic [2:0] MEMORY = 3'd0
 ) (
-  input  logic             clk,
-  input  logic             scan_en,
-  input  logic             mbus_wr,
-  input  logic [2:0]       mbus_mem,
-  input  logic [4:0]       mbus_chunk,
-  input  logic [31:0]      mbus_wdata,
-  input  logic [3:0]       mbus_wstrb,
-  input  logic             load,
-  input  logic [WIDTH-1:0] load_data,
-  output logic [WIDTH-1:0] data,
-  output logic [31:0]      rdata
+  input  logic                   clk,
+  input  logic                   scan_en,
+  input  logic                   mbus_wr,
+  input  logic [2:0]             mbus_mem,
+  input  logic [4:0]             mbus_chunk,
+  input  logic [31:0]            mbus_wdata,
+  input  logic [3:0]             mbus_wstrb,
+  input  logic                   load,
+  input  logic [WIDTH-1:0]       load_data,
+  output logic [WIDTH-1:0]       data,
+  output logic [WIDTH/FIELD-1:0] parity,
+  output logic [31:0]            rdata
 );
 
   localparam int CHUNKS = (WIDTH + 31) / 32;
 
   logic                selected;
   logic [32*CHUNKS-1:0] padded;
+  logic [31:0]          chunk_data;
 
   assign selected = mbus_wr & (mbus_mem == MEMORY);
 
@@ -52,15 +55,27 @@ module lpm_staging #(
     assign data[LOW +: SIZE] = value;
   end
 
-  // chunk read
+  // field parity
+  // Parity lags the data by one cycle. A window write comes several cycles after the bus write or load that last
+  // changed the data, so it always finds the parity current.
+  always_ff @(posedge clk) begin
+    for (int f = 0; f < WIDTH / FIELD; f++)
+      parity[f] <= ^data[FIELD*f +: FIELD-1];
+  end
+
+  // chunk read, registered beside the stage
   assign padded = (32*CHUNKS)'(data);
 
   always_comb begin
-    rdata = '0;
+    chunk_data = '0;
     for (int c = 0; c < CHUNKS; c++) begin
       if (mbus_chunk == 5'(c))
-        rdata = padded[32*c +: 32];
+        chunk_data = padded[32*c +: 32];
     end
+  end
+
+  always_ff @(posedge clk) begin
+    rdata <= chunk_data;
   end
 
 endmodule

@@ -35,6 +35,7 @@ module lpm_top_stage #(
   logic                window_read;
   logic [5:0]          node;
   logic [1023:0]       staged;
+  logic [3:0]          staged_parity;
   logic [1023:0]       write_word;
   logic [1023:0]       word;
   logic [1019:0]       payload;
@@ -49,6 +50,7 @@ module lpm_top_stage #(
   walk_t               index_walk;
   logic                index_active;
   logic [5:0]          position;
+  logic [5:0]          child_low;
   logic [7:0]          child;
   pass_t               pass_next;
   walk_t               walk_next;
@@ -59,7 +61,7 @@ module lpm_top_stage #(
 
   for (genvar c = 0; c < 4; c++) begin : g_column
     assign write_word[256*c +: 255] = staged[256*c +: 255];
-    assign write_word[256*c+255] = ^staged[256*c +: 255] ^ read_maint.inject;
+    assign write_word[256*c+255] = staged_parity[c] ^ read_maint.inject;
     assign column_error[c] = ^word[256*c +: 256];
   end
 
@@ -142,7 +144,12 @@ module lpm_top_stage #(
   // middle node
   assign index_active = index_pass.valid & index_walk.route & (index_walk.level == 2'd0);
   assign position = count_ones(32'(ge_q));
-  assign child = base_q + 8'(position);
+
+  // The upper three bits of the child are picked by the carry out of the lower five, to keep the count from rippling
+  // through the whole base. The position is at most 31.
+  assign child_low = {1'b0, base_q[4:0]} + {1'b0, position[4:0]};
+  assign child = {child_low[5] ? base_q[7:5] + 3'd1 : base_q[7:5], child_low[4:0]};
+
   assign middle_node = (index_walk.level == 2'd0) ? child : index_walk.node[7:0];
   assign middle_read = index_pass.valid & index_walk.route & !index_walk.level[1];
 
@@ -171,6 +178,7 @@ module lpm_top_stage #(
 
   lpm_staging #(
     .WIDTH  (1024),
+    .FIELD  (256),
     .MEMORY (MEM_TOP)
   ) u_staging (
     .clk        (clk),
@@ -183,6 +191,7 @@ module lpm_top_stage #(
     .load       (window_read),
     .load_data  (word),
     .data       (staged),
+    .parity     (staged_parity),
     .rdata      (stage_rdata)
   );
 

@@ -43,6 +43,7 @@ module lpm_update (
   localparam logic [4:0] WRITE_FIRST = 5'd5;
   localparam logic [4:0] WRITE_LAST = 5'd8;
   localparam logic [4:0] DECIDE = 5'd9;
+  localparam logic [4:0] PARITY = 5'd10;
   localparam logic [4:0] LAST_WRITE_ACCESS = 5'd16;
 
   logic                       active;
@@ -81,7 +82,14 @@ module lpm_update (
   logic [KEYS-1:0][31:0]      new_keys;
   logic [3:0]                 new_count;
   logic [RESULTS-1:0][17:0]   new_results;
+  logic                       words_clk;
+  logic [KEYS-1:0][31:0]      write_keys;
+  logic [3:0]                 write_count;
+  logic [7:0][1:0][17:0]      write_halves;
   logic [509:0]               write_payload;
+  logic                       parity_clk;
+  logic [1:0]                 leaf_parity;
+  logic [7:0][1:0]            result_parity;
   logic [2:0]                 first_bad_word;
 
   // read slots
@@ -268,12 +276,43 @@ module lpm_update (
     end
   end
 
-  // Parity places are left zero because the stages generate parity.
-  assign write_payload = {26'd0, new_count, new_keys};
-  assign upd_leaf_wdata = {1'b0, write_payload[509:255], 1'b0, write_payload[254:0]};
+  // new words, then their parity
+  // Both are registered ahead of the first write slot, because the stages write the words and parity bits as given.
+  lpm_clock_gate u_gate_words (
+    .clk         (clk),
+    .enable      (since == DECIDE),
+    .test_enable (scan_en),
+    .gated_clk   (words_clk)
+  );
+
+  always_ff @(posedge words_clk) begin
+    write_keys <= new_keys;
+    write_count <= new_count;
+    write_halves <= new_results;
+  end
+
+  assign write_payload = {26'd0, write_count, write_keys};
+
+  lpm_clock_gate u_gate_parity (
+    .clk         (clk),
+    .enable      (since == PARITY),
+    .test_enable (scan_en),
+    .gated_clk   (parity_clk)
+  );
+
+  always_ff @(posedge parity_clk) begin
+    leaf_parity[0] <= ^write_payload[254:0];
+    leaf_parity[1] <= ^write_payload[509:255];
+    for (int k = 0; k < 8; k++) begin
+      result_parity[k][0] <= ^write_halves[k][0];
+      result_parity[k][1] <= ^write_halves[k][1];
+    end
+  end
+
+  assign upd_leaf_wdata = {leaf_parity[1], write_payload[509:255], leaf_parity[0], write_payload[254:0]};
 
   for (genvar k = 0; k < 8; k++) begin : g_words
-    assign upd_res_words[39*k +: 39] = {2'd0, new_results[2*k+1], 1'b0, new_results[2*k]};
+    assign upd_res_words[39*k +: 39] = {1'b0, result_parity[k][1], write_halves[k][1], result_parity[k][0], write_halves[k][0]};
   end
 
   // error event, first bad word
