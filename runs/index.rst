@@ -1,0 +1,49 @@
+Runs
+====
+
+One row for each run that decided something. Timing is setup at SS
+(0.63 V, 100 C) in ``func``, with 5% derates and 30 ps of uncertainty;
+before the clock tree the clocks are ideal. Area is the standard-cell area
+(taps and macros aside): from synthesis for a synthesis run, else of the
+scan netlist. A record of each run is linked in the first column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 14 9 9 8 9 6 12
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - ``r01_first_synthesis.rst``
+     - 3890246
+     - synthesis
+     - -56.8
+     - -1,102
+     - not timed
+     - n/a
+     - n/a
+     - 3,262
+   * - ``r02_first_placement.rst``
+     - 306580e
+     - detailed placement, trial global route
+     - -101.6
+     - -226
+     - not timed
+     - 30 edges (trial)
+     - n/a
+     - 3,575
+   * - ``r03_rtl_timing.rst``
+     - 0ce16a2
+     - detailed placement
+     - +14.2
+     - 0
+     - not timed
+     - not routed
+     - n/a
+     - 4,289
