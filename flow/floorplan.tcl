@@ -79,17 +79,67 @@ set core_width [expr {($cell_area + $macro_area) / ($core_utilization / 100.0 * 
 set tap_count [expr {$rows * ($core_width / (2.0 * $tap_distance) + 3)}]
 set core_width [snap [expr {($cell_area + $macro_area + $tap_count * $tap_area) / ($core_utilization / 100.0 * $core_height)}] $site_width]
 
+# the strip depth is the least whole number of rows that brings the netlist
+# to the strip's utilization, with taps counted as for the core width
+if {$variant eq "strip"} {
+  set strip_rows 0
+  while {1} {
+    set taps [expr {($rows - $strip_rows) * ($core_width / (2.0 * $tap_distance) + 3)}]
+    set utilization [expr {100.0 * ($cell_area + $macro_area + $taps * $tap_area) /
+      ($core_width * ($core_height - $strip_rows * $row_height))}]
+    if {$utilization >= $strip_utilization} {
+      break
+    }
+    incr strip_rows
+  }
+  set derived_depth [expr {$strip_rows * $row_height}]
+  set committed_depth [expr {$strip_depth eq "" ? "none" : [format "%.3f um" $strip_depth]}]
+  puts [format "strip depth: derived %.3f um (%d rows, %.2f %%), committed %s" \
+    $derived_depth $strip_rows $utilization $committed_depth]
+  if {$strip_depth ne "" && abs($strip_depth - $derived_depth) > 0.0005} {
+    error "floorplan: the netlist needs a strip of $derived_depth um, but $strip_depth um is committed"
+  }
+  if {$derived_depth > $strip_allowance} {
+    error "floorplan: a strip of $derived_depth um leaves less than $min_row_span um of rows below the macros"
+  }
+  set strip_depth $derived_depth
+}
+
+# The macros and pins are placed in the frame of the full outline. The strip
+# outline is the same die and core with the strip cut off the south edge.
 set core_x0 $core_margin
 set core_y0 $core_margin
 set core_x1 [expr {$core_x0 + $core_width}]
 set core_y1 [expr {$core_y0 + $core_height}]
 set die_x1 [expr {$core_x1 + $core_margin}]
 set die_y1 [expr {$core_y1 + $core_margin}]
+set die_y0 $strip_depth
+set core_south [expr {$core_y0 + $strip_depth}]
 
 initialize_floorplan -site $site \
-  -die_area [list 0 0 $die_x1 $die_y1] \
-  -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+  -die_area [list 0 $die_y0 $die_x1 $die_y1] \
+  -core_area [list $core_x0 $core_south $core_x1 $core_y1]
+
+# Tracks are laid from the south edge of the die. Where the strip raises that
+# edge, each offset is moved so that the tracks stay on the full outline's
+# grid, which the pins and the macro pins meet.
+if {$die_y0 > 0} {
+  rename make_tracks make_tracks_from_die
+  proc make_tracks {layer args} {
+    set pitch [expr {round([dict get $args -y_pitch] * $::dbu)}]
+    set offset [expr {(round([dict get $args -y_offset] * $::dbu) - round($::die_y0 * $::dbu)) % $pitch}]
+    if {$offset == 0} {
+      set offset $pitch
+    }
+    dict set args -y_offset [expr {$offset / double($::dbu)}]
+    make_tracks_from_die $layer {*}$args
+  }
+}
 source $platform/openRoad/make_tracks.tcl
+if {$die_y0 > 0} {
+  rename make_tracks {}
+  rename make_tracks_from_die make_tracks
+}
 
 # macro columns west to east; columns whose backs meet abut, so the only
 # channels are those that pins face, and the root table and the second
@@ -203,57 +253,135 @@ place_on_track $result0 MY [expr {$core_y1 - [height_of $result0]}] down
 place_on_track $result1 R0 [expr {$core_y1 - [height_of $result1]}] down
 
 # pins
-# West and east pins keep their places in the strip outline, so they keep to
-# the upper 75% of its shorter edge too. The east pins are on M6, which passes
-# over the results macro at that edge.
-proc bus {name width} {
-  set bits {}
-  for {set i 0} {$i < $width} {incr i} {
-    lappend bits "$name\[$i\]"
-  }
-  return $bits
-}
-proc place_pin_row {names layer edge start pitch} {
-  set position $start
-  foreach name $names {
-    switch $edge {
-      west  { set location [list 0 $position] }
-      east  { set location [list $::die_x1 $position] }
-      north { set location [list $position $::die_y1] }
-      south { set location [list $position 0] }
+# The strip outline takes the west, north and east pins from the base
+# floorplan, shape for shape, and moves the south pins up onto its new edge.
+proc read_def_pins {file} {
+  set channel [open $file]
+  set die {}
+  set pins [dict create]
+  set in_pins 0
+  set special 1
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> units] && $units != $::dbu} {
+      error "floorplan: $file is in units of 1/$units um"
     }
-    place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
-    set position [expr {$position + $pitch}]
+    if {[regexp {^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> x0 y0 x1 y1]} {
+      set die [list $x0 $y0 $x1 $y1]
+    }
+    if {[regexp {^PINS } $line]} {
+      set in_pins 1
+    } elseif {[regexp {^END PINS} $line]} {
+      break
+    } elseif {!$in_pins} {
+      continue
+    } elseif {[regexp {^\s*- (\S+) } $line -> name]} {
+      set special [regexp {\+ SPECIAL} $line]
+      set shapes {}
+    } elseif {$special} {
+      continue
+    } elseif {[regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> layer x0 y0 x1 y1]} {
+      lappend shapes [list $layer $x0 $y0 $x1 $y1]
+    } elseif {[regexp {\+ (FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+)} $line -> status x y orient]} {
+      if {$orient ne "N"} {
+        error "floorplan: pin $name of $file is turned ($orient)"
+      }
+      foreach shape $shapes {
+        lassign $shape layer x0 y0 x1 y1
+        dict lappend pins $name [list $layer [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]]
+      }
+    }
   }
+  close $channel
+  if {![llength $die] || ![dict size $pins]} {
+    error "floorplan: $file has no die area or no pins"
+  }
+  return [list $die $pins]
 }
 
-set west_pins [concat [bus key_vrf 10] key_valid key_ready [bus key_tag 8] [bus key_addr 32]]
-set root_top [expr {[[$root_table getBBox] yMax] / double($dbu)}]
-set pin_floor [expr {$strip_allowance + 0.25 * ($die_y1 - $strip_allowance)}]
-set west_start [expr {max($root_top + $macro_halo, $pin_floor) + $pin_pitch_we}]
-place_pin_row $west_pins $pin_layer_we west $west_start $pin_pitch_we
+if {$variant eq "strip"} {
+  lassign [read_def_pins $base_floorplan] base_die base_pins
+  set die [$block getDieArea]
+  if {[lindex $base_die 0] != [$die xMin] || [lindex $base_die 2] != [$die xMax] || [lindex $base_die 3] != [$die yMax]} {
+    error "floorplan: the die of $base_floorplan ($base_die) is not the full outline of this netlist"
+  }
+  set rise [expr {[$die yMin] - [lindex $base_die 1]}]
+  set tech [ord::get_db_tech]
+  dict for {name shapes} $base_pins {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "floorplan: port $name of $base_floorplan is not in the netlist"
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    foreach shape $shapes {
+      lassign $shape layer x0 y0 x1 y1
+      if {$y0 <= [lindex $base_die 1]} {
+        set y0 [expr {$y0 + $rise}]
+        set y1 [expr {$y1 + $rise}]
+      } elseif {$y0 < [$die yMin]} {
+        error "floorplan: port $name lies in the strip"
+      }
+      odb::dbBox_create $bpin [$tech findLayer $layer] $x0 $y0 $x1 $y1
+    }
+    $bpin setPlacementStatus FIRM
+  }
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && ![llength [$bterm getBPins]]} {
+      error "floorplan: port [$bterm getName] has no pin in $base_floorplan"
+    }
+  }
+} else {
+  # West and east pins keep their places in the strip outline, so they keep to
+  # the upper 75% of its shorter edge too. The east pins are on M6, which passes
+  # over the results macro at that edge.
+  proc bus {name width} {
+    set bits {}
+    for {set i 0} {$i < $width} {incr i} {
+      lappend bits "$name\[$i\]"
+    }
+    return $bits
+  }
+  proc place_pin_row {names layer edge start pitch} {
+    set position $start
+    foreach name $names {
+      switch $edge {
+        west  { set location [list 0 $position] }
+        east  { set location [list $::die_x1 $position] }
+        north { set location [list $position $::die_y1] }
+        south { set location [list $position 0] }
+      }
+      place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+      set position [expr {$position + $pitch}]
+    }
+  }
 
-set east_pins [concat res_valid [bus res_tag 8] [bus res_next_hop 16] res_drop res_error res_redirected]
-set east_start [expr {$pin_floor + $pin_pitch_we}]
-place_pin_row $east_pins $pin_layer_east east $east_start $pin_pitch_we
+  set west_pins [concat [bus key_vrf 10] key_valid key_ready [bus key_tag 8] [bus key_addr 32]]
+  set root_top [expr {[[$root_table getBBox] yMax] / double($dbu)}]
+  set pin_floor [expr {$strip_allowance + 0.25 * ($die_y1 - $strip_allowance)}]
+  set west_start [expr {max($root_top + $macro_halo, $pin_floor) + $pin_pitch_we}]
+  place_pin_row $west_pins $pin_layer_we west $west_start $pin_pitch_we
 
-set write_pins [concat [bus s_axi_awaddr 12] s_axi_awvalid s_axi_awready [bus s_axi_wdata 32] [bus s_axi_wstrb 4] \
-  s_axi_wvalid s_axi_wready [bus s_axi_bresp 2] s_axi_bvalid s_axi_bready]
-set read_pins [concat [bus s_axi_araddr 12] s_axi_arvalid s_axi_arready [bus s_axi_rdata 32] [bus s_axi_rresp 2] \
-  s_axi_rvalid s_axi_rready]
-set north_pins [concat $write_pins rst_n clk aclk aresetn $read_pins]
-set middle_x [expr {$die_x1 / 2}]
-set north_start [expr {$middle_x - ([llength $write_pins] + 1.5) * $pin_pitch_ns}]
-place_pin_row $north_pins $pin_layer_ns north $north_start $pin_pitch_ns
+  set east_pins [concat res_valid [bus res_tag 8] [bus res_next_hop 16] res_drop res_error res_redirected]
+  set east_start [expr {$pin_floor + $pin_pitch_we}]
+  place_pin_row $east_pins $pin_layer_east east $east_start $pin_pitch_we
 
-# one scan pair for each core chain, spread west to east as the chains are
-# cut; the aclk chain and the enables at the middle
-for {set chain 0} {$chain < 7} {incr chain} {
-  set x [expr {$core_x0 + $core_width * (2 * $chain + 1) / 14.0}]
-  place_pin_row [list "scan_in\[$chain\]" "scan_out\[$chain\]"] $pin_layer_ns south $x [expr {4 * $pin_pitch_ns}]
+  set write_pins [concat [bus s_axi_awaddr 12] s_axi_awvalid s_axi_awready [bus s_axi_wdata 32] [bus s_axi_wstrb 4] \
+    s_axi_wvalid s_axi_wready [bus s_axi_bresp 2] s_axi_bvalid s_axi_bready]
+  set read_pins [concat [bus s_axi_araddr 12] s_axi_arvalid s_axi_arready [bus s_axi_rdata 32] [bus s_axi_rresp 2] \
+    s_axi_rvalid s_axi_rready]
+  set north_pins [concat $write_pins rst_n clk aclk aresetn $read_pins]
+  set middle_x [expr {$die_x1 / 2}]
+  set north_start [expr {$middle_x - ([llength $write_pins] + 1.5) * $pin_pitch_ns}]
+  place_pin_row $north_pins $pin_layer_ns north $north_start $pin_pitch_ns
+
+  # one scan pair for each core chain, spread west to east as the chains are
+  # cut; the aclk chain and the enables at the middle
+  for {set chain 0} {$chain < 7} {incr chain} {
+    set x [expr {$core_x0 + $core_width * (2 * $chain + 1) / 14.0}]
+    place_pin_row [list "scan_in\[$chain\]" "scan_out\[$chain\]"] $pin_layer_ns south $x [expr {4 * $pin_pitch_ns}]
+  }
+  place_pin_row [list scan_mode scan_en "scan_in\[7\]" "scan_out\[7\]"] $pin_layer_ns south \
+    [expr {$middle_x + 12 * $pin_pitch_ns}] [expr {4 * $pin_pitch_ns}]
 }
-place_pin_row [list scan_mode scan_en "scan_in\[7\]" "scan_out\[7\]"] $pin_layer_ns south \
-  [expr {$middle_x + 12 * $pin_pitch_ns}] [expr {4 * $pin_pitch_ns}]
 
 # taps
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
@@ -270,17 +398,23 @@ foreach inst [$block getInsts] {
     set tap_area [expr {$tap_area + [width_of $inst] * [height_of $inst]}]
   }
 }
-set core_area [expr {$core_width * $core_height}]
+set outline_height [expr {$core_height - $strip_depth}]
+set core_area [expr {$core_width * $outline_height}]
 set record {}
-lappend record [format "die       %8.3f x %8.3f um" $die_x1 $die_y1]
+lappend record [format "die       %8.3f x %8.3f um" $die_x1 [expr {$die_y1 - $die_y0}]]
 lappend record [format "core      %8.3f x %8.3f um  (%8.3f %8.3f %8.3f %8.3f), ratio %.2f" \
-  $core_width $core_height $core_x0 $core_y0 $core_x1 $core_y1 [expr {$core_width / $core_height}]]
+  $core_width $outline_height $core_x0 $core_south $core_x1 $core_y1 [expr {$core_width / $outline_height}]]
 lappend record [format "cells     %8d  %10.1f um2 (scan netlist)" $cell_count $cell_area]
 lappend record [format "taps      %8d  %10.1f um2" $tap_count $tap_area]
 lappend record [format "macros    %8d  %10.1f um2" 13 $macro_area]
 lappend record [format "utilization %.1f %% of %.1f um2" \
   [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}] $core_area]
-lappend record [format "leaf stack %.1f um from %.1f um above the south core edge" $leaf_stack $macro_floor]
+if {$variant eq "strip"} {
+  lappend record [format "strip     %8.3f um  (%d rows) derived from the netlist, committed %s" \
+    $derived_depth $strip_rows $committed_depth]
+}
+lappend record [format "leaf stack %.1f um from %.1f um above the south core edge" $leaf_stack \
+  [expr {$macro_floor - $strip_depth}]]
 foreach {channel width} $channel_width {
   lappend record [format "channel %-8s %7.3f um" $channel $width]
 }

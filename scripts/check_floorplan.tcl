@@ -58,8 +58,11 @@ if {$core_area <= 0} {
 if {$core_utilization != $base_utilization} {
   miss "the floorplan is sized for $core_utilization% utilization, not $base_utilization%"
 }
-if {$macro_keepout_south != $macro_keepout} {
-  miss "the flow keeps $macro_keepout_south um of the south edge free of macros, not $macro_keepout um"
+# the strip outline keeps the base's macro places, so only the rows that keep
+# taps stay free below them
+set wanted_keepout [dict get [list base $macro_keepout strip $tap_free_gap] $variant]
+if {$macro_keepout_south != $wanted_keepout} {
+  miss "the flow keeps $macro_keepout_south um of the south edge free of macros, not $wanted_keepout um"
 }
 if {$scan_chains != $chain_count} {
   miss "the flow stitches $scan_chains scan chains, not $chain_count"

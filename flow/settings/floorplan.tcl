@@ -14,6 +14,12 @@ set macro_floor [expr {$strip_allowance + $min_row_span}]
 set macro_halo 2.0
 set macro_keepout_south 30.0
 
+# the strip outline keeps the macros where the base has them, so below them
+# it holds only the rows that keep taps
+if {$variant eq "strip"} {
+  set macro_keepout_south $min_row_span
+}
+
 # channels west to east: each gets the least width that keeps taps in its
 # rows and a share of the rest by weight; the leaf channel holds the bank mux
 # and the comparators between four read buses
