@@ -512,8 +512,9 @@ Strip outline
 The strip outline gives a strip along the south edge to the neighbouring
 block. The strip's depth is set at RTL freeze as the depth that brings the
 netlist to 48% utilization. No west or east pin lies in the strip. The
-strip outline is placed and routed from the scan netlist of the base
-outline, and its netlist is proved equivalent to the base netlist.
+strip outline is placed and routed from the same synthesized netlist as the
+base, with its own scan swap and stitching, and its netlist is proved
+equivalent to the base netlist in functional mode.
 Placement, routing and macros may move. The west, north and east pins keep
 their exact positions and layers, and the south pins keep their order.
 
@@ -639,7 +640,7 @@ is about 21.7 um. The die extends 2.16 um beyond the core on every side.
      - 18.5
      - 0
 
-Every macro keeps its place in the strip outline, with at least 18.3 um of
+Every macro keeps its place in the strip outline, with at least 18.2 um of
 rows below it. A macro column taller than 208.2 - 40 - 14 = 154.2 um (the
 leaf stack and the results macros) reaches the north core edge, because a
 gap above it would be under 14 um. The lower 25% of the west and east edges
@@ -665,28 +666,40 @@ reports it.
 Implemented floorplan
 ---------------------
 
-The figures below are the plan's estimates, made before synthesis. They are
-replaced by the figures measured from synthesis and placement of each
-outline.
+The estimates of the plan are set against the figures measured from the
+synthesis and floorplan of commit 0ce16a2 (base) and b9a6375 (strip). The
+standard-cell area is that of the scan netlist, before the clock tree and
+timing repair. The measured netlist is less than half the estimate, so the
+channels between the macro columns are narrower than planned, and the strip
+depth comes out as planned because it depends on the core height alone.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Estimate
+     - Measured
    * - ``TOP_KEYS``
+     - 31
      - 31
    * - standard cells
      - 48,000
+     - 24,972
    * - standard-cell area
      - 7,500 um2
+     - 4,289.0 um2, and 244.2 um2 of taps
    * - macro area
+     - 30,458.6 um2
      - 30,458.6 um2
    * - base core
      - 424.1 x 208.2 um, 43%
+     - 390.9 x 208.2 um, 43.0%
    * - strip depth
      - 21.7 um
+     - 21.87 um (81 rows)
    * - strip core
      - 424.1 x 186.5 um, 48%
+     - 390.9 x 186.3 um, 48.0%
    * - gap below the leaf stack (base, strip)
      - 40.2 um, 18.5 um
+     - 40.1 um, 18.3 um
