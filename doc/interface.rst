@@ -552,7 +552,9 @@ While the core is in reset, lookups and the pipeline are idle, and a core
 access completes with SLVERR and no effect. An access outstanding when the
 core reset takes effect completes with SLVERR, with update code 5 for an
 update. Memory contents are kept, but an update abandoned between its write
-slots can leave each word of the leaf and its results either old or new.
+slots can leave each word of the leaf and its results either old or new,
+and a window write abandoned after its slot was taken can leave its word
+either old or new.
 ``STATUS`` bit 0 is high from edge *k* + 1 of the assertion to edge *k* + 1
 of the release.
 

@@ -305,6 +305,9 @@ package lpm_model_pkg;
     word_t stage[5];
     word_t stage_known[5];
 
+    // changes with every memory word
+    int version;
+
     bit log_valid;
     bit log_more;
     int log_mem;
@@ -313,6 +316,7 @@ package lpm_model_pkg;
 
     function new();
       top_keys = 31;
+      version = 0;
       for (int m = 0; m < 5; m++) begin
         stage[m] = '0;
         stage_known[m] = '0;
@@ -329,6 +333,7 @@ package lpm_model_pkg;
     endfunction
 
     function void forget(int mem, int addr);
+      version++;
       if (holds(mem, addr)) begin
         value.delete(slot_key(mem, addr));
         known.delete(slot_key(mem, addr));
@@ -337,21 +342,30 @@ package lpm_model_pkg;
     endfunction
 
     function void put(int mem, int addr, word_t word, word_t mask, logic [3:0] errors);
+      version++;
       value[slot_key(mem, addr)] = word & width_mask(mem);
       known[slot_key(mem, addr)] = mask & width_mask(mem);
       bad[slot_key(mem, addr)] = errors;
     endfunction
 
+    // reads are guarded by an if, because Verilator evaluates both arms of
+    // ?: here and a read of a missing key adds it with a random value
     function word_t get(int mem, int addr);
-      return holds(mem, addr) ? value[slot_key(mem, addr)] : '0;
+      if (!holds(mem, addr))
+        return '0;
+      return value[slot_key(mem, addr)];
     endfunction
 
     function word_t get_known(int mem, int addr);
-      return holds(mem, addr) ? known[slot_key(mem, addr)] : '0;
+      if (!holds(mem, addr))
+        return '0;
+      return known[slot_key(mem, addr)];
     endfunction
 
     function logic [3:0] get_bad(int mem, int addr);
-      return holds(mem, addr) ? bad[slot_key(mem, addr)] : '0;
+      if (!holds(mem, addr))
+        return '0;
+      return bad[slot_key(mem, addr)];
     endfunction
 
     // staging registers

@@ -303,9 +303,11 @@ module lpm_slice_tb;
       0: k.addr = $urandom;
       default: begin
         k.addr = addr_pool[$urandom_range(addr_pool.size() - 1)];
-        case ($urandom_range(3))
+        case ($urandom_range(5))
           0: k.addr = k.addr - 1;
           1: k.addr = k.addr + 1;
+          2: k.addr = k.addr ^ (32'h1 << $urandom_range(31));
+          3: k.addr = k.addr ^ ($urandom >> $urandom_range(31));
           default: ;
         endcase
       end
@@ -367,9 +369,11 @@ module lpm_slice_tb;
 
   op_t op;
   bit op_open;
+  int op_count;
 
   initial begin
     op_open = 1'b0;
+    op_count = 0;
     key_stream = 1'b0;
     key_idle_percent = 0;
     keys_enabled = 1'b1;
@@ -392,10 +396,16 @@ module lpm_slice_tb;
       kind_seen[i] = 0;
   end
 
+  // edges from a reset pin to the core registers, none in scan mode
+  int reset_delay;
+
+  initial
+    reset_delay = 2;
+
   function automatic bit core_forced_low(int edge_number);
-    if (core_low_edge < 0 || edge_number < core_low_edge + 2)
+    if (core_low_edge < 0 || edge_number < core_low_edge + reset_delay)
       return 1'b0;
-    return core_in_reset || edge_number <= core_high_edge + 2;
+    return core_in_reset || edge_number <= core_high_edge + reset_delay;
   endfunction
 
   function automatic void lost_slot(string why);
@@ -590,12 +600,12 @@ module lpm_slice_tb;
   endfunction
 
   function automatic void track_core_reset();
-    if (core_low_edge >= 0 && s_edge == core_low_edge + 2 && core_high_edge < core_low_edge) begin
+    if (core_low_edge >= 0 && s_edge == core_low_edge + reset_delay && core_high_edge < core_low_edge) begin
       model.clear_log();
       if (op_open)
         op.aborted = 1'b1;
     end
-    if (core_low_edge >= 0 && s_edge == core_low_edge + 2)
+    if (core_low_edge >= 0 && s_edge == core_low_edge + reset_delay)
       for (int i = flight.size() - 1; i >= 0; i--)
         if (flight[i].due > s_edge) begin
           discarded_count++;
@@ -669,6 +679,8 @@ module lpm_slice_tb;
   int last_ar_edge;
 
   initial begin
+    last_aw_edge = 0;
+    last_ar_edge = 0;
     b_delay = 0;
     r_delay = 0;
     w_skew = 0;
@@ -894,6 +906,7 @@ module lpm_slice_tb;
   function automatic void open_op(int kind, int mem, int addr, bit inject, int leaf);
     if (op_open && !op.orphan)
       fail("bench: two maintenance operations at once");
+    op_count++;
     op.plan = empty_update();
     op.slots = 0;
     op.last_read = 0;
@@ -1546,38 +1559,102 @@ module lpm_slice_tb;
 
   // test helpers
 
-  function automatic key_list_t leaf_keys(int leaf);
+  function automatic key_list_t node_key_list(int mem, int node);
     key_list_t keys;
-    word_t payload = word_to_payload(model.get(LEAF, leaf), 2);
-    int count = node_count(LEAF, payload, model.top_keys);
+    word_t payload = word_to_payload(model.get(mem, node), node_columns(mem));
+    int count = node_count(mem, payload, model.top_keys);
     for (int i = 0; i < count; i++)
       keys.push_back(payload[32 * i +: 32]);
     return keys;
   endfunction
 
-  // a random key whose first pass matches: 0 no leak, 1 one leak, 2 two leaks, 3 leaf given, 4 result word given
-  function automatic bit find_key(int want, int target, output key_t k);
-    for (int tries = 0; tries < 20000; tries++) begin
-      pass_t p;
-      k = random_key();
-      p = model.first_pass(k.vrf, k.addr);
-      if (p.unknown || p.error)
-        continue;
-      case (want)
-        0: if (!p.leak) return 1'b1;
-        1, 2: if (p.leak && !p.carried) begin
-          pass_t q = model.run_pass(p.peer, k.addr);
-          if (!q.unknown && !q.error && !q.carried && q.leak == (want == 2))
-            return 1'b1;
-        end
-        3: if (p.leaf == target) return 1'b1;
-        4: if (p.result_addr == target) return 1'b1;
-        5: if (p.leak && !p.carried && p.leaf == target) return 1'b1;
-        6: if (!p.leak && p.leaf == target) return 1'b1;
-        default: ;
-      endcase
+  function automatic key_list_t leaf_keys(int leaf);
+    return node_key_list(LEAF, leaf);
+  endfunction
+
+  // lookup paths of the tree, for tests that need a key of one kind or place
+
+  typedef struct {
+    key_t key;
+    pass_t first;
+    pass_t second;
+  } route_t;
+
+  route_t routes[$];
+  int routes_version;
+
+  initial
+    routes_version = -1;
+
+  // A pass is constant between two neighbouring node keys, so address 0 and
+  // every key of every node the model holds reach each interval of each VRF.
+  function automatic void map_routes();
+    logic [31:0] points[$];
+    logic [31:0] sorted[$];
+    if (routes_version == model.version)
+      return;
+    routes = {};
+    points.push_back(32'h0);
+    foreach (model.value[slot]) begin
+      int mem = slot / 65536;
+      if (mem == TOP || mem == MIDDLE || mem == LEAF) begin
+        word_t payload = word_to_payload(model.value[slot], node_columns(mem));
+        int count = node_count(mem, payload, model.top_keys);
+        for (int i = 0; i < count; i++)
+          points.push_back(payload[32 * i +: 32]);
+      end
     end
-    return 1'b0;
+    points.sort();
+    foreach (points[i])
+      if (i == 0 || points[i] != points[i - 1])
+        sorted.push_back(points[i]);
+    for (int row = 0; row < 256; row++)
+      if (model.holds(ROOT, row))
+        for (int entry = 0; entry < 4; entry++)
+          foreach (sorted[i]) begin
+            route_t r;
+            r.key.vrf = 10'(4 * row + entry);
+            r.key.addr = sorted[i];
+            r.first = model.first_pass(r.key.vrf, r.key.addr);
+            r.second = '{default: 0};
+            r.second.unknown = 1'b1;
+            if (r.first.leak && !r.first.carried && !r.first.unknown && !r.first.error)
+              r.second = model.run_pass(r.first.peer, r.key.addr);
+            routes.push_back(r);
+          end
+    routes_version = model.version;
+  endfunction
+
+  // kinds: 0 no leak, 1 one leak, 2 two leaks, 3 in leaf target, 4 leak in leaf target,
+  // 5 one leak to a peer in another root row
+  function automatic bit route_fits(route_t r, int want, int target);
+    pass_t p = r.first;
+    pass_t q = r.second;
+    bit clean_leak = p.leak && !p.carried && !q.unknown && !q.error && !q.carried;
+    if (p.unknown || p.error)
+      return 1'b0;
+    case (want)
+      0: return !p.leak;
+      1: return clean_leak && !q.leak;
+      2: return clean_leak && q.leak;
+      3: return p.leaf == target;
+      4: return p.leak && !p.carried && p.leaf == target;
+      5: return clean_leak && !q.leak && p.peer[9:2] != r.key.vrf[9:2];
+      default: return 1'b0;
+    endcase
+  endfunction
+
+  // one of the matching keys, picked at random
+  function automatic bit find_key(int want, int target, output key_t k);
+    int fitting[$];
+    map_routes();
+    foreach (routes[i])
+      if (route_fits(routes[i], want, target))
+        fitting.push_back(i);
+    if (fitting.size() == 0)
+      return 1'b0;
+    k = routes[fitting[$urandom_range(fitting.size() - 1)]].key;
+    return 1'b1;
   endfunction
 
   function automatic key_t key_of(int want, int target = 0);
@@ -1604,9 +1681,11 @@ module lpm_slice_tb;
     errlog_check();
   endtask
 
+  // an operation left open by an AXI reset is not the one waited for
   task automatic wait_slots(int slots);
     int limit = 0;
-    while (!(op_open && op.slots >= slots) && limit < 3000) begin
+    int wanted = (op_open && !op.orphan) ? op_count : op_count + 1;
+    while (!(op_open && op_count >= wanted && op.slots >= slots) && limit < 3000) begin
       @(posedge clk);
       limit++;
     end
@@ -1684,6 +1763,59 @@ module lpm_slice_tb;
     end
     send_keys(keys);
     drain();
+
+    // addresses one bit away from every key of a node at each level
+    begin
+      int paths[5][3] = '{'{1020, TOP, 0}, '{1022, MIDDLE, 17}, '{2, LEAF, 7}, '{1, LEAF, 300}, '{1021, LEAF, 511}};
+      keys = {};
+      foreach (paths[i]) begin
+        key_list_t path_keys = node_key_list(paths[i][1], paths[i][2]);
+        foreach (path_keys[j]) begin
+          keys.push_back(key_t'{10'(paths[i][0]), path_keys[j]});
+          keys.push_back(key_t'{10'(paths[i][0]), path_keys[j] - 1});
+          for (int b = 0; b < 32; b++)
+            keys.push_back(key_t'{10'(paths[i][0]), path_keys[j] ^ (32'h1 << b)});
+        end
+      end
+      send_keys(keys);
+      drain();
+    end
+
+    // every key place of a node at each level, with unsorted keys and then their complements
+    begin
+      int paths[3][3] = '{'{1020, TOP, 0}, '{1022, MIDDLE, 17}, '{2, LEAF, 7}};
+      word_t saved[3];
+      key_list_t place_keys[3];
+      foreach (paths[i]) begin
+        saved[i] = model.get(paths[i][1], paths[i][2]);
+        for (int j = 0; j < node_keys(paths[i][1]); j++)
+          place_keys[i].push_back($urandom);
+      end
+      for (int round = 0; round < 2; round++) begin
+        keys = {};
+        foreach (paths[i]) begin
+          int mem = paths[i][1];
+          if (round == 1)
+            foreach (place_keys[i][j])
+              place_keys[i][j] = ~place_keys[i][j];
+          load_word(mem, paths[i][2], node_word(mem, place_keys[i], node_keys(mem),
+                                                node_base(mem, word_to_payload(saved[i], node_columns(mem)))));
+          foreach (place_keys[i][j]) begin
+            logic [31:0] key = place_keys[i][j];
+            keys.push_back(key_t'{10'(paths[i][0]), key});
+            keys.push_back(key_t'{10'(paths[i][0]), key - 1});
+            keys.push_back(key_t'{10'(paths[i][0]), key ^ ($urandom >> $urandom_range(31))});
+            for (int b = 0; b < 32; b++)
+              keys.push_back(key_t'{10'(paths[i][0]), key ^ (32'h1 << b)});
+          end
+        end
+        send_keys(keys);
+        drain();
+      end
+      foreach (paths[i])
+        load_word(paths[i][1], paths[i][2], saved[i]);
+    end
+
     key_stream = 1'b1;
     key_idle_percent = 30;
     wait_cycles(2500);
@@ -1786,6 +1918,14 @@ module lpm_slice_tb;
       end
     reg_write(stage_offset(TOP, 31), 32'hdead_beef, 4'b0110);
     check_reg(stage_offset(TOP, 31));
+    for (int mem = 0; mem < 5; mem++)
+      for (int c = 0; c < chunk_count(mem); c++) begin
+        reg_write(stage_offset(mem, c), $urandom);
+        reg_write(stage_offset(mem, c), $urandom, 4'b0101);
+        check_reg(stage_offset(mem, c));
+        reg_write(stage_offset(mem, c), $urandom, 4'b1010);
+        check_reg(stage_offset(mem, c));
+      end
 
     // a window read replaces the whole staging register
     for (int mem = 0; mem < 5; mem++) begin
@@ -1974,7 +2114,7 @@ module lpm_slice_tb;
     errlog_check();
     load_word(LEAF, 7, model.get(LEAF, 7));
     clear_errors();
-    k = key_of(6, 300);
+    k = key_of(0);
     load_word(RESULT, model.first_pass(k.vrf, k.addr).result_addr,
               model.get(RESULT, model.first_pass(k.vrf, k.addr).result_addr), 1'b1);
     one_key(k);
@@ -2003,7 +2143,7 @@ module lpm_slice_tb;
     begin
       int leaf = -1;
       foreach (leaf_set[i])
-        if (leaf < 0 && find_key(5, leaf_set[i], k))
+        if (leaf < 0 && find_key(4, leaf_set[i], k))
           leaf = leaf_set[i];
       if (leaf < 0)
         fail("bench: no leaking key on an update leaf");
@@ -2022,9 +2162,7 @@ module lpm_slice_tb;
     clear_errors();
 
     // second pass reads a bad root row
-    k = key_of(1);
-    while (k.vrf[9:2] == model.first_pass(k.vrf, k.addr).peer[9:2])
-      k = key_of(1);
+    k = key_of(5);
     begin
       logic [9:0] peer = model.first_pass(k.vrf, k.addr).peer;
       load_word(ROOT, peer[9:2], model.get(ROOT, peer[9:2]), 1'b1);
@@ -2051,6 +2189,20 @@ module lpm_slice_tb;
     load_word(RESULT, 8 * 300 + 2, model.get(RESULT, 8 * 300 + 2));
     load_word(RESULT, 8 * 300 + 5, model.get(RESULT, 8 * 300 + 5));
     clear_errors();
+
+    // each result word as the first bad word, alone and ahead of a later one
+    for (int k = 0; k < 8; k++) begin
+      int word = 8 * 300 + k;
+      load_word(RESULT, word, model.get(RESULT, word), 1'b1);
+      if (k < 5)
+        load_word(RESULT, word + 3, model.get(RESULT, word + 3), 1'b1);
+      run_update(300, k % 2, k % 2 ? 32'd20 : 32'h7777_0000, {2'd1, 16'h7});
+      errlog_check();
+      load_word(RESULT, word, model.get(RESULT, word));
+      if (k < 5)
+        load_word(RESULT, word + 3, model.get(RESULT, word + 3));
+      clear_errors();
+    end
 
     // random traffic over injected words
     load_word(LEAF, 22, model.get(LEAF, 22), 1'b1);
@@ -2196,6 +2348,25 @@ module lpm_slice_tb;
     check_word(ROOT, 0);
     key_stream = 1'b0;
     drain();
+
+    // scan mode: the core reset follows its pin, in mid-traffic
+    load_word(ROOT, 1, model.get(ROOT, 1), 1'b1);
+    one_key(key_t'{10'd5, 32'h0});
+    load_word(ROOT, 1, model.get(ROOT, 1));
+    errlog_check();
+    @(posedge clk);
+    scan_mode <= #(period_ns / 4.0) 1'b1;
+    reset_delay = 0;
+    key_stream = 1'b1;
+    wait_cycles(30);
+    core_reset(4);
+    wait_cycles(30);
+    key_stream = 1'b0;
+    drain();
+    scan_mode <= #(period_ns / 4.0) 1'b0;
+    wait_cycles(2);
+    reset_delay = 2;
+    errlog_check();
   endtask
 
   // AXI reset
@@ -2271,6 +2442,32 @@ module lpm_slice_tb;
       wait_cycles(60);
       check_reg(STATUS);
       check_leaf(511);
+    end
+
+    // a core access just after the reset waits for the update that the core still holds
+    for (int delay = 0; delay <= 4; delay += 2) begin
+      key_list_t keys = leaf_keys(511);
+      logic [31:0] value = {15'h0, keys.size() < 15, 7'h0, 9'd300};
+      fork
+        if (keys.size() < 15)
+          run_update(511, 1'b0, $urandom, {2'd1, 16'($urandom)});
+        else
+          run_update(511, 1'b1, keys[2]);
+        begin
+          int aw_edge;
+          wait_slots(0);
+          aw_edge = last_aw_edge;
+          while (last_aw_edge == aw_edge)
+            @(posedge clk);
+          wait_cycles(delay);
+          axi_reset(1);
+          reg_write(stage_offset(LEAF, 0), value);
+        end
+      join
+      wait_cycles(60);
+      check_reg(stage_offset(LEAF, 0));
+      check_leaf(511);
+      check_leaf(300);
     end
 
     // reset just after a request was accepted, before or after the core saw it
@@ -2430,6 +2627,59 @@ module lpm_slice_tb;
       b_delay = 0;
     end
     check_reg(SCRATCH);
+
+    // one read is held until its data is taken
+    begin
+      bit address_done = 1'b0;
+      r_delay = 12;
+      fork
+        check_reg(SCRATCH);
+        begin
+          while (!held_r)
+            @(posedge aclk);
+          s_axi_araddr <= ID;
+          s_axi_arvalid <= 1'b1;
+          while (!address_done) begin
+            @(posedge aclk);
+            if (s_axi_arvalid && s_arready === 1'b1) begin
+              if (held_r)
+                fail("second read address accepted while read data is held");
+              address_done = 1'b1;
+              s_axi_arvalid <= 1'b0;
+            end
+          end
+        end
+      join
+      reads_open++;
+      s_axi_rready <= 1'b1;
+      do
+        @(posedge aclk);
+      while (s_rvalid !== 1'b1);
+      if (s_rdata !== 32'h4c50_4d00 + model.top_keys || s_rresp !== OKAY)
+        fail($sformatf("second read returned %h, response %b", s_rdata, s_rresp));
+      s_axi_rready <= 1'b0;
+      reads_open--;
+      r_delay = 0;
+    end
+
+    // a core read taken while the target is idle is performed ahead of a core write that comes after it
+    for (int delay = 1; delay < 5; delay++) begin
+      logic [31:0] first_value = $urandom;
+      logic [31:0] second_value = $urandom;
+      reg_write(stage_offset(ROOT, 1), first_value);
+      fork
+        begin
+          peek(stage_offset(ROOT, 1), data);
+          if (data !== first_value)
+            fail($sformatf("staging read ahead of a write returned %h, expected %h", data, first_value));
+        end
+        begin
+          repeat (delay) @(posedge aclk);
+          reg_write(stage_offset(ROOT, 1), second_value);
+        end
+      join
+      check_reg(stage_offset(ROOT, 1));
+    end
 
     // window accesses with odd addresses in the word
     load_word(RESULT, 4095, random_word(RESULT));
