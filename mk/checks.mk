@@ -23,8 +23,11 @@ floorplan-case:
 	grep "MISS macro .* is turned (R90)" build/cases/floorplan_misses.log
 
 ci:
-	$(SIGNOFF_RUN) --only lock,design,bench --out build/ci/signoff
+	$(SIGNOFF_RUN) --only lock,design,bench,mutants,coverage --out build/ci/signoff
 	$(MAKE) ci-flow VARIANT=base
 	$(MAKE) eq VARIANT=base
 	$(SIGNOFF_RUN) --early build/base/global.def --out build/ci/early
 	$(MAKE) check-floorplan VARIANT=base PLACED_DEF=build/base/global.def
+	$(MAKE) floorplan-case
+	$(MAKE) scan-shift VARIANT=base SCAN_DEF=build/base/global.def
+	$(MAKE) xcheck SCAN_DEF=build/base/global.def
