@@ -663,6 +663,19 @@ value whose netlist comes nearest to 48,000 standard cells, and it does not
 change the macros, the word layouts or the register map. The ``ID`` register
 reports it.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 0ce16a2. Its synthesized netlist has 24,972
+standard cells (4,289.0 um2 after the scan swap) and the 13 macros
+(30,458.6 um2). From it, the base core of 390.9 x 208.2 um gives 43.0%
+utilization, and a strip of 21.87 um (81 rows) brings the same netlist to
+48.0% in a core of 390.9 x 186.3 um. Every west and east pin lies at least
+72.6 um above the base core edge, above the strip. Later RTL changes need a
+reason from a report, a review or a failing test, and the strip depth is
+derived again from the netlist on every floorplan, which stops if it
+differs from the committed depth.
+
 Implemented floorplan
 ---------------------
 
