@@ -28,6 +28,13 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram7_2048x39]
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports scan_mode]
 
+# resets
+# the tester holds both reset pins inactive while it shifts the chains; with
+# scan_mode high they would otherwise reach the ready and valid outputs
+# through the reset bypass in one combinational step
+set_case_analysis 1 [get_ports rst_n]
+set_case_analysis 1 [get_ports aresetn]
+
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_inputs]
@@ -38,10 +45,9 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk]
 set axi_outside [at_mean_arrival aclk]
 
-# core side: keys, results, chains 0 to 6 and the core reset
-# rst_n is timed as data here, because with scan_mode high it bypasses its synchronizer and reaches the registers
+# core side: keys, results and chains 0 to 6
 set core_inputs [get_ports {
-  key_valid key_vrf[*] key_addr[*] key_tag[*] rst_n
+  key_valid key_vrf[*] key_addr[*] key_tag[*]
   scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
 }]
 set core_outputs [get_ports {
@@ -53,10 +59,10 @@ set_input_delay {*}$core_outside -min 0 $core_inputs
 set_output_delay {*}$core_outside -max 5000 $core_outputs
 set_output_delay {*}$core_outside -min 0 $core_outputs
 
-# axi side: the axi4-lite target, chain 7 and the axi reset
+# axi side: the axi4-lite target and chain 7
 set axi_inputs [get_ports {
   s_axi_awaddr[*] s_axi_awvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid s_axi_bready
-  s_axi_araddr[*] s_axi_arvalid s_axi_rready aresetn scan_in[7]
+  s_axi_araddr[*] s_axi_arvalid s_axi_rready scan_in[7]
 }]
 set axi_outputs [get_ports {
   s_axi_awready s_axi_wready s_axi_bresp[*] s_axi_bvalid
