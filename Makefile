@@ -16,21 +16,33 @@ endif
 
 include tools/tools.mk
 
+# KLayout merges the GDS
+GDS_CMD = FLOW_HOME=$(FLOW_HOME) klayout -zz
+GDS_VERSION = klayout -v
+
 FLOW_COMMON := flow/config.tcl flow/variant/$(VARIANT).tcl $(FUNC_SDC) tools/tools.mk Makefile
 FLOORPLAN_INPUTS := flow/floorplan.tcl flow/scan_swap.tcl flow/power_grid.tcl flow/checks.tcl flow/settings/floorplan.tcl
 PLACE_INPUTS := flow/place.tcl flow/scan_stitch.tcl flow/checks.tcl flow/settings/floorplan.tcl flow/settings/place.tcl \
 	flow/settings/route.tcl
+CTS_INPUTS := flow/cts.tcl flow/timing.tcl flow/checks.tcl flow/settings/place.tcl flow/settings/cts.tcl \
+	flow/settings/route.tcl tools/pnr_hooks.tcl $(SHIFT_SDC)
+ROUTE_INPUTS := flow/route.tcl flow/timing.tcl flow/checks.tcl flow/settings/place.tcl flow/settings/cts.tcl \
+	flow/settings/route.tcl tools/pnr_hooks.tcl $(SHIFT_SDC)
 
-.PHONY: all synth floorplan ci-flow place picture clean FORCE
+.PHONY: all synth floorplan ci-flow place picture cts route gds routed-picture clock-report clean FORCE
 .DELETE_ON_ERROR:
 
-all: place picture
+all: gds picture routed-picture
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
 ci-flow: $(BUILD)/global.odb
 place: $(BUILD)/placed.odb
 picture: runs/$(VARIANT)_placed.png
+cts: $(BUILD)/cts.odb
+route: $(BUILD)/final.odb
+gds: $(BUILD)/final.gds
+routed-picture: runs/$(VARIANT)_routed.png
 
 # a stage runs again when the content of its inputs changes, not their dates,
 # since every checkout lays the files anew: each sum file holds the hash of the
@@ -78,6 +90,42 @@ $(BUILD)/picture.sum: $(BUILD)/placed.odb FORCE
 runs/$(VARIANT)_placed.png: $(BUILD)/picture.sum
 	PICTURE_DEF=$(BUILD)/placed.def PICTURE_OUT=$@ $(PICTURE_CMD) flow/picture.tcl > $(BUILD)/picture.log 2>&1 \
 		|| { tail -20 $(BUILD)/picture.log; exit 1; }
+
+$(BUILD)/cts.sum: $(BUILD)/placed.odb FORCE
+	$(call content_sum,$< $(CTS_INPUTS) $(FLOW_COMMON),$(PNR_VERSION))
+
+$(BUILD)/cts.odb: $(BUILD)/cts.sum
+	$(call run_stage,cts,flow/cts.tcl)
+	@cat $(BUILD)/cts_timing.rpt
+
+$(BUILD)/route.sum: $(BUILD)/cts.odb FORCE
+	$(call content_sum,$< $(ROUTE_INPUTS) $(FLOW_COMMON),$(PNR_VERSION))
+
+# the final DEF, netlist and parasitics come with the routed database
+$(BUILD)/final.odb: $(BUILD)/route.sum
+	$(call run_stage,route,flow/route.tcl)
+	@cat $(BUILD)/final_timing.rpt
+
+$(BUILD)/gds.sum: $(BUILD)/final.odb FORCE
+	$(call content_sum,$(BUILD)/final.def flow/stream_gds.py,$(GDS_VERSION))
+
+$(BUILD)/final.gds: $(BUILD)/gds.sum
+	$(GDS_CMD) -rd design=$(TOP) -rd def_file=$(BUILD)/final.def -rd gds_file=$@ -r flow/stream_gds.py \
+		> $(BUILD)/gds.log 2>&1 || { tail -20 $(BUILD)/gds.log; exit 1; }
+
+$(BUILD)/routed_picture.sum: $(BUILD)/final.odb FORCE
+	$(call content_sum,$(BUILD)/final.def flow/picture.tcl flow/config.tcl tools/tools.mk,$(PNR_VERSION))
+
+runs/$(VARIANT)_routed.png: $(BUILD)/routed_picture.sum
+	PICTURE_DEF=$(BUILD)/final.def PICTURE_OUT=$@ PICTURE_ROUTING=1 $(PICTURE_CMD) flow/picture.tcl \
+		> $(BUILD)/routed_picture.log 2>&1 || { tail -20 $(BUILD)/routed_picture.log; exit 1; }
+
+# skew and insertion delay of each clock on the routed layout, and port
+# registers against the mean arrival
+clock-report: $(BUILD)/final.odb
+	CLOCK_DEF=$(BUILD)/final.def CLOCK_PARASITICS=extract CLOCK_REPORT=$(BUILD)/clocks.rpt \
+		$(CLOCK_REPORT_CMD) scripts/report_clocks.tcl > $(BUILD)/clocks.log 2>&1 || { tail -30 $(BUILD)/clocks.log; exit 1; }
+	@cat $(BUILD)/clocks.rpt
 
 clean:
 	rm -rf $(BUILD)

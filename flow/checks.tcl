@@ -5,9 +5,9 @@ proc fail {message} {
 set check_faults 0
 
 # a constraint whose object list matches nothing
-proc read_constraints {file} {
+proc read_constraints {file args} {
   utl::teeStringBegin
-  read_sdc $file
+  read_sdc {*}$args $file
   set log [utl::teeStringEnd]
   foreach line [split $log \n] {
     if {[regexp {not found|does nothing|matches nothing} $line]} {

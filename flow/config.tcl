@@ -29,12 +29,43 @@ foreach vt {RVT LVT SLVT} {
     $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
 }
 
+# fast corner
+set fast_libs {}
+foreach vt {RVT LVT SLVT} {
+  lappend fast_libs \
+    $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_FF_nldm_211120.lib.gz \
+    $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_FF_nldm_220122.lib.gz \
+    $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_FF_nldm_211120.lib.gz \
+    $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_FF_nldm_211120.lib.gz \
+    $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_FF_nldm_220123.lib
+}
+
 set func_sdc $::env(FUNC_SDC)
 
 proc read_libraries {} {
   foreach lib [concat $::slow_libs $::macro_libs] {
     read_liberty $lib
   }
+}
+
+# both corners; the SRAM views are typical only and serve in each
+proc read_corner_libraries {} {
+  define_corners slow fast
+  foreach lib [concat $::slow_libs $::macro_libs] {
+    read_liberty -corner slow $lib
+  }
+  foreach lib [concat $::fast_libs $::macro_libs] {
+    read_liberty -corner fast $lib
+  }
+}
+
+# options that only some place and route tools have; the tool's own file
+# replaces this
+proc tool_options {command} {
+  return {}
+}
+if {[info exists ::env(PNR_HOOKS)]} {
+  source $::env(PNR_HOOKS)
 }
 
 source flow/variant/$variant.tcl

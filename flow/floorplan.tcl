@@ -198,7 +198,8 @@ foreach {column channel} $columns {
 # left column reads at its ends and the right column in its middle, so that
 # no two read buses meet the comparator channel at one height.
 # Each macro goes to the nearest place up or down that puts its pins on the
-# M4 tracks, so stacked and flush macros keep a gap under one track.
+# M4 tracks. Stacked macros keep the M4 spacing of wide metal between their
+# obstructions, which the router flags otherwise.
 proc pin_offset {master} {
   foreach mterm [$master getMTerms] {
     if {[$mterm getSigType] eq "SIGNAL"} {
@@ -240,14 +241,14 @@ place_on_track $middle1 R0 $floor up
 set stack_height [expr {[height_of $top0] + [height_of $top2]}]
 set top_floor [expr {$core_y0 + ($core_height - $stack_height) / 2}]
 set y [place_on_track $top2 MY $top_floor up]
-place_on_track $top0 R180 [expr {$y + [height_of $top2]}] up
+place_on_track $top0 R180 [expr {$y + [height_of $top2] + $macro_stack_gap}] up
 set y [place_on_track $top3 MX $top_floor up]
-place_on_track $top1 R0 [expr {$y + [height_of $top3]}] up
+place_on_track $top1 R0 [expr {$y + [height_of $top3] + $macro_stack_gap}] up
 
 set y [place_on_track $leaf_a0 R180 [expr {$core_y1 - [height_of $leaf_a0]}] down]
-place_on_track $leaf_a1 MY [expr {$y - [height_of $leaf_a1]}] down
+place_on_track $leaf_a1 MY [expr {$y - [height_of $leaf_a1] - $macro_stack_gap}] down
 set y [place_on_track $leaf_b0 MX [expr {$core_y1 - [height_of $leaf_b0]}] down]
-place_on_track $leaf_b1 R0 [expr {$y - [height_of $leaf_b1]}] down
+place_on_track $leaf_b1 R0 [expr {$y - [height_of $leaf_b1] - $macro_stack_gap}] down
 
 place_on_track $result0 MY [expr {$core_y1 - [height_of $result0]}] down
 place_on_track $result1 R0 [expr {$core_y1 - [height_of $result1]}] down

@@ -6,12 +6,14 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 }
 read_def $::env(PICTURE_DEF)
 
-# cells and macros only; the supply straps would hide them
+# cells and macros, and the signal wires of a routed layout; the supply
+# straps would hide them
+set routing [expr {[info exists ::env(PICTURE_ROUTING)] ? "true" : "false"}]
 set view {
   gui::fit
   gui::set_display_controls "Nets/Power" visible false
   gui::set_display_controls "Nets/Ground" visible false
-  gui::set_display_controls "Shape Types/Routing/*" visible false
+  gui::set_display_controls "Shape Types/Routing/*" visible $routing
   gui::set_display_controls "Instances/Physical/*" visible false
   gui::set_display_controls "Misc/Instances/*" visible false
   gui::set_display_controls "Misc/Scale bar" visible true

@@ -47,3 +47,12 @@ scan netlist. A record of each run is linked in the first column.
      - not routed
      - n/a
      - 4,289
+   * - ``r04_first_route.rst``
+     - 0f45b30
+     - routed, GDS
+     - +104.7
+     - 0
+     - +2.8
+     - none
+     - 0
+     - 4,998

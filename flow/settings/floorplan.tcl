@@ -12,6 +12,7 @@ set strip_allowance 26.0
 set min_row_span 14.0
 set macro_floor [expr {$strip_allowance + $min_row_span}]
 set macro_halo 2.0
+set macro_stack_gap 0.072
 set macro_keepout_south 30.0
 
 # the strip outline keeps the macros where the base has them, so below them
