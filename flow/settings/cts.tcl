@@ -21,4 +21,4 @@ set late_gate_pattern {\.u_staging\.g_chunk\[\d+\]\.u_gate\.}
 
 # repair at both corners
 set setup_margin 0
-set hold_margin 5
+set hold_margin 10
