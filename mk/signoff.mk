@@ -3,7 +3,7 @@
 SIGNOFF_OUTLINES := base strip
 SIGNOFF_DIR := build/signoff
 
-.PHONY: signoff signoff-layouts signoff-runs own-checks own-checks-base own-checks-strip own-checks-both \
+.PHONY: signoff signoff-layouts signoff-runs own-checks own-checks-both \
 	vt-check vt-case
 
 signoff:

@@ -68,10 +68,13 @@ if {$scan_chains != $chain_count} {
   miss "the flow stitches $scan_chains scan chains, not $chain_count"
 }
 
-# utilization
+# utilization, fill cells aside
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} {
+    continue
+  }
   set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set utilization [expr {100.0 * $cell_area / $core_area}]

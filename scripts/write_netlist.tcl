@@ -6,5 +6,5 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 }
 read_def $::env(NETLIST_DEF)
 
-# tap cells have no signal pins and no place in a simulation
-write_verilog -remove_cells {TAPCELL*} $::env(NETLIST_OUT)
+# tap and fill cells have no signal pins and no place in a simulation
+write_verilog -remove_cells {TAPCELL* FILLER*} $::env(NETLIST_OUT)
