@@ -28,10 +28,12 @@ signoff-runs:
 own-checks: own-checks-base own-checks-strip own-checks-both
 
 own-checks-%:
-	$(MAKE) scan-shift VARIANT=$* SCAN_DEF=build/$*/final.def SCAN_TABLE=build/$*/scan_chains.tsv
-	$(MAKE) check-floorplan VARIANT=$* PLACED_DEF=build/$*/final.def
-	$(MAKE) clock-report VARIANT=$*
-	$(MAKE) vt-check VARIANT=$*
+	status=0; \
+	$(MAKE) scan-shift VARIANT=$* SCAN_DEF=build/$*/final.def SCAN_TABLE=build/$*/scan_chains.tsv || status=1; \
+	$(MAKE) check-floorplan VARIANT=$* PLACED_DEF=build/$*/final.def || status=1; \
+	$(MAKE) clock-report VARIANT=$* || status=1; \
+	$(MAKE) vt-check VARIANT=$* || status=1; \
+	exit $$status
 
 own-checks-both:
 	$(MAKE) xcheck
