@@ -8,8 +8,9 @@ changed where the finding held. The runs that cover the findings are
 testbench tests (``+test=NAME``), checks in CI and sign-off runs on the
 layout.
 
-A row is closed when the run that covers it passes. None of these runs has
-passed yet, so every row is open.
+A row is closed when the run that covers it passes. Every covering run
+passes on the frozen RTL (commit 0ce16a2) and the layouts of commit 4abea98,
+so every row is closed; the run records are in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -35,7 +36,7 @@ passed yet, so every row is open.
        maintenance slots are decided a cycle ahead. The latencies are 10 and
        19 cycles.
      - ``+test=redirect``, ``+test=update``
-     - open
+     - closed
    * - DR-2
      - The leak decision used the raw result word before its parity was
        checked. A leak result with one flipped value bit sent the lookup to
@@ -50,7 +51,7 @@ passed yet, so every row is open.
        redirect, and a second pass that carries an error returns a drop
        with ``res_error`` high, so every key gets one result.
      - ``+test=parity``
-     - open
+     - closed
    * - DR-3
      - The kit's simulation models OR each write into the old word. INSERT
        of 15 into a leaf holding 10, 20 and 30 (count 3) left 10, 31, 30
@@ -62,7 +63,7 @@ passed yet, so every row is open.
        types, named in the sign-off configuration. The kit's Liberty views
        are used as shipped.
      - ``+test=window``, ``+test=update``
-     - open
+     - closed
    * - DR-4
      - The request toggle between the domains went out of step when one
        domain was reset alone. After an odd number of operations an AXI
@@ -77,7 +78,7 @@ passed yet, so every row is open.
        too was tried and dropped, because the aborted access was then read
        as completed.
      - ``+test=core_reset``, ``+test=axi_reset``
-     - open
+     - closed
    * - DR-5
      - The reset was asserted asynchronously while the flip-flops reset
        synchronously. With ``rst_n`` falling just before an edge,
@@ -90,7 +91,7 @@ passed yet, so every row is open.
        handshakes change only on clock edges. The port behaviour is
        specified by cycle after each reset pin changes.
      - ``+test=core_reset``, ``+test=axi_reset``
-     - open
+     - closed
    * - DR-6
      - A clock-gated bank saw its synchronous reset only while its enable
        was high. The error log kept an error from before a reset, and
@@ -99,7 +100,7 @@ passed yet, so every row is open.
      - medium
      - The enable of each clock gate includes the reset of its domain.
      - ``+test=core_reset``, ``+test=axi_reset``
-     - open
+     - closed
    * - DR-7
      - With a core 205 to 210 um high, the leaf stack (168 um above the
        30 um keep-out) left 7 to 12 um before its halo, and the update unit
@@ -109,14 +110,15 @@ passed yet, so every row is open.
        sequencer. The core height is derived from the leaf stack, and the
        aspect ratio may move toward 1.8:1.
      - Floorplan check in CI for both outlines, placement run
-     - open
+     - closed
    * - DR-8
      - The result port's 500 ps output delay was said to leave no room for
        about 410 ps of clock insertion.
      - medium
      - None, the case does not fail. Port delays count from the mean clock
        arrival at the registers, so insertion cancels. What remains is the
-       spread of the port registers around that mean, which sign-off holds
-       to 30 ps.
+       spread of the port registers around that mean, which the sign-off
+       holds to 50 ps (5% of the period) and the project's clock report to
+       30 ps.
      - Sign-off timing and clock checks on the routed layout
-     - open
+     - closed

@@ -3,9 +3,10 @@ Runs
 
 One row for each run that decided something. Timing is setup at SS
 (0.63 V, 100 C) in ``func``, with 5% derates and 30 ps of uncertainty;
-before the clock tree the clocks are ideal. Area is the standard-cell area
-(taps and macros aside): from synthesis for a synthesis run, else of the
-scan netlist. A record of each run is linked in the first column.
+before the clock tree the clocks are ideal. Hold is at FF. Area is the
+standard-cell area (taps, fill and macros aside): from synthesis for a
+synthesis run, of the scan netlist for a placed one, and of the routed
+netlist once routed. A record of each run is linked in the first column.
 
 .. list-table::
    :header-rows: 1
@@ -56,3 +57,21 @@ scan netlist. A record of each run is linked in the first column.
      - none
      - 0
      - 4,998
+   * - ``r05_signoff.rst``, base
+     - 4abea98
+     - signed off
+     - +39.4
+     - 0
+     - +5.3
+     - none
+     - 0
+     - 5,076
+   * - ``r05_signoff.rst``, strip
+     - 4abea98
+     - signed off
+     - +112.5
+     - 0
+     - +1.4
+     - none
+     - 0
+     - 5,075

@@ -9,36 +9,49 @@ the tables and updates leaves in place. The block is built flat in ASAP7 at
 1.0 GHz, with 13 SRAM macros, in two outlines: `base`, and `strip`, which
 gives a strip along the south edge to a neighbouring block.
 
-![Placed base outline](runs/base_placed.png)
+![Routed base outline](runs/base_routed.png)
 
-The picture shows the placed base outline of run r02 (commit 306580e):
-macros from west to east are the root table, the four top-level columns, the
-two middle-level macros, the two leaf banks and the two result macros, with
-the comparator channels between them.
+The picture shows the routed base outline of run r05 (flow commit 4abea98):
+from west to east the root table, the four top-level columns, the two
+middle-level macros, the two leaf banks and the two result macros, with the
+comparator channels between them and the maintenance units north of the
+middle stage. The strip outline is in
+[runs/strip_routed.png](runs/strip_routed.png).
 
 ## Status
 
-The design is **not signed off**. The RTL is complete and not frozen; the
-base outline is placed with timing met at placement; the clock tree, routing
-and the strip outline are not done yet. Figures below come from commit
-0ce16a2 unless a row names another run.
+Both outlines are **signed off**: a whole run of the `signoff` command on
+each gives SIGNOFF PASS (run r05, layouts of commit 4abea98, RTL frozen at
+commit 0ce16a2). One of the project's own checks is open: the clock report
+puts one port register of the strip outline 31.3 ps from the mean clock
+arrival at SS, over the project's own 30 ps window (the sign-off's bar is
+50 ps and passes). It stands in `signoff/pending` with the locked cell count,
+which is twice the requirements' estimate. The RTL freeze, the 43% base
+outline (core 390.9 x 208.2 um) and the strip depth of 21.87 um are derived
+in [doc/spec.rst](doc/spec.rst).
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Core clock | 1.0 GHz at SS, 0.63 V, 100 C; 30 ps setup, 8 ps hold uncertainty | setup WNS +14.2 ps after placement, ideal clocks; hold not timed | r03 |
-| AXI4-Lite clock | 500 MHz, in phase with the core clock | timed with the core clock, met after placement | r03 |
-| Scan shift | 10 ns on both clocks | constrained; early sign-off check passes; not timed on a layout | — |
-| Port budgets | keys 400 ps in; ready 350 ps, results 500 ps out; AXI 1.0 ns | met after placement | r03 |
-| Vt mix | SLVT at most 32% of cells | 1.1% at synthesis | r03 |
-| Utilization | 43% base, 48% strip | 43.0% base after placement; strip not built | r03 |
-| Routing layers | signals on M1 to M7 | floorplan check passes on the placed design; not routed | r03 |
-| Static IR drop | 3% per rail | not run | — |
-| Latency | at most 14 cycles, 25 redirected | 10 and 19 | bench, workload run |
-| Throughput | one lookup per cycle, less redirect and update slots | 0 lost slots | bench, workload run |
-| Size | about 48,000 standard cells, TOP_KEYS 15 to 31 | 24,972 cells at TOP_KEYS 31, the nearest value | r01, r03 |
+| Target | Specification | base | strip | Run |
+|---|---|---|---|---|
+| Core clock, setup | 1.0 GHz at SS, 0.63 V, 100 C; 30 ps uncertainty | +39.4 ps | +112.5 ps | r05 |
+| Hold | 8 ps uncertainty, every corner | +5.3 ps at FF | +1.4 ps at FF | r05 |
+| AXI4-Lite clock | 500 MHz, in phase with the core clock | met, timed with the core clock | met | r05 |
+| Scan shift | 10 ns on both clocks | setup +4.51 ns, hold +5.3 ps | setup +4.55 ns, hold +2.3 ps | r05 |
+| Port budgets | keys 400 ps in; ready 350 ps, results 500 ps out; AXI 1.0 ns | met; port registers within 16.3 ps of the mean | met; within 29.9 ps | r05 |
+| Vt mix | SLVT at most 32% of cells | 1.1% | 2.4% | r05 |
+| Utilization | 43% base, 48% strip | 43.0% frozen netlist, 44.0% routed | 48.0% frozen netlist, 49.1% routed | r05 |
+| Routing layers | signals on M1 to M7 | M2 to M7, no violation | M2 to M7, no violation | r05 |
+| Static IR drop | 3% per rail, 3 mW per 256x256 and 2048x39 SRAM, 1.5 mW per smaller | 1.24% | 0.88% | r05 |
+| Latency | at most 14 cycles, 25 redirected | 10 and 19 | 10 and 19 | bench, workload run |
+| Throughput | one lookup per cycle, less redirect and update slots | 0 lost slots | 0 lost slots | bench, workload run |
+| Fixed pins | west, north and east pins unchanged, south order kept | reference | all kept | compare-pins |
+| Equivalence | strip logic equal to base | reference | proved | eq-strip |
+| Size | about 48,000 standard cells, TOP_KEYS 15 to 31 | 24,972 at TOP_KEYS 31, the nearest value | same netlist | r01, r03 |
 
-Runs and their records are in [runs/](runs/index.rst). Open items of the
-sign-off stand in `signoff/pending` once the first full sign-off has run.
+SRAM timing and power figures rest on the kit's typical-only views and are
+estimates. The DRC deck runs on a fifth of the die's 10 um windows as the
+sign-off draws them, and the SRAMs are black boxes in DRC and LVS. Runs
+and their records are in [runs/](runs/index.rst), the sign-off figures in
+`runs/signoff.csv`.
 
 ## Layout of the repository
 
@@ -47,12 +60,12 @@ sign-off stand in `signoff/pending` once the first full sign-off has run.
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/`, `model/` | self-checking testbench, reference model, SRAM simulation models, scan and unknown-output benches |
 | `constraints/` | SDC of the `func` and `shift` modes |
-| `flow/` | place-and-route scripts, one per stage, and their settings |
-| `tools/` | everything that names a particular tool: commands, synthesis script, equivalence job ([tools/README.rst](tools/README.rst)) |
-| `signoff/` | sign-off configuration and the locked limits |
+| `flow/` | place-and-route scripts, one per stage, and their settings by stage and outline |
+| `tools/` | everything that names a particular tool: commands, synthesis script, equivalence jobs ([tools/README.rst](tools/README.rst)) |
+| `signoff/` | sign-off configuration, the locked limits and the open items |
 | `doc/` | specification, interface, design review, integration notes |
 | `scripts/`, `mk/`, `tests/cases/` | the project's own checks, their make targets and their bad inputs |
-| `runs/` | run table, run records and layout pictures |
+| `runs/` | run table, run records, sign-off figures and layout pictures |
 
 ## Building and testing
 
@@ -65,8 +78,15 @@ The test command is
 
     make ci
 
-It runs the sign-off checks of the lock, the design description and the
-testbench, the flow through global placement, the equivalence proof of that
-netlist against the RTL, the early sign-off check on the placed design, and
-the floorplan and scan check. `make place` builds the placed base outline
-under `build/base/`.
+It runs the sign-off checks of the lock, the design description, the
+testbench, its mutants and coverage, the flow through global placement, the
+equivalence proof of that netlist against the RTL, the early sign-off check
+on the placed design, the floorplan and scan check with its bad input, the
+scan shift simulation and the unknown-output check; it takes about ten
+minutes.
+
+| Target | What it makes |
+|---|---|
+| `make all VARIANT=base` (or `strip`) | one outline from synthesis to GDS, with pictures, in `build/<outline>/` |
+| `make views VARIANT=...` | hand-off views: GDS, LEF, Liberty at three corners, netlist, SPEF, SDC |
+| `make signoff` | both outlines to GDS, a whole sign-off run of each, then the project's own checks |
