@@ -30,7 +30,7 @@ read_rtl -top $top {*}$env(SYNTH_FILES)
 link_design $top
 set_dont_touch [get_cells -hierarchical -filter {ref_name =~ ICG*}]
 
-# the port budgets come from the sign-off helper
+# the port budgets use the procedures of the sign-off's SDC file
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 
 synthesize -stages $out/stages
