@@ -1557,7 +1557,7 @@ module lpm_slice_tb;
     $finish;
   endtask
 
-  // test helpers
+  // test tasks
 
   function automatic key_list_t node_key_list(int mem, int node);
     key_list_t keys;
