@@ -11,6 +11,14 @@ proc tool_options {command} {
       # took 2,000 buffers at global route for one failing end
       return [list -hold_missed_only]
     }
+    eco_repair_setup {
+      # on a routed layout only cells of failing paths change and none move,
+      # so that few nets are routed again
+      return [list -few_cells -skip_cell_moves]
+    }
+    eco_repair_hold {
+      return [list -skip_cell_moves]
+    }
   }
   return {}
 }
