@@ -28,8 +28,10 @@ CTS_INPUTS := flow/cts.tcl flow/timing.tcl flow/checks.tcl flow/settings/place.t
 	flow/settings/route.tcl tools/pnr_hooks.tcl $(SHIFT_SDC)
 ROUTE_INPUTS := flow/route.tcl flow/timing.tcl flow/checks.tcl flow/settings/place.tcl flow/settings/cts.tcl \
 	flow/settings/route.tcl tools/pnr_hooks.tcl $(SHIFT_SDC)
+ECO_INPUTS := flow/eco.tcl flow/timing.tcl flow/checks.tcl flow/settings/place.tcl flow/settings/cts.tcl \
+	flow/settings/route.tcl flow/settings/eco.tcl tools/pnr_hooks.tcl $(SHIFT_SDC)
 
-.PHONY: all synth floorplan ci-flow place picture cts route gds routed-picture clock-report clean FORCE
+.PHONY: all synth floorplan ci-flow place picture cts route eco gds routed-picture clock-report clean FORCE
 .DELETE_ON_ERROR:
 
 all: gds picture routed-picture
@@ -40,7 +42,8 @@ ci-flow: $(BUILD)/global.odb
 place: $(BUILD)/placed.odb
 picture: runs/$(VARIANT)_placed.png
 cts: $(BUILD)/cts.odb
-route: $(BUILD)/final.odb
+route: $(BUILD)/routed.odb
+eco: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 routed-picture: runs/$(VARIANT)_routed.png
 
@@ -101,9 +104,17 @@ $(BUILD)/cts.odb: $(BUILD)/cts.sum
 $(BUILD)/route.sum: $(BUILD)/cts.odb FORCE
 	$(call content_sum,$< $(ROUTE_INPUTS) $(FLOW_COMMON),$(PNR_VERSION))
 
-# the final DEF, netlist and parasitics come with the routed database
-$(BUILD)/final.odb: $(BUILD)/route.sum
+$(BUILD)/routed.odb: $(BUILD)/route.sum
 	$(call run_stage,route,flow/route.tcl)
+	@cat $(BUILD)/repaired_timing.rpt
+
+$(BUILD)/eco.sum: $(BUILD)/routed.odb FORCE
+	$(call content_sum,$< $(ECO_INPUTS) $(FLOW_COMMON),$(PNR_VERSION))
+
+# the final DEF, netlist and parasitics come with the database after the ECO
+$(BUILD)/final.odb: $(BUILD)/eco.sum
+	$(call run_stage,eco,flow/eco.tcl)
+	@grep "^eco:" $(BUILD)/eco.log
 	@cat $(BUILD)/final_timing.rpt
 
 $(BUILD)/gds.sum: $(BUILD)/final.odb FORCE

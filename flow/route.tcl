@@ -40,26 +40,7 @@ check_antennas -report_file $build/antenna.rpt
 # detailed route
 detailed_route -output_drc $build/route_drc.rpt -bottom_routing_layer $min_routing_layer \
   -top_routing_layer $max_routing_layer -verbose 1
-
-# fill
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-check_supplies placed
 end_checks "routing"
 
-# the router's patches go with extraction, so the layout is written first
-write_db $build/final.odb
-write_def $build/final.def
-write_verilog -remove_cells {TAPCELL* FILLER*} $build/final.v
-
-# timing on extracted wires, in both modes
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/final.spef
-foreach scene {slow fast shift_slow shift_fast} {
-  read_spef -corner $scene $build/final.spef
-}
-report_clock_skew
-report_stage final
-report_stage final_shift {shift_slow shift_fast}
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/final_limits.rpt
+# fill, extraction and the final reports follow the ECO
+write_db $build/routed.odb

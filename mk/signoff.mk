@@ -17,11 +17,23 @@ signoff-layouts:
 	$(MAKE) gds VARIANT=base
 	$(MAKE) gds VARIANT=strip
 
-# one whole sign-off run at a time, since each takes most of the memory
+# the two outlines side by side, four cores each; SIGNOFF_FLAGS=--record
+# writes the figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
+
 signoff-runs:
-	status=0; \
+	@mkdir -p $(dir $(SIGNOFF_DIR))
+	status=0; pids=""; \
 	for outline in $(SIGNOFF_OUTLINES); do \
-	  $(SIGNOFF_RUN) -D variant=$$outline --out $(SIGNOFF_DIR)/$$outline || status=1; \
+	  $(SIGNOFF_RUN) -D variant=$$outline $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$$outline \
+	    > $(SIGNOFF_DIR)_$$outline.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do \
+	  wait $$pid || status=1; \
+	done; \
+	for outline in $(SIGNOFF_OUTLINES); do \
+	  tail -3 $(SIGNOFF_DIR)_$$outline.log; \
 	done; \
 	exit $$status
 

@@ -1,0 +1,13 @@
+# clock pins of port registers
+# A port register is mended once it lies more than 5 ps inside the clock
+# report's window from the mean arrival. The 5 ps cover the 1.4 ps between
+# the router's extraction and the sign-off's on the strip's tree, and the
+# shift of the mean after an edit.
+set eco_port_aim [expr {$clock_port_window - 5}]
+
+# The smallest buffer that the flow may use. Ahead of one register it adds
+# about 22 ps at SS and 11 ps at FF.
+set eco_clock_delay_cell BUFx2_ASAP7_75t_R
+
+# rounds of edits, each routed and extracted again
+set eco_rounds 3
