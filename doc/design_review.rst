@@ -122,3 +122,46 @@ so every row is closed; the run records are in ``runs/``.
        30 ps.
      - Sign-off timing and clock checks on the routed layout
      - closed
+   * - DR-9
+     - A core reset during an update. Leaf keys A and B with results r0 to
+       r2 get INSERT of X between them. The leaf is written in write slot
+       *e* + 6, and the reset cleared the pipeline before the result words
+       of slots *e* + 7 to *e* + 9 were written. The leaf then held A, X,
+       B with r0, r1, r2 and a stale fourth result, with good parity and
+       nothing logged, and the command answered SLVERR with code 5.
+       Addresses from X up returned the wrong results until software
+       rewrote the leaf, which nothing told it to do.
+     - high
+     - The update is decided at the end of its last write slot, before its
+       first write. A core reset up to that edge abandons it, and after it
+       the writes finish. The sequencer, the update unit and the pipeline's
+       maintenance fields are reset only once the core reset has lasted 16
+       cycles, while ports and lookups stop at once. A window access is
+       abandoned only while it waits for its slot. The AXI target waits for
+       the core's answer, which carries the real outcome.
+     - ``+test=core_reset``
+     - open
+   * - DR-10
+     - An update checked the parity of all eight result words of the leaf.
+       A leaf of 3 keys built after power-up has its 4 results in two words,
+       and the other 12 halves hold power-up contents, each with good parity
+       half the time. INSERT into that valid leaf failed with code 4 in all
+       but about one of 4,096 tries.
+     - medium
+     - An update checks the leaf and the result halves in use (0 to the
+       count) only, and the error log counts a result word as bad only for
+       a half in use.
+     - ``+test=parity``
+     - open
+   * - DR-11
+     - After an odd number of requests both ends of the request toggle are
+       1. An AXI reset clears the core's end at the next ``clk`` edge and
+       the target's end at the next ``aclk`` edge, one ``clk`` period
+       later, so the core could see a new request in between and repeat the
+       last command with arguments that software had changed.
+     - high
+     - The core takes no request while it sees the AXI reset, which is
+       held for a whole ``aclk`` period and so covers both edges. The RTL
+       already did this. The specification now states it.
+     - ``+test=axi_reset``
+     - open

@@ -437,6 +437,11 @@ by one place, and the new interval that starts at the endpoint gets
 keeps its result, and the keys and results above move down by one place.
 Result entries above the new count are not defined after an update.
 
+A leaf with *c* keys has *c* + 1 results in use, its results 0 to *c*. An
+update checks the parity of the leaf word and of the result halves in use,
+and ignores the other halves of the eight result words, so software need
+not initialize them.
+
 .. list-table:: Update status codes (``STATUS`` bits 10:8)
    :header-rows: 1
 
@@ -456,21 +461,22 @@ Result entries above the new count are not defined after an update.
      - DELETE of an endpoint that the leaf does not hold
      - SLVERR
    * - 4
-     - parity error in the leaf or one of its eight result words
+     - parity error in the leaf or in one of its results in use
      - SLVERR
    * - 5
      - the core was reset before the command ended
      - SLVERR
 
-A failed command writes nothing. An update takes eight maintenance slots:
-four read slots and four consecutive write slots. From the first read slot to
-the last no key is accepted. A redirect that falls in this window takes its
-slot, and the remaining read slots follow it. The write slots are placed so
-that the last write slot comes nine slots after the last read slot. The write slots never meet a
-redirect. Every lookup sees the leaf and its results either all before or
-all after the update. A parity error found by an update is logged as one
-event, with the first bad word in the order leaf, result words ``8n`` to
-``8n + 7``.
+A failed command writes nothing. Every update, a failed one too, takes eight
+maintenance slots: four read slots and four consecutive write slots. From
+the first read slot to the last no key is accepted. A redirect that falls in
+this window takes its slot, and the remaining read slots follow it. The
+write slots are placed so that the last write slot comes nine slots after
+the last read slot. The write slots never meet a redirect. Every lookup sees
+the leaf and its results either all before or all after the update. A parity
+error found by an update is logged as one event, with the first bad word in
+the order leaf, result words ``8n`` to ``8n + 7``. A result word counts as
+bad only when a half in use is bad.
 
 Error log
 ~~~~~~~~~
@@ -531,9 +537,13 @@ each internal reset follows its pin directly.
    * - *k* + 1
      - The synchronizer output falls. ``key_ready`` is low from here on.
    * - *k* + 2
-     - The core registers are reset. Lookups in flight are discarded
-       without a result, ``res_valid`` is low from here on, and an
-       outstanding core access or update is abandoned.
+     - The lookup registers and the error log are reset. Lookups in flight
+       are discarded without a result, and ``res_valid`` is low from here
+       on. No maintenance operation is started at this edge or later, and
+       no maintenance slot is taken in a cycle that ends after it.
+   * - *k* + 18
+     - If ``rst_n`` is still low, the maintenance sequencer, the update
+       unit and the maintenance slots in the pipeline are reset.
 
 .. list-table:: Core reset, ``rst_n`` first sampled high at ``clk`` edge *k*
    :header-rows: 1
@@ -548,13 +558,36 @@ each internal reset follows its pin directly.
    * - *k* + 3
      - The first key can be accepted.
 
+At power-up both reset pins must be asserted, and ``rst_n`` must be held low
+for at least 20 ``clk`` cycles, so that the maintenance side is reset as
+well. The two pins may be released in either order.
+
 While the core is in reset, lookups and the pipeline are idle, and a core
-access completes with SLVERR and no effect. An access outstanding when the
-core reset takes effect completes with SLVERR, with update code 5 for an
-update. Memory contents are kept, but an update abandoned between its write
-slots can leave each word of the leaf and its results either old or new,
-and a window write abandoned after its slot was taken can leave its word
-either old or new.
+access that reaches the core completes with SLVERR and no effect (update
+code 5). A core access that the core holds at edge *k* + 2 ends as in the
+table below, and its response is returned when it ends, whether or not the
+core is still in reset. The core ends every such access by edge *k* + 12,
+ahead of the reset of the maintenance side. An update or a window write
+therefore takes effect whole or not at all, and memory contents are kept.
+The error log is held clear while the core is in reset, so an update that
+ends with code 4 in that time logs nothing.
+
+.. list-table:: Core access held at edge *k* + 2
+   :header-rows: 1
+
+   * - Access
+     - Outcome
+   * - Update whose last write slot ends at edge *k* + 2 or earlier
+     - Its writes are made, and it completes with its own code.
+   * - Update whose last write slot would end after edge *k* + 2
+     - Abandoned. Nothing is written, SLVERR with code 5.
+   * - Window access whose slot ends at edge *k* + 2 or earlier
+     - Completes as without the reset, OKAY.
+   * - Window access whose slot would end after edge *k* + 2
+     - Abandoned. Nothing is written or read, SLVERR.
+   * - ``STAGE``, ``ERRLOG``, ``ERRCOUNT`` or ``ERRCLEAR`` access
+     - Completes as without the reset, OKAY.
+
 ``STATUS`` bit 0 is high from edge *k* + 1 of the assertion to edge *k* + 1
 of the release.
 
@@ -585,6 +618,8 @@ of the release.
 While the AXI domain is in reset, lookups continue, and the core finishes
 the maintenance operation that it holds but sends no completion. Neither
 domain sees a request or a completion that was not issued after its own or
-the other domain's reset ended: an AXI reset clears both ends of the request
-and completion toggles, and a core reset answers the request that it finds
-outstanding with SLVERR and performs nothing for it.
+the other domain's reset ended. An AXI reset clears both ends of the request
+and completion toggles, and the core starts no request while it sees the
+AXI reset, so a toggle left over from before the reset is never taken as a
+new request. A core reset answers a request that reaches the core during
+the reset with SLVERR and performs nothing for it.

@@ -325,7 +325,8 @@ that lie one redirect distance (9 slots) after the read window.
    * - *e* + 8
      - The last two result words reach the update unit.
    * - *e* + 9, *e* + 10
-     - The unit checks parity and the command and forms the new words.
+     - The unit checks the parity of the leaf and of the results in use and
+       the command, and forms the new words.
    * - *e* + 11
      - The leaf is written (write slot *e* + 6, cycle 5).
    * - *e* + 13 to *e* + 16
@@ -342,6 +343,22 @@ from slot *e* + 10 the whole new ones. The first and second pass of one
 lookup can fall on either side of an update, and each pass is consistent on
 its own.
 
+Only results 0 to *c* of a leaf with *c* keys are in use, and the others may
+hold whatever the SRAM held at power-up. The unit therefore checks the parity
+of the result halves in use only, so that a valid leaf is never refused for
+a word that software has not written.
+
+The command is decided at the end of write slot *e* + 9, when every write
+slot has been taken and before the first write is made. A core reset that
+takes effect before that edge abandons the command, so nothing is written. A
+core reset that takes effect at that edge or later lets the writes finish,
+because the maintenance sequencer, the update unit and the maintenance
+fields of the pipeline registers are reset only once the core reset has
+lasted 16 cycles, while the lookup fields are reset at once. A window access
+is abandoned in the same way until its slot is taken. The core then answers
+the access with its real outcome, and the AXI target waits for that answer
+during the reset.
+
 Parity and errors
 -----------------
 
@@ -353,8 +370,9 @@ error flag and the memory id and address of its first bad word down the
 pipeline. A result with the flag set is a drop with ``res_error`` high, and
 it is logged in the error log when it is presented. A first pass with the
 flag set is not redirected. The result half's own parity joins the second
-pass as described under Redirect. An update that finds a bad word ends with
-code 4, writes nothing and logs one event. The log rules are given in
+pass as described under Redirect. An update that finds a bad word in the
+leaf or in a result in use ends with code 4, writes nothing and logs one
+event. The log rules are given in
 ``interface.rst`` (Error log).
 
 A window write with the inject bit set inverts every parity bit of the word
@@ -370,7 +388,9 @@ No clock is asynchronous. A signal that crosses between the domains is held
 for a whole ``aclk`` period, and each request and completion is passed as a
 toggle, so that the core, whose clock rises twice in each ``aclk`` period,
 never takes one request twice. Both ends of every toggle are cleared by
-either reset.
+either reset. The two ends of the request toggle clear at different ``clk``
+edges after an AXI reset, so the core also starts no request while it sees
+that reset, to avoid taking a stale toggle for a new request.
 
 Both clocks run while a reset is asserted. Each reset pin is synchronized,
 assertion and release alike, by two flip-flops of its own domain. Every other
@@ -379,8 +399,10 @@ asynchronous one, and port handshakes change only on clock edges. The effect
 of each reset alone, edge by edge, is given in ``interface.rst`` (Resets).
 
 - The core reset alone stops lookups and discards those in flight, and core
-  accesses complete with SLVERR and no effect. The AXI-domain registers keep
-  working, and memory contents are kept.
+  accesses that reach the core complete with SLVERR and no effect. An update
+  or window access that has taken its slots finishes first, so every memory
+  word is written whole or not at all. The AXI-domain registers keep working,
+  and memory contents are kept.
 - The AXI reset alone stops the AXI target and drops the accesses that it
   holds. Lookups continue, and the core finishes the maintenance operation it
   holds without sending its completion.
