@@ -41,7 +41,7 @@
       "+test=redirect",
       "+test=window",
       "+test=update",
-      "+test=parity",
+      "+test=parity +sram_random",
       "+test=core_reset",
       "+test=axi_reset",
       "+test=axi"

@@ -592,6 +592,8 @@ package lpm_model_pkg;
 
     // leaf update
 
+    // Only the leaf and the result halves in use (results 0 to count) are
+    // checked, so the other halves may be unknown or carry bad parity.
     function update_t plan_update(int leaf, bit remove, logic [31:0] endpoint, logic [17:0] result);
       update_t u;
       word_t payload;
@@ -603,10 +605,14 @@ package lpm_model_pkg;
       int found;
 
       u = empty_update();
-      if (!holds(LEAF, leaf))
+      if (!holds(LEAF, leaf)) begin
         u.unknown = 1'b1;
-      for (int k = 0; k < 8; k++)
-        if (!holds(RESULT, 8 * leaf + k))
+        return u;
+      end
+      payload = word_to_payload(get(LEAF, leaf), 2);
+      count = node_count(LEAF, payload, top_keys);
+      for (int r = 0; r <= count; r++)
+        if (!used_known(RESULT, 8 * leaf + r / 2, word_t'(39'h3ffff) << (19 * (r % 2))))
           u.unknown = 1'b1;
       if (u.unknown)
         return u;
@@ -615,16 +621,14 @@ package lpm_model_pkg;
         u.error_mem = LEAF;
         u.error_addr = leaf;
       end else
-        for (int k = 0; k < 8; k++)
-          if (u.error_mem < 0 && get_bad(RESULT, 8 * leaf + k) != 0) begin
+        for (int r = 0; r <= count; r++)
+          if (u.error_mem < 0 && get_bad(RESULT, 8 * leaf + r / 2)[r % 2]) begin
             u.error_mem = RESULT;
-            u.error_addr = 8 * leaf + k;
+            u.error_addr = 8 * leaf + r / 2;
           end
       if (u.error_mem >= 0)
         u.codes[4] = 1'b1;
 
-      payload = word_to_payload(get(LEAF, leaf), 2);
-      count = node_count(LEAF, payload, top_keys);
       if (!used_known(LEAF, leaf, node_used_bits(LEAF, count)))
         u.unknown = 1'b1;
       u.count = count;

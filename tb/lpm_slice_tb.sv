@@ -169,6 +169,14 @@ module lpm_slice_tb;
   bit checks_core;
   bit checks_axi;
 
+  // a core reset acts on the core registers once per assertion
+  int acted_low_edge;
+  int act_edge;
+  int reset_acts;
+  logic [31:0] reset_log_word;
+  logic [31:0] reset_log_mask;
+  int reset_log_count;
+
   int writes_open;
   int reads_open;
   logic [1:0] held_bresp;
@@ -188,6 +196,9 @@ module lpm_slice_tb;
     axi_in_reset = 1'b1;
     checks_core = 1'b0;
     checks_axi = 1'b0;
+    acted_low_edge = -100;
+    act_edge = -100;
+    reset_acts = 0;
     writes_open = 0;
     reads_open = 0;
     held_b = 1'b0;
@@ -361,6 +372,15 @@ module lpm_slice_tb;
     bit orphan;
     bit aborted;
     bit applied;
+    bit remove;
+    logic [31:0] endpoint;
+    int first_slot;
+    int reset_state;
+    int act_slots;
+    int act_edge;
+    int aw_edge;
+    int open_edge;
+    int due;
     word_t old_value[9];
     word_t old_known[9];
     logic [3:0] old_bad[9];
@@ -370,6 +390,13 @@ module lpm_slice_tb;
   op_t op;
   bit op_open;
   int op_count;
+  bit op_refused;
+
+  // what a core reset leaves of the operation that it meets
+  localparam int RESET_NONE = 0;
+  localparam int RESET_FINISH = 1;
+  localparam int RESET_ABANDON = 2;
+  localparam int RESET_PENDING = 3;
 
   initial begin
     op_open = 1'b0;
@@ -422,8 +449,19 @@ module lpm_slice_tb;
     return index == 0 ? LEAF : RESULT;
   endfunction
 
+  bit idle_watch;
+  int idle_watch_start;
+
+  initial
+    idle_watch = 1'b0;
+
   function automatic void maintenance_slot();
     int edge_number = s_edge;
+    if (idle_watch) begin
+      fail($sformatf("maintenance slot %0d cycles after the AXI reset, with no core access issued since",
+                     edge_number - idle_watch_start));
+      return;
+    end
     if (!op_open || op.kind == OP_NONE) begin
       lost_slot("no maintenance operation outstanding");
       return;
@@ -433,6 +471,8 @@ module lpm_slice_tb;
       return;
     end
     op.slots++;
+    if (op.slots == 1)
+      op.first_slot = edge_number;
     if (window_on)
       window_maintenance++;
     case (op.kind)
@@ -600,10 +640,16 @@ module lpm_slice_tb;
   endfunction
 
   function automatic void track_core_reset();
-    if (core_low_edge >= 0 && s_edge == core_low_edge + reset_delay && core_high_edge < core_low_edge) begin
+    if (core_low_edge >= 0 && s_edge == core_low_edge + reset_delay && acted_low_edge != core_low_edge) begin
+      acted_low_edge = core_low_edge;
+      act_edge = s_edge;
+      reset_acts++;
+      reset_log_word = model.errlog_word();
+      reset_log_mask = model.errlog_mask();
+      reset_log_count = model.log_count;
       model.clear_log();
-      if (op_open)
-        op.aborted = 1'b1;
+      if (op_open && op.kind != OP_NONE)
+        decide_op();
     end
     if (core_low_edge >= 0 && s_edge == core_low_edge + reset_delay)
       for (int i = flight.size() - 1; i >= 0; i--)
@@ -677,10 +723,14 @@ module lpm_slice_tb;
   bit axi_abort;
   int last_aw_edge;
   int last_ar_edge;
+  int last_b_edge;
+  int last_r_edge;
 
   initial begin
     last_aw_edge = 0;
     last_ar_edge = 0;
+    last_b_edge = 0;
+    last_r_edge = 0;
     b_delay = 0;
     r_delay = 0;
     w_skew = 0;
@@ -794,6 +844,7 @@ module lpm_slice_tb;
         s_axi_bready <= 1'b0;
         writes_open--;
         held_b = 1'b0;
+        last_b_edge = s_edge;
         done = 1'b1;
         return;
       end
@@ -856,6 +907,7 @@ module lpm_slice_tb;
         s_axi_rready <= 1'b0;
         reads_open--;
         held_r = 1'b0;
+        last_r_edge = s_edge;
         done = 1'b1;
         return;
       end
@@ -876,14 +928,14 @@ module lpm_slice_tb;
   logic [31:0] endpoint_value;
   logic [31:0] result_value;
   int status_code;
-  bit any_response;
+  int core_requests;
 
   initial begin
     scratch_value = '0;
     endpoint_value = '0;
     result_value = '0;
     status_code = 0;
-    any_response = 1'b0;
+    core_requests = 0;
   end
 
   function automatic logic [31:0] merge_bytes(logic [31:0] old_value, logic [31:0] data, logic [3:0] strobe);
@@ -914,6 +966,15 @@ module lpm_slice_tb;
     op.orphan = 1'b0;
     op.aborted = 1'b0;
     op.applied = 1'b0;
+    op.remove = 1'b0;
+    op.endpoint = '0;
+    op.first_slot = 0;
+    op.reset_state = RESET_NONE;
+    op.act_slots = 0;
+    op.act_edge = 0;
+    op.aw_edge = 0;
+    op.open_edge = s_edge;
+    op.due = -1;
     op.kind = kind;
     op.mem = mem;
     op.addr = addr;
@@ -922,51 +983,13 @@ module lpm_slice_tb;
     op_open = 1'b1;
   endfunction
 
-  // words that a core reset may have left old or new
-  typedef struct {
-    int mem;
-    int addr;
-    bit old_held;
-    word_t old_value;
-    word_t old_known;
-    logic [3:0] old_bad;
-    word_t new_value;
-    word_t new_known;
-  } either_t;
-
-  either_t either[$];
-
-  function automatic void abandon_op();
-    if (!op.applied)
-      return;
-    if (op.kind == OP_WINDOW_WRITE) begin
-      either_t x;
-      x.mem = op.mem;
-      x.addr = op.addr;
-      x.old_held = op.old_held[0];
-      x.old_value = op.old_value[0];
-      x.old_known = op.old_known[0];
-      x.old_bad = op.old_bad[0];
-      x.new_value = model.get(op.mem, op.addr);
-      x.new_known = model.get_known(op.mem, op.addr);
-      either.push_back(x);
-      model.forget(op.mem, op.addr);
-    end else if (op.kind == OP_UPDATE)
-      for (int i = 0; i < 9; i++) begin
-        either_t x;
-        x.mem = op_mem(i);
-        x.addr = op_words(op.leaf, i);
-        x.old_held = op.old_held[i];
-        x.old_value = op.old_value[i];
-        x.old_known = op.old_known[i];
-        x.old_bad = op.old_bad[i];
-        x.new_value = model.get(x.mem, x.addr);
-        x.new_known = model.get_known(x.mem, x.addr);
-        either.push_back(x);
-        model.forget(x.mem, x.addr);
-      end
-    else if (op.kind == OP_WINDOW_READ)
-      model.stage_known[op.mem] = '0;
+  // the words of an abandoned update, back to what they held before its first write slot
+  function automatic void restore_op_words();
+    for (int i = 0; i < 9; i++)
+      if (op.old_held[i])
+        model.put(op_mem(i), op_words(op.leaf, i), op.old_value[i], op.old_known[i], op.old_bad[i]);
+      else
+        model.forget(op_mem(i), op_words(op.leaf, i));
   endfunction
 
   // request servers: one process per channel pair, so the channel code exists once
@@ -1067,22 +1090,123 @@ module lpm_slice_tb;
     end
   end
 
+  // a ?: of string literals prints padded to the longest one
+  function automatic string pick(bit condition, string yes, string no);
+    return condition ? yes : no;
+  endfunction
+
+  function automatic string response_name(logic [1:0] resp);
+    if (resp === OKAY)
+      return "OKAY";
+    if (resp === SLVERR)
+      return "SLVERR";
+    return $sformatf("%b", resp);
+  endfunction
+
+  function automatic string op_name();
+    case (op.kind)
+      OP_UPDATE: return $sformatf("%s %h on leaf %0d", pick(op.remove, "DELETE", "INSERT"), op.endpoint, op.leaf);
+      OP_WINDOW_WRITE: return $sformatf("window write of memory %0d word %0d", op.mem, op.addr);
+      OP_WINDOW_READ: return $sformatf("window read of memory %0d word %0d", op.mem, op.addr);
+      default: return "access";
+    endcase
+  endfunction
+
+  // smallest delay from the address handshake to the first slot, seen with no reset
+  int slot_delay[4];
+
+  initial
+    foreach (slot_delay[i])
+      slot_delay[i] = -1;
+
+  // An update finishes when its last write slot ends at the edge at which
+  // the reset acts or earlier, and is abandoned otherwise. A window access
+  // finishes when its slot ends at that edge or earlier. key_ready is low for
+  // the reset in the cycle that ends at that edge, so a slot there is placed
+  // from the update's last read slot, or from the first slot's delay after
+  // the address handshake. Any other access has not reached the slots yet
+  // and is decided by what follows.
+  function automatic void decide_op();
+    op.act_edge = s_edge;
+    if (op.slots == 0 && !op.orphan && last_aw_edge > op.open_edge && slot_delay[op.kind] >= 0)
+      op.due = last_aw_edge + slot_delay[op.kind];
+    if (op.due >= 0 && op.due < s_edge && op.slots == 0)
+      fail($sformatf("bench: first slot of the %s was due at edge %0d and was not seen by edge %0d, when the core reset acted",
+                     op_name(), op.due, s_edge));
+
+    if (op.kind == OP_UPDATE && op.slots >= 4 && op.last_read + 9 <= s_edge) begin
+      op.reset_state = RESET_FINISH;
+      if (op.slots == 7 && op.last_read + 9 == s_edge)
+        maintenance_slot();
+    end else if (op.kind == OP_UPDATE && (op.slots > 0 || op.due == s_edge)) begin
+      op.reset_state = RESET_ABANDON;
+      op.aborted = 1'b1;
+      if (op.applied)
+        restore_op_words();
+      op.applied = 1'b0;
+    end else if (op.kind != OP_UPDATE && op.slots > 0)
+      op.reset_state = RESET_FINISH;
+    else if (op.kind != OP_UPDATE && op.due == s_edge) begin
+      op.reset_state = RESET_FINISH;
+      maintenance_slot();
+    end else
+      op.reset_state = RESET_PENDING;
+    op.act_slots = op.slots;
+  endfunction
+
+  function automatic string reset_note();
+    string note;
+    if (op.reset_state == RESET_NONE)
+      return " (posted while the core was in reset)";
+    note = $sformatf(" (core reset acted at edge %0d with %0d slots taken", op.act_edge, op.act_slots);
+    if (op.kind == OP_UPDATE && op.act_slots >= 4)
+      note = {note, $sformatf(", last write slot ends at edge %0d", op.last_read + 9)};
+    if (op.kind != OP_UPDATE && op.act_slots > 0)
+      note = {note, $sformatf(", its slot ends at edge %0d", op.first_slot)};
+    if (op.act_slots == 0 && op.due >= 0)
+      note = {note, $sformatf(", first slot due to end at edge %0d", op.due)};
+    else if (op.act_slots == 0 && slot_delay[op.kind] >= 0)
+      note = {note, $sformatf(", first slot due to end at edge %0d", op.aw_edge + slot_delay[op.kind])};
+    return {note, ")"};
+  endfunction
+
+  function automatic void long_reset_check(string access, int accept_edge, int answer_edge);
+    if (accept_edge < act_edge && act_edge > core_low_edge && core_high_edge > core_low_edge
+        && core_high_edge - core_low_edge >= 20 && answer_edge >= core_high_edge)
+      fail($sformatf("%s accepted at edge %0d, before the core reset acted at %0d, was answered at %0d, after the release at %0d",
+                     access, accept_edge, act_edge, answer_edge, core_high_edge));
+  endfunction
+
+  // An access that is accepted after the reset acted and answered before
+  // its release has reached the core in reset, so it is refused. Otherwise
+  // the bench cannot tell whether the core held it when the reset acted,
+  // and only checks that its effect agrees with the response.
+  function automatic bit refused_in_reset(int accept_edge, int answer_edge);
+    return accept_edge >= act_edge && (core_in_reset || answer_edge <= core_high_edge);
+  endfunction
+
   task automatic serve_write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strobe);
     logic [1:0] resp;
     logic [1:0] expect_resp = OKAY;
     bit done;
     bit down = core_down();
-    bit any = any_response;
+    int acts = reset_acts;
+    bit core = 1'b0;
+    bit touched;
+    bit refused = 1'b0;
+    bit free = 1'b0;
     int mem;
     int chunk;
     int kind = OP_NONE;
     logic [11:0] offset = {addr[11:2], 2'b00};
 
     if (offset == UPDATE) begin
-      if (strobe != 4'hf || down)
+      if (strobe != 4'hf)
         expect_resp = SLVERR;
       else begin
         open_op(OP_UPDATE, LEAF, 0, 1'b0, data[8:0]);
+        op.remove = data[16];
+        op.endpoint = endpoint_value;
         op.plan = model.plan_update(data[8:0], data[16], endpoint_value, result_value[17:0]);
         if (op.plan.unknown)
           fail($sformatf("bench: update of leaf %0d whose words the bench never wrote", data[8:0]));
@@ -1090,20 +1214,25 @@ module lpm_slice_tb;
         kind = OP_UPDATE;
       end
     end else if (offset == WINDOW) begin
-      if (strobe != 4'hf || data[2:0] > 4 || down)
+      if (strobe != 4'hf || data[2:0] > 4)
         expect_resp = SLVERR;
       else begin
         open_op(data[8] ? OP_WINDOW_WRITE : OP_WINDOW_READ, data[2:0], data[27:16], data[9], 0);
         kind = op.kind;
       end
     end else if (offset >= 12'h400) begin
-      if (!stage_address(offset, mem, chunk) || down)
+      if (!stage_address(offset, mem, chunk))
         expect_resp = SLVERR;
-    end else if (offset == ERRCLEAR) begin
-      if (down)
-        expect_resp = SLVERR;
-    end else if (!(offset inside {ID, SCRATCH, STATUS, ENDPOINT, RESULT_REG, ERRLOG, ERRCOUNT}))
+      else
+        core = 1'b1;
+    end else if (offset == ERRCLEAR)
+      core = 1'b1;
+    else if (!(offset inside {ID, SCRATCH, STATUS, ENDPOINT, RESULT_REG, ERRLOG, ERRCOUNT}))
       expect_resp = SLVERR;
+    if (kind != OP_NONE)
+      core = 1'b1;
+    if (core && !down)
+      core_requests++;
 
     axi_write(addr, data, strobe, resp, done);
 
@@ -1112,42 +1241,67 @@ module lpm_slice_tb;
         op.orphan = 1'b1;
       return;
     end
-    if (!any && resp !== expect_resp)
-      fail($sformatf("write %h to %h strobe %h: response %b, expected %b", data, addr, strobe, resp, expect_resp));
+    touched = core && (down || reset_acts != acts);
+    if (core && touched)
+      long_reset_check($sformatf("write %h to %h", data, addr), last_aw_edge, last_b_edge);
 
     if (kind != OP_NONE) begin
-      if (resp === SLVERR && kind != OP_UPDATE)
-        abandon_op();
-      else if (kind == OP_UPDATE && resp === SLVERR && (op.plan.codes[0] || down || any))
-        abandon_op();
-      else if (kind != OP_UPDATE && op.slots != 1)
-        fail($sformatf("window access took %0d slots", op.slots));
+      op.aw_edge = last_aw_edge;
+      op_refused = 1'b0;
+      if (touched && (op.reset_state == RESET_ABANDON || (op.reset_state != RESET_FINISH && op.slots == 0))) begin
+        refused = 1'b1;
+        op_refused = 1'b1;
+        expect_resp = SLVERR;
+      end
+
+      // A first slot due an edge after the reset acted belongs to an access
+      // that the core started before that edge or refuses in reset, so it
+      // must never come. One due at that edge was taken there.
+      if (touched && op.reset_state == RESET_PENDING && op.slots > 0 && slot_delay[kind] >= 0
+          && op.act_edge >= op.aw_edge + slot_delay[kind] - 1)
+        fail($sformatf("%s took slots after the core reset that acted at edge %0d, although its first slot was due at %0d",
+                       op_name(), op.act_edge, op.aw_edge + slot_delay[kind]));
+      if (!touched && op.slots > 0 && (slot_delay[kind] < 0 || op.first_slot - op.aw_edge < slot_delay[kind]))
+        slot_delay[kind] = op.first_slot - op.aw_edge;
+    end else if (touched) begin
+      if (refused_in_reset(last_aw_edge, last_b_edge))
+        expect_resp = SLVERR;
+      else
+        free = 1'b1;
+    end
+
+    if (!free && resp !== expect_resp) begin
+      if (kind != OP_NONE)
+        fail($sformatf("%s: response %s, expected %s%s", op_name(), response_name(resp), response_name(expect_resp),
+                       pick(touched, reset_note(), "")));
+      else
+        fail($sformatf("write %h to %h strobe %h: response %s, expected %s", data, addr, strobe,
+                       response_name(resp), response_name(expect_resp)));
+    end
+
+    if (kind != OP_NONE)
+      op_open = 1'b0;
+    if (kind != OP_NONE && !refused) begin
+      if (kind != OP_UPDATE && op.slots != 1)
+        fail($sformatf("%s took %0d slots", op_name(), op.slots));
       else if (kind == OP_UPDATE && op.plan.codes[0] && op.slots != 8)
-        fail($sformatf("update took %0d slots", op.slots));
+        fail($sformatf("%s took %0d slots", op_name(), op.slots));
       else if (kind == OP_UPDATE && !op.plan.codes[0] && op.slots != 4 && op.slots != 8)
-        fail($sformatf("failed update took %0d slots", op.slots));
+        fail($sformatf("failed %s took %0d slots", op_name(), op.slots));
     end
     if (kind == OP_UPDATE) begin
       int code;
       read_status_code(code);
-      if (resp === OKAY)
-        status_code = 0;
-      else if (op.applied || op.plan.codes[0] || any) begin
-        if (code != 5)
-          fail($sformatf("update abandoned by a core reset: status code %0d, expected 5", code));
-        status_code = code;
-      end else begin
-        if (!op.plan.codes[code])
-          fail($sformatf("update of leaf %0d: status code %0d, expected one of %b", op.leaf, code, op.plan.codes));
-        status_code = code;
-        if (code == 4)
-          model.log_event(op.plan.error_mem, op.plan.error_addr);
-      end
-      if (code != status_code)
-        fail($sformatf("status code %0d, expected %0d", code, status_code));
+      if (refused && code != 5)
+        fail($sformatf("%s: status code %0d, expected 5%s", op_name(), code, reset_note()));
+      else if (!refused && op.plan.codes[0] && code != 0)
+        fail($sformatf("%s: status code %0d, expected 0%s", op_name(), code, pick(touched, reset_note(), "")));
+      else if (!refused && !op.plan.codes[code])
+        fail($sformatf("%s: status code %0d, expected one of %b", op_name(), code, op.plan.codes));
+      else if (!refused && code == 4 && !touched)
+        model.log_event(op.plan.error_mem, op.plan.error_addr);
+      status_code = code;
     end
-    if (kind != OP_NONE)
-      op_open = 1'b0;
 
     if (resp !== OKAY)
       return;
@@ -1167,15 +1321,39 @@ module lpm_slice_tb;
     logic [1:0] expect_resp = OKAY;
     logic [31:0] expect_data = '0;
     logic [31:0] mask = '1;
+    logic [31:0] other_data;
+    logic [31:0] other_mask;
+    bit other = 1'b0;
     bit done;
     bit down = core_down();
+    int acts = reset_acts;
+    bit core = 1'b1;
+    bit touched;
+    bit free = 1'b0;
     int mem;
     int chunk;
     logic [11:0] offset = {addr[11:2], 2'b00};
 
+    if (offset inside {ID, SCRATCH, STATUS, ENDPOINT, RESULT_REG})
+      core = 1'b0;
+    else if (offset >= 12'h400 && !stage_address(offset, mem, chunk))
+      core = 1'b0;
+    else if (offset < 12'h400 && !(offset inside {UPDATE, WINDOW, ERRCLEAR, ERRLOG, ERRCOUNT}))
+      core = 1'b0;
+    if (core && !down)
+      core_requests++;
+
     axi_read(addr, data, resp, done);
     if (!done)
       return;
+    touched = core && (down || reset_acts != acts);
+    if (touched) begin
+      long_reset_check($sformatf("read of %h", addr), last_ar_edge, last_r_edge);
+      if (refused_in_reset(last_ar_edge, last_r_edge))
+        expect_resp = SLVERR;
+      else
+        free = 1'b1;
+    end
     case (offset)
       ID: expect_data = 32'h4c50_4d00 + model.top_keys;
       SCRATCH: expect_data = scratch_value;
@@ -1185,36 +1363,34 @@ module lpm_slice_tb;
       end
       ENDPOINT: expect_data = endpoint_value;
       RESULT_REG: expect_data = result_value;
-      UPDATE, WINDOW, ERRCLEAR: begin
+      UPDATE, WINDOW, ERRCLEAR:
         expect_data = '0;
-        if (down)
-          expect_resp = SLVERR;
-      end
       ERRLOG: begin
         expect_data = model.errlog_word();
         mask = model.errlog_mask();
-        if (down)
-          expect_resp = SLVERR;
+        other = touched;
+        other_data = reset_log_word;
+        other_mask = reset_log_mask;
       end
       ERRCOUNT: begin
         expect_data = model.log_count;
         mask = 32'h0000_ffff;
-        if (down)
-          expect_resp = SLVERR;
+        other = touched;
+        other_data = reset_log_count;
+        other_mask = 32'h0000_ffff;
       end
       default:
-        if (offset >= 12'h400 && stage_address(offset, mem, chunk)) begin
+        if (core)
           model.stage_read(mem, chunk, expect_data, mask);
-          if (down)
-            expect_resp = SLVERR;
-        end else
+        else
           expect_resp = SLVERR;
     endcase
-    if (any_response || raw)
+    if (raw)
       return;
-    if (resp !== expect_resp)
-      fail($sformatf("read of %h: response %b, expected %b", addr, resp, expect_resp));
-    else if (resp === OKAY && ((data ^ expect_data) & mask) != 0)
+    if (!free && resp !== expect_resp)
+      fail($sformatf("read of %h: response %s, expected %s%s", addr, response_name(resp), response_name(expect_resp),
+                     pick(touched, $sformatf(" (core reset acted at edge %0d)", act_edge), "")));
+    else if (resp === OKAY && ((data ^ expect_data) & mask) != 0 && !(other && ((data ^ other_data) & other_mask) == 0))
       fail($sformatf("read of %h: %h, expected %h (mask %h)", addr, data, expect_data, mask));
   endtask
 
@@ -1330,28 +1506,17 @@ module lpm_slice_tb;
     word = '0;
     reg_write(WINDOW, window_command(mem, addr, 1'b0, 1'b0));
     for (int c = 0; c < chunk_count(mem); c++) begin
-      reg_read(stage_offset(mem, c), data);
+      peek(stage_offset(mem, c), data);
       word[32 * c +: 32] = data;
     end
     word &= width_mask(mem);
   endtask
 
-  // words left old or new by a core reset: each must be one of the two
-  task automatic settle_either();
-    while (either.size() > 0) begin
-      either_t x = either.pop_front();
-      word_t seen;
-      bit old_match;
-      bit new_match;
-      read_word(x.mem, x.addr, seen);
-      old_match = x.old_held && ((seen ^ x.old_value) & x.old_known) == 0;
-      new_match = ((seen ^ x.new_value) & x.new_known) == 0;
-      if (!x.old_held)
-        old_match = 1'b1;
-      if (!old_match && !new_match)
-        fail($sformatf("memory %0d word %0d is neither its old nor its new value after a core reset", x.mem, x.addr));
-      model.put(x.mem, x.addr, seen, width_mask(x.mem), parity_errors(x.mem, seen));
-    end
+  // a word as the memory holds it, which the model then takes over
+  task automatic take_word(int mem, int addr, output word_t seen);
+    read_word(mem, addr, seen);
+    model.put(mem, addr, seen, width_mask(mem), parity_errors(mem, seen));
+    model.window_read(mem, addr);
   endtask
 
   task automatic run_update(int leaf, bit remove, logic [31:0] endpoint, logic [17:0] result = 18'h0);
@@ -1390,8 +1555,11 @@ module lpm_slice_tb;
     rst_n <= #(period_ns / 4.0) 1'b1;
   endtask
 
-  task automatic axi_reset(int cycles);
+  // mid moves the pin change to the clk edge between two aclk edges
+  task automatic axi_reset(int cycles, bit mid = 1'b0);
     aclk_align();
+    if (mid)
+      @(posedge clk);
     aresetn <= #(period_ns / 4.0) 1'b0;
     axi_abort = 1'b1;
     s_axi_awvalid <= 1'b0;
@@ -1529,7 +1697,7 @@ module lpm_slice_tb;
     scan_en = 1'b0;
     scan_mode = 1'b0;
     scan_in = '0;
-    repeat (12) @(posedge clk);
+    repeat (24) @(posedge clk);
     rst_n <= #(period_ns / 4.0) 1'b1;
     aresetn <= #(period_ns / 4.0) 1'b1;
     repeat (6) @(posedge aclk);
@@ -2079,6 +2247,64 @@ module lpm_slice_tb;
     drain();
   endtask
 
+  // every interval of a leaf, through a VRF whose root is that leaf
+  task automatic leaf_lookups(logic [9:0] vrf, int leaf);
+    key_t keys[$];
+    key_list_t leaf_points = leaf_keys(leaf);
+    keys.push_back(key_t'{vrf, 32'h0});
+    keys.push_back(key_t'{vrf, 32'hffff_ffff});
+    foreach (leaf_points[i]) begin
+      keys.push_back(key_t'{vrf, leaf_points[i]});
+      keys.push_back(key_t'{vrf, leaf_points[i] - 1});
+    end
+    send_keys(keys);
+    drain();
+  endtask
+
+  // Word 8n + 1 of a leaf with two keys holds result 2 in half 0 and nothing
+  // in use in half 1. A window write gives both halves good parity or both
+  // bad, so words with one bad half are taken from the power-up contents.
+  task automatic power_up_halves();
+    int good_low[$];
+    int bad_low = -1;
+    logic [31:0] low = 32'h2000_0000;
+    logic [31:0] middle = 32'h6000_0000;
+    logic [31:0] high = 32'ha000_0000;
+
+    for (int leaf = 100; leaf < 200 && (good_low.size() < 2 || bad_low < 0); leaf++) begin
+      word_t word;
+      logic [3:0] bad;
+      take_word(RESULT, 8 * leaf + 1, word);
+      bad = parity_errors(RESULT, word);
+      if (!bad[0] && bad[1] && word[17:16] != 2'd2 && good_low.size() < 2)
+        good_low.push_back(leaf);
+      else if (bad[0] && !bad[1] && bad_low < 0)
+        bad_low = leaf;
+    end
+    if (good_low.size() < 2 || bad_low < 0) begin
+      fail("bench: no result word with one bad half in leaves 100 to 199; the parity run needs +sram_random");
+      return;
+    end
+
+    load_word(ROOT, 2, root_row(root_entry(1, 2, good_low[0]), root_entry(1, 2, good_low[1]),
+                                root_entry(1, 2, bad_low), root_entry(0, 0, 0)));
+    for (int i = 0; i < 3; i++) begin
+      int leaf = i < 2 ? good_low[i] : bad_low;
+      load_word(LEAF, leaf, leaf_node('{low, high}, 2));
+      load_word(RESULT, 8 * leaf, result_word(result_half(1, 16'h0100 + i), result_half(1, 16'h0200 + i)));
+    end
+
+    run_update(good_low[0], 1'b0, middle, {2'd1, 16'h0300});
+    errlog_check();
+    leaf_lookups(10'd8, good_low[0]);
+    run_update(good_low[1], 1'b1, high);
+    errlog_check();
+    leaf_lookups(10'd9, good_low[1]);
+    run_update(bad_low, 1'b0, middle, {2'd1, 16'h0302});
+    errlog_check();
+    clear_errors();
+  endtask
+
   task automatic test_parity();
     key_t k;
     word_t saved;
@@ -2172,37 +2398,62 @@ module lpm_slice_tb;
     end
     clear_errors();
 
-    // updates that meet a parity error
+    // updates that meet a parity error in the leaf or in a result in use
     set_leaf(300, '{32'd10, 32'd20, 32'd30});
     load_word(LEAF, 300, model.get(LEAF, 300), 1'b1);
     run_update(300, 1'b0, 32'h7777_0000, {2'd1, 16'h7});
     errlog_check();
     load_word(LEAF, 300, model.get(LEAF, 300));
+    load_word(RESULT, 8 * 300 + 1, model.get(RESULT, 8 * 300 + 1), 1'b1);
     load_word(RESULT, 8 * 300 + 5, model.get(RESULT, 8 * 300 + 5), 1'b1);
-    run_update(300, 1'b0, 32'h7777_0000, {2'd1, 16'h7});
+    run_update(300, 1'b1, 32'd20);
     errlog_check();
-    load_word(RESULT, 8 * 300 + 2, model.get(RESULT, 8 * 300 + 2), 1'b1);
-    clear_errors();
-    run_update(300, 1'b0, 32'h7777_0000, {2'd1, 16'h7});
-    errlog_check();
-    check_leaf(300);
-    load_word(RESULT, 8 * 300 + 2, model.get(RESULT, 8 * 300 + 2));
-    load_word(RESULT, 8 * 300 + 5, model.get(RESULT, 8 * 300 + 5));
+    load_word(RESULT, 8 * 300 + 1, model.get(RESULT, 8 * 300 + 1));
     clear_errors();
 
-    // each result word as the first bad word, alone and ahead of a later one
+    // results not in use may carry bad parity: three keys use words 8n and 8n + 1 only
+    for (int k = 2; k < 8; k++)
+      load_word(RESULT, 8 * 300 + k, model.get(RESULT, 8 * 300 + k), 1'b1);
+    run_update(300, 1'b0, 32'd25, {2'd1, 16'h0025});
+    errlog_check();
+    leaf_lookups(10'd1, 300);
+    for (int k = 3; k < 8; k++)
+      load_word(RESULT, 8 * 300 + k, model.get(RESULT, 8 * 300 + k), 1'b1);
+    run_update(300, 1'b1, 32'd20);
+    errlog_check();
+    leaf_lookups(10'd1, 300);
+    check_leaf(300);
+
+    // a bad result in use is still found, ahead of a bad word that is not in use
+    load_word(RESULT, 8 * 300 + 1, model.get(RESULT, 8 * 300 + 1), 1'b1);
+    load_word(RESULT, 8 * 300 + 5, model.get(RESULT, 8 * 300 + 5), 1'b1);
+    run_update(300, 1'b0, 32'd40, {2'd1, 16'h0040});
+    errlog_check();
+    load_word(RESULT, 8 * 300 + 1, model.get(RESULT, 8 * 300 + 1));
+    clear_errors();
+
+    // each result word as the first bad word, alone and ahead of a later one, in
+    // a leaf of 14 keys, which has a result in use in every word
+    set_leaf(300, sorted_keys(14));
     for (int k = 0; k < 8; k++) begin
       int word = 8 * 300 + k;
+      key_list_t keys = leaf_keys(300);
+      logic [31:0] endpoint = $urandom;
+      foreach (keys[i])
+        if (keys[i] == endpoint)
+          endpoint = endpoint + 1;
       load_word(RESULT, word, model.get(RESULT, word), 1'b1);
       if (k < 5)
         load_word(RESULT, word + 3, model.get(RESULT, word + 3), 1'b1);
-      run_update(300, k % 2, k % 2 ? 32'd20 : 32'h7777_0000, {2'd1, 16'h7});
+      run_update(300, k % 2, k % 2 ? keys[k] : endpoint, {2'd1, 16'h7});
       errlog_check();
       load_word(RESULT, word, model.get(RESULT, word));
       if (k < 5)
         load_word(RESULT, word + 3, model.get(RESULT, word + 3));
       clear_errors();
     end
+
+    power_up_halves();
 
     // random traffic over injected words
     load_word(LEAF, 22, model.get(LEAF, 22), 1'b1);
@@ -2231,6 +2482,282 @@ module lpm_slice_tb;
   endtask
 
   // core reset
+
+  string update_phases[8] = '{"before its first slot", "in its read slots", "in its write slots before the last",
+                              "a cycle before its last write slot ends", "as its last write slot ends",
+                              "just after its last write slot", "after its last write slot", "after its response"};
+  string window_phases[5] = '{"before its slot", "a cycle before its slot ends", "as its slot ends", "after its slot",
+                              "after its response"};
+
+  function automatic int reset_length(bit long_reset, int offset);
+    if (long_reset)
+      return 20 + 2 * ((offset + 40) % 4);
+    return 1 + (offset + 40) % 3;
+  endfunction
+
+  // phase of the last operation when the reset acted
+  function automatic int update_phase();
+    if (op.reset_state == RESET_NONE)
+      return act_edge >= last_b_edge ? 7 : 0;
+    if (op.reset_state == RESET_PENDING)
+      return 0;
+    if (op.reset_state == RESET_ABANDON) begin
+      if (op.act_slots <= 4)
+        return 1;
+      return op.act_edge == op.last_read + 8 ? 3 : 2;
+    end
+    if (op.act_edge == op.last_read + 9)
+      return 4;
+    return op.act_edge == op.last_read + 10 ? 5 : 6;
+  endfunction
+
+  function automatic int window_phase();
+    if (op.reset_state == RESET_NONE)
+      return act_edge >= last_b_edge ? 4 : 0;
+    if (op.reset_state == RESET_PENDING)
+      return op.due == op.act_edge + 1 ? 1 : 0;
+    return op.first_slot == op.act_edge ? 2 : 3;
+  endfunction
+
+  function automatic string word_state(word_t seen, word_t old_value, word_t old_known, word_t new_value,
+                                       word_t new_known);
+    bit old_match = ((seen ^ old_value) & old_known) == 0;
+    bit new_match = ((seen ^ new_value) & new_known) == 0;
+    if (old_match && new_match)
+      return "=";
+    if (old_match)
+      return "o";
+    return new_match ? "n" : "x";
+  endfunction
+
+  // a core access, and a core reset asserted offset cycles after it; a
+  // negative offset asserts the reset first
+  task automatic reset_against(int offset, int length, logic [11:0] addr, logic [31:0] data);
+    aclk_align();
+    fork
+      begin
+        wait_cycles(offset < 0 ? -offset : 0);
+        reg_write(addr, data);
+      end
+      begin
+        wait_cycles(offset > 0 ? offset : 0);
+        core_reset(length);
+      end
+    join
+  endtask
+
+  task automatic update_reset_sweep();
+    int leaf = 7;
+    logic [31:0] low = 32'h3000_0000;
+    logic [31:0] middle = 32'h6000_0000;
+    logic [31:0] high = 32'h9000_0000;
+    logic [17:0] result = {2'd1, 16'h0ccc};
+    logic [31:0] command = {23'h0, 9'd7};
+    int span;
+    int seen[8][2];
+    key_t keys[$];
+
+    set_leaf(leaf, '{low, high});
+    foreach (seen[i, j])
+      seen[i][j] = 0;
+    keys = '{'{10'd2, 32'h0}, '{10'd2, low - 1}, '{10'd2, low}, '{10'd2, middle - 1}, '{10'd2, middle},
+             '{10'd2, high - 1}, '{10'd2, high}, '{10'd2, 32'hffff_ffff}};
+    reg_write(ENDPOINT, middle);
+    reg_write(RESULT_REG, {14'b0, result});
+
+    // response time with no reset
+    aclk_align();
+    span = s_edge;
+    reg_write(UPDATE, command);
+    span = last_b_edge - span + 2;
+    run_update(leaf, 1'b1, middle);
+
+    for (int long_reset = 0; long_reset < 2; long_reset++)
+      for (int offset = -4; offset <= span; offset++) begin
+        int length = reset_length(long_reset, offset);
+        int phase;
+        update_t plan;
+        word_t old_value[9];
+        word_t old_known[9];
+        word_t new_value[9];
+        word_t new_known[9];
+        string states = "";
+        bit wrong = 1'b0;
+        bit old_seen = 1'b0;
+        bit new_seen = 1'b0;
+
+        if (leaf_keys(leaf).size() != 2)
+          run_update(leaf, 1'b1, middle);
+        plan = model.plan_update(leaf, 1'b0, middle, result);
+        for (int i = 0; i < 9; i++) begin
+          old_value[i] = model.get(op_mem(i), op_words(leaf, i));
+          old_known[i] = model.get_known(op_mem(i), op_words(leaf, i));
+          new_value[i] = i == 0 ? plan.leaf_value : word_t'(plan.result_value[i - 1]);
+          new_known[i] = i == 0 ? plan.leaf_known : word_t'(plan.result_known[i - 1]);
+        end
+
+        reset_against(offset, length, UPDATE, command);
+        phase = update_phase();
+        seen[phase][long_reset]++;
+        wait_cycles(4);
+
+        // the leaf and its eight result words, whole old or whole new
+        for (int i = 0; i < 9; i++) begin
+          word_t expect_value = model.get(op_mem(i), op_words(leaf, i));
+          word_t expect_known = model.get_known(op_mem(i), op_words(leaf, i));
+          word_t word;
+          take_word(op_mem(i), op_words(leaf, i), word);
+          states = {states, word_state(word, old_value[i], old_known[i], new_value[i], new_known[i])};
+          old_seen |= states[i] == "o";
+          new_seen |= states[i] == "n";
+          if (((word ^ expect_value) & expect_known) != 0)
+            wrong = 1'b1;
+        end
+        if (wrong)
+          fail($sformatf("INSERT %h on leaf %0d, %0d-cycle core reset acting at edge %0d %s: leaf and result words %s (o old, n new, = both, x neither), expected all %s%s",
+                         middle, leaf, length, act_edge, update_phases[phase], states, pick(op_refused, "old", "new"),
+                         pick(old_seen && new_seen, ", mixed", "")));
+        send_keys(keys);
+        drain();
+      end
+
+    for (int long_reset = 0; long_reset < 2; long_reset++) begin
+      $display("update sweep, %s resets: %0d before the first slot, %0d in the read slots, %0d in the write slots, %0d a cycle before the last write slot ends, %0d as it ends, %0d just after it, %0d later, %0d after the response",
+               pick(long_reset, "long", "short"), seen[0][long_reset], seen[1][long_reset], seen[2][long_reset],
+               seen[3][long_reset], seen[4][long_reset], seen[5][long_reset], seen[6][long_reset], seen[7][long_reset]);
+      foreach (update_phases[i])
+        if (seen[i][long_reset] == 0)
+          fail($sformatf("bench: no %s reset acted on an update %s", pick(long_reset, "long", "short"), update_phases[i]));
+    end
+  endtask
+
+  task automatic window_reset_sweep();
+    int word = 8 * 20 + 3;
+    int span[2];
+    int seen[5][2][2];
+
+    foreach (seen[i, j, k])
+      seen[i][j][k] = 0;
+    load_word(RESULT, word, result_word(random_half(), random_half()));
+
+    // response times with no reset
+    for (int read = 0; read < 2; read++) begin
+      aclk_align();
+      span[read] = s_edge;
+      reg_write(WINDOW, window_command(RESULT, word, !read, 1'b0));
+      span[read] = last_b_edge - span[read] + 2;
+    end
+
+    for (int long_reset = 0; long_reset < 2; long_reset++)
+      for (int read = 0; read < 2; read++)
+        for (int offset = long_reset ? -22 : -4; offset <= span[read]; offset++) begin
+          int length = reset_length(long_reset, offset);
+          int phase;
+          word_t old_word;
+          word_t new_word;
+          word_t expected;
+          word_t stage_value;
+          word_t now;
+
+          // the access replaces the memory word with the staged one, or the staged one with the word
+          stage_value = result_word(random_half(), random_half());
+          if (read) begin
+            old_word = stage_value;
+            new_word = model.get(RESULT, word);
+          end else begin
+            old_word = model.get(RESULT, word);
+            new_word = with_parity(RESULT, stage_value, 1'b0);
+          end
+          for (int c = 0; c < 2; c++)
+            reg_write(stage_offset(RESULT, c), stage_value[32 * c +: 32]);
+
+          reset_against(offset, length, WINDOW, window_command(RESULT, word, !read, 1'b0));
+          phase = window_phase();
+          seen[phase][read][long_reset]++;
+          wait_cycles(4);
+
+          if (read) begin
+            logic [31:0] data;
+            expected = model.stage[RESULT];
+            now = '0;
+            for (int c = 0; c < 2; c++) begin
+              peek(stage_offset(RESULT, c), data);
+              now[32 * c +: 32] = data;
+            end
+            now &= width_mask(RESULT);
+            model.stage[RESULT] = now;
+            model.stage_known[RESULT] = width_mask(RESULT);
+          end else begin
+            expected = model.get(RESULT, word);
+            take_word(RESULT, word, now);
+          end
+          if (now != expected)
+            fail($sformatf("window %s of result word %0d, %0d-cycle core reset acting at edge %0d %s: the %s holds the %s value, expected the %s one",
+                           pick(read, "read", "write"), word, length, act_edge, window_phases[phase],
+                           pick(read, "staging register", "word"),
+                           pick(now == new_word, "new", pick(now == old_word, "old", "wrong")),
+                           pick(expected == new_word, "new", "old")));
+        end
+
+    for (int long_reset = 0; long_reset < 2; long_reset++)
+      for (int read = 0; read < 2; read++) begin
+        $display("window %s sweep, %s resets: %0d before the slot, %0d a cycle before it ends, %0d as it ends, %0d after it, %0d after the response",
+                 pick(read, "read", "write"), pick(long_reset, "long", "short"), seen[0][read][long_reset],
+                 seen[1][read][long_reset], seen[2][read][long_reset], seen[3][read][long_reset],
+                 seen[4][read][long_reset]);
+        for (int i = 0; i < 4; i++)
+          if (seen[i][read][long_reset] == 0)
+            fail($sformatf("bench: no %s reset acted on a window %s %s", pick(long_reset, "long", "short"),
+                           pick(read, "read", "write"), window_phases[i]));
+      end
+  endtask
+
+  // A STAGE write that the core holds when the reset acts completes, and one
+  // that reaches the core in reset is refused, so a sweep over every cycle
+  // sees both.
+  task automatic stage_reset_sweep();
+    logic [11:0] addr = stage_offset(MIDDLE, 5);
+    int span;
+    int completed = 0;
+    int refused = 0;
+
+    aclk_align();
+    span = s_edge;
+    reg_write(addr, $urandom);
+    span = last_b_edge - span + 2;
+
+    for (int long_reset = 0; long_reset < 2; long_reset++)
+      for (int offset = long_reset ? -22 : -4; offset <= span; offset++) begin
+        int length = reset_length(long_reset, offset);
+        int acts = reset_acts;
+        logic [31:0] old_chunk;
+        logic [31:0] mask;
+        logic [31:0] value;
+        logic [31:0] expected;
+        logic [31:0] data;
+
+        model.stage_read(MIDDLE, 5, old_chunk, mask);
+        value = ~old_chunk ^ $urandom_range(255);
+        reset_against(offset, length, addr, value);
+        wait_cycles(4);
+        model.stage_read(MIDDLE, 5, expected, mask);
+        if (reset_acts != acts && last_aw_edge < act_edge && act_edge <= last_b_edge) begin
+          if (expected == value)
+            completed++;
+          else
+            refused++;
+        end
+        peek(addr, data);
+        if (data != expected)
+          fail($sformatf("STAGE write %h to %h, %0d-cycle core reset acting at edge %0d (accepted at %0d, answered at %0d with %s): the chunk holds %h",
+                         value, addr, length, act_edge, last_aw_edge, last_b_edge, pick(expected == value, "OKAY", "SLVERR"), data));
+      end
+    $display("STAGE sweep: %0d writes outstanding when the core reset acted completed, %0d were refused", completed, refused);
+    if (completed == 0)
+      fail("no STAGE write that was outstanding when the core reset acted completed, although the core holds each for at least one edge");
+    if (refused == 0)
+      fail("bench: no STAGE write met the core reset on its way to the core");
+  endtask
 
   task automatic test_core_reset();
     word_t saved;
@@ -2267,15 +2794,7 @@ module lpm_slice_tb;
         reg_write(stage_offset(ROOT, 0), 32'h0);
         reg_write(WINDOW, window_command(ROOT, 255, 1'b1, 1'b0));
         reg_write(ERRCLEAR, 32'h0);
-        begin
-          int code;
-          int previous = status_code;
-          reg_write(UPDATE, 32'd7);
-          read_status_code(code);
-          if (code != previous && code != 5)
-            fail($sformatf("update refused in core reset left status code %0d", code));
-          status_code = code;
-        end
+        reg_write(UPDATE, 32'd7);
         check_reg(SCRATCH);
         check_reg(ENDPOINT);
         check_reg(RESULT_REG);
@@ -2297,52 +2816,20 @@ module lpm_slice_tb;
     check_reg(stage_offset(ROOT, 0));
     check_word(ROOT, 255);
 
-    // reset during an update, at each of its slots; no keys, because the model cannot predict the words it leaves
+    // resets swept over an update, a window access and a STAGE write, with no keys
     key_stream = 1'b0;
     drain();
-    for (int slot = 1; slot <= 8; slot++) begin
-      int leaf = update_leaves[slot % update_leaves.size()];
-      key_list_t keys = leaf_keys(leaf);
-      any_response = 1'b1;
-      fork
-        if (keys.size() < 15)
-          run_update(leaf, 1'b0, $urandom, {2'd1, 16'($urandom)});
-        else
-          run_update(leaf, 1'b1, keys[0]);
-        begin
-          wait_slots(slot);
-          core_reset(4);
-        end
-      join
-      any_response = 1'b0;
-      wait_cycles(10);
-      settle_either();
-      check_reg(STATUS);
-    end
+    update_reset_sweep();
+    window_reset_sweep();
+    stage_reset_sweep();
 
-    // reset during a window write and a window read
-    for (int delay = 0; delay < 6; delay++) begin
-      int leaf = leaf_set[delay];
-      any_response = 1'b1;
-      fork
-        load_word(LEAF, leaf, model.get(LEAF, leaf) ^ (word_t'(1) << (32 * 15 + 10)));
-        begin
-          wait_slots(delay % 2);
-          wait_cycles(delay);
-          core_reset(4);
-        end
-      join
-      any_response = 1'b0;
-      model.stage_known[LEAF] = '0;
-      wait_cycles(10);
-      settle_either();
-      load_word(LEAF, leaf, model.get(LEAF, leaf));
-    end
-
-    // an odd number of operations, then a reset with nothing outstanding
+    // an odd number of operations, then resets with nothing outstanding
     key_stream = 1'b1;
     load_word(RESULT, 8 * 7, model.get(RESULT, 8 * 7));
     core_reset(5);
+    wait_cycles(40);
+    check_word(RESULT, 8 * 7);
+    core_reset(24);
     wait_cycles(40);
     check_word(RESULT, 8 * 7);
     check_word(ROOT, 0);
@@ -2370,6 +2857,62 @@ module lpm_slice_tb;
   endtask
 
   // AXI reset
+
+  // After an odd number of core requests both ends of the request toggle are
+  // high. An AXI reset clears them at different clk edges, and the core must
+  // take neither edge for a new request. An even number is the control. The
+  // registers changed after the last command make a replay use other values,
+  // and with none changed a replay repeats the command itself.
+  task automatic stale_request_check();
+    int leaf = 511;
+    int word = 8 * 511 + 5;
+    int lengths[3] = '{1, 2, 5};
+
+    key_stream = 1'b0;
+    drain();
+    set_leaf(leaf, '{32'h1000_0000, 32'h5000_0000});
+    for (int window = 0; window < 2; window++) begin
+      for (int odd = 1; odd >= 0; odd--)
+        for (int i = 0; i < (odd ? 6 : 3); i++) begin
+          int length = lengths[i % 3];
+          bit mid = odd ? i >= 3 : i % 2;
+          axi_reset(2);
+          core_requests = 0;
+          if (window) begin
+            word_t value = result_word(random_half(), random_half());
+            for (int c = 0; c < 2; c++)
+              reg_write(stage_offset(RESULT, c), value[32 * c +: 32]);
+          end else begin
+            reg_write(ENDPOINT, $urandom);
+            reg_write(RESULT_REG, {2'd1, 16'($urandom)});
+          end
+          if ((core_requests + 1) % 2 != odd)
+            check_reg(stage_offset(ROOT, 0));
+          if (window)
+            reg_write(WINDOW, window_command(RESULT, word, 1'b1, 1'b0));
+          else
+            reg_write(UPDATE, {23'h0, 9'(leaf)});
+          if (core_requests % 2 != odd)
+            fail($sformatf("bench: %0d core requests before the AXI reset, expected an %s number",
+                           core_requests, pick(odd, "odd", "even")));
+
+          if (i % 2 == 0) begin
+            reg_write(ENDPOINT, $urandom);
+            reg_write(RESULT_REG, {2'd1, 16'($urandom)});
+          end
+          repeat (i % 3) @(posedge aclk);
+          idle_watch = 1'b1;
+          idle_watch_start = s_edge;
+          axi_reset(length, mid);
+          wait_cycles(80);
+          idle_watch = 1'b0;
+        end
+      if (window)
+        check_word(RESULT, word);
+      else
+        check_leaf(leaf);
+    end
+  endtask
 
   task automatic test_axi_reset();
     logic [31:0] data;
@@ -2469,6 +3012,9 @@ module lpm_slice_tb;
       check_leaf(511);
       check_leaf(300);
     end
+
+    stale_request_check();
+    key_stream = 1'b1;
 
     // reset just after a request was accepted, before or after the core saw it
     for (int delay = 0; delay < 4; delay++) begin

@@ -9,6 +9,18 @@ module fakeram7_2048x39 (
 
   reg [38:0] mem [0:2047];
 
+  // +sram_random gives the array random contents at time zero, as at power-up
+  integer row;
+  reg [63:0] fill;
+
+  initial begin
+    if ($test$plusargs("sram_random"))
+      for (row = 0; row < 2048; row = row + 1) begin
+        fill = {$random, $random};
+        mem[row] = fill[38:0];
+      end
+  end
+
   // a write replaces the word and the read returns the old one
   always @(posedge clk) begin
     if (ce_in) begin

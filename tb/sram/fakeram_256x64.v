@@ -9,6 +9,15 @@ module fakeram_256x64 (
 
   reg [63:0] mem [0:255];
 
+  // +sram_random gives the array random contents at time zero, as at power-up
+  integer row;
+
+  initial begin
+    if ($test$plusargs("sram_random"))
+      for (row = 0; row < 256; row = row + 1)
+        mem[row] = {$random, $random};
+  end
+
   // a write replaces the word and the read returns the old one
   always @(posedge clk) begin
     if (ce_in) begin

@@ -339,7 +339,7 @@ module xcheck_tb;
 
     // both resets from time zero, then idle
     fork
-      core_reset(8);
+      core_reset(24);
       axi_reset(4);
     join
     repeat (300)
