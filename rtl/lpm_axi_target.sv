@@ -75,8 +75,7 @@ module lpm_axi_target #(
   logic        core_busy;
   logic        core_write;
   logic        core_done;
-  logic        core_abort;
-  logic        core_end;
+  logic        core_error;
   logic        write_end;
   logic        read_end;
   logic        update_end;
@@ -211,13 +210,13 @@ module lpm_axi_target #(
   assign serve_read = read_pending & !(read_to_core & core_busy) & !serve_write;
   assign serve_core = (serve_write & write_to_core) | (serve_read & read_to_core);
 
-  // core completion or reset
-  assign core_done = core_busy & !core_rst & (aack_toggle == areq_toggle);
-  assign core_abort = core_busy & core_rst;
-  assign core_end = core_done | core_abort;
-  assign write_end = (serve_write & !write_to_core) | (core_end & core_write);
-  assign read_end = (serve_read & !read_to_core) | (core_end & !core_write);
-  assign update_end = core_end & core_write & (write_register == REGISTER_UPDATE);
+  // core completion
+  // The completion is awaited through a core reset too, because an access that has taken its slots still finishes.
+  assign core_done = core_busy & (aack_toggle == areq_toggle);
+  assign core_error = aack.code != 3'd0;
+  assign write_end = (serve_write & !write_to_core) | (core_done & core_write);
+  assign read_end = (serve_read & !read_to_core) | (core_done & !core_write);
+  assign update_end = core_done & core_write & (write_register == REGISTER_UPDATE);
   assign update_refused = serve_write & (write_register == REGISTER_UPDATE) & !write_malformed & core_rst;
 
   always_ff @(posedge aclk) begin
@@ -244,14 +243,14 @@ module lpm_axi_target #(
 
       if (write_end) begin
         bvalid_q <= 1'b1;
-        bresp_error <= serve_write ? (write_malformed | (write_core & core_rst)) : (core_abort | (aack.code != 3'd0));
+        bresp_error <= serve_write ? (write_malformed | (write_core & core_rst)) : core_error;
       end else if (b_fire) begin
         bvalid_q <= 1'b0;
       end
 
       if (read_end) begin
         rvalid_q <= 1'b1;
-        rresp_error <= serve_read ? ((read_register == REGISTER_NONE) | (read_core & core_rst)) : core_abort;
+        rresp_error <= serve_read ? ((read_register == REGISTER_NONE) | (read_core & core_rst)) : core_error;
       end else if (r_fire) begin
         rvalid_q <= 1'b0;
       end
@@ -259,13 +258,13 @@ module lpm_axi_target #(
       if (serve_core) begin
         core_busy <= 1'b1;
         core_write <= serve_write;
-      end else if (core_end) begin
+      end else if (core_done) begin
         core_busy <= 1'b0;
       end
     end
   end
 
-  // A core reset leaves the request toggle alone, because the core end copies it during that reset.
+  // A core reset leaves the request toggle alone, because the core end answers or copies it during that reset.
   always_ff @(posedge aclk) begin
     if (arst)
       areq_toggle <= 1'b0;
@@ -354,7 +353,7 @@ module lpm_axi_target #(
   always_ff @(posedge status_clk) begin
     if (arst)
       status_code <= 3'd0;
-    else if (update_end & core_done)
+    else if (update_end)
       status_code <= aack.code;
     else
       status_code <= CODE_CORE_RESET;
@@ -380,7 +379,7 @@ module lpm_axi_target #(
   );
 
   always_ff @(posedge rdata_clk) begin
-    if (arst | (!serve_read & core_abort))
+    if (arst)
       s_axi_rdata <= 32'd0;
     else if (serve_read)
       s_axi_rdata <= local_rdata;

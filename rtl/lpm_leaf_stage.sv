@@ -1,6 +1,7 @@
 module lpm_leaf_stage (
   input  logic            clk,
   input  logic            rst,
+  input  logic            maint_rst,
   input  logic            scan_en,
 
   input  lpm_pkg::maint_t read_maint,
@@ -177,10 +178,10 @@ module lpm_leaf_stage (
     index_route <= route_in;
     index_leaf <= leaf_in;
     index_maint <= maint_in;
-    if (rst) begin
+    if (rst)
       index_pass.valid <= 1'b0;
+    if (maint_rst)
       index_maint.valid <= 1'b0;
-    end
   end
 
   // result address, word 8n + p[3:1] in macro p[1]
@@ -214,8 +215,9 @@ module lpm_leaf_stage (
     window_read_out <= index_window_read;
     update_read_out <= index_update_read;
     index_out <= index_maint.index;
-    if (rst) begin
+    if (rst)
       pass_out.valid <= 1'b0;
+    if (maint_rst) begin
       window_read_out <= 1'b0;
       update_read_out <= 1'b0;
     end

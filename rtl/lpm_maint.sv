@@ -3,6 +3,7 @@ module lpm_maint (
   input  logic                 rst,
   input  logic                 arst,
   input  logic                 scan_en,
+  output logic                 maint_rst,
 
   input  logic                 areq_toggle,
   input  lpm_maint_pkg::areq_t areq,
@@ -36,6 +37,7 @@ module lpm_maint (
   output logic [8:0]           upd_leaf,
   output logic [31:0]          upd_endpoint,
   output logic [17:0]          upd_result,
+  input  logic                 upd_decided,
   input  logic                 upd_done,
   input  logic [2:0]           upd_code,
   input  logic                 upd_mreq_valid,
@@ -48,10 +50,17 @@ module lpm_maint (
 
   localparam logic [3:0] WINDOW_CYCLES = 4'd10;
   localparam logic [2:0] CODE_CORE_RESET = 3'd5;
+  localparam int HOLD_CYCLES = 15;
+
+  logic [HOLD_CYCLES-1:0] held;
+  logic                   held_full;
 
   logic           areq_seen;
+  logic           refuse;
   logic           busy;
   logic           orphan;
+  logic           update_command;
+  logic           abandon;
   logic           start;
   logic           finish;
   logic           simple;
@@ -79,14 +88,26 @@ module lpm_maint (
   logic           log_valid;
   logic           log_more;
 
-  // request detection
-  assign start = !busy & !arst & (areq_toggle != areq_seen);
+  // maintenance reset
+  // The sequencer, the update unit and the maintenance slots are reset only once the core reset has lasted 16 cycles,
+  // so that an update or window access that has taken its slots finishes whole.
+  always_ff @(posedge clk) begin
+    held <= {held[HOLD_CYCLES-2:0], rst};
+    held_full <= rst & (&held);
+  end
 
-  // During a core reset both ends copy the request toggle, so a reset too short for aclk still completes the access.
+  assign maint_rst = rst & held_full;
+
+  // request detection
+  // A request toggle is never taken while either reset is seen, so the AXI reset's two edges cannot start a command.
+  // A request that reaches an idle core in reset is answered with code 5 instead.
+  assign start = !busy & !arst & !rst & (areq_toggle != areq_seen);
+  assign refuse = !busy & !arst & rst & (areq_toggle != areq_seen);
+
   always_ff @(posedge clk) begin
     if (arst)
       areq_seen <= 1'b0;
-    else if (rst | start)
+    else if (start | refuse)
       areq_seen <= areq_toggle;
   end
 
@@ -108,7 +129,7 @@ module lpm_maint (
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (maint_rst) begin
       mbus_wr <= 1'b0;
       stage_wait <= 1'b0;
       upd_start <= 1'b0;
@@ -123,11 +144,11 @@ module lpm_maint (
   assign window_more = window_pending & !mgrant;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (maint_rst) begin
       window_pending <= 1'b0;
       window_count <= 4'd0;
     end else begin
-      window_pending <= (start & areq.write & (areq.register_name == REGISTER_WINDOW)) | window_more;
+      window_pending <= (start & areq.write & (areq.register_name == REGISTER_WINDOW)) | (window_more & !rst);
       if (window_pending & mgrant)
         window_count <= 4'd1;
       else if (window_count == WINDOW_CYCLES)
@@ -159,32 +180,35 @@ module lpm_maint (
 
   // completion
   // A STAGE read ends a cycle later than other reads, because each stage registers its chunk before it is sent here.
+  // A core reset abandons an update that has not decided and a window access that has no slot yet.
+  assign update_command = command_write & (command_register == REGISTER_UPDATE);
+  assign abandon = rst & busy & ((update_command & !upd_decided & !upd_done) | window_more);
   assign simple = !command_write | ((command_register != REGISTER_WINDOW) & (command_register != REGISTER_UPDATE));
-  assign finish = busy & !stage_wait & (simple | (window_count == WINDOW_CYCLES) | upd_done);
+  assign finish = busy & !stage_wait & (simple | (window_count == WINDOW_CYCLES) | upd_done | abandon);
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (maint_rst)
       busy <= 1'b0;
-      orphan <= 1'b0;
-    end else begin
-      if (start)
-        busy <= 1'b1;
-      else if (finish)
-        busy <= 1'b0;
-      if (start)
-        orphan <= 1'b0;
-      else if (arst & busy)
-        orphan <= 1'b1;
-    end
+    else if (start)
+      busy <= 1'b1;
+    else if (finish)
+      busy <= 1'b0;
   end
 
   // An operation that outlives an AXI reset completes without a toggle.
+  // The mark is set by the AXI reset alone, so that the toggle is known from the end of that reset even while the
+  // maintenance reset is still to come at power-up.
+  always_ff @(posedge clk) begin
+    if (arst)
+      orphan <= 1'b1;
+    else if (start)
+      orphan <= 1'b0;
+  end
+
   always_ff @(posedge clk) begin
     if (arst)
       aack_toggle <= 1'b0;
-    else if (rst)
-      aack_toggle <= areq_toggle;
-    else if (finish & !orphan)
+    else if (refuse | (finish & !orphan))
       aack_toggle <= !aack_toggle;
   end
 
@@ -209,18 +233,18 @@ module lpm_maint (
 
   lpm_clock_gate u_gate_aack (
     .clk         (clk),
-    .enable      (finish | rst),
+    .enable      (finish | refuse),
     .test_enable (scan_en),
     .gated_clk   (aack_clk)
   );
 
   always_ff @(posedge aack_clk) begin
-    if (rst) begin
+    if (refuse | abandon) begin
       aack.rdata <= 32'd0;
       aack.code <= CODE_CORE_RESET;
     end else begin
       aack.rdata <= response;
-      aack.code <= (command_write & (command_register == REGISTER_UPDATE)) ? upd_code : 3'd0;
+      aack.code <= update_command ? upd_code : 3'd0;
     end
   end
 

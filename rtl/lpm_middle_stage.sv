@@ -1,6 +1,7 @@
 module lpm_middle_stage (
   input  logic            clk,
   input  logic            rst,
+  input  logic            maint_rst,
   input  logic            scan_en,
 
   input  lpm_pkg::maint_t read_maint,
@@ -115,10 +116,10 @@ module lpm_middle_stage (
     index_pass <= pass_in;
     index_walk <= walk_in;
     index_maint <= maint_in;
-    if (rst) begin
+    if (rst)
       index_pass.valid <= 1'b0;
+    if (maint_rst)
       index_maint.valid <= 1'b0;
-    end
   end
 
   // leaf node
@@ -142,10 +143,10 @@ module lpm_middle_stage (
     route_out <= index_walk.route;
     leaf_out <= leaf_node;
     maint_out <= index_maint;
-    if (rst) begin
+    if (rst)
       pass_out.valid <= 1'b0;
+    if (maint_rst)
       maint_out.valid <= 1'b0;
-    end
   end
 
   // The leaf comparators get their own copy of the address, so that it is placed in the leaf channel and not with

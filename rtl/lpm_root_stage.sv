@@ -1,6 +1,7 @@
 module lpm_root_stage (
   input  logic                clk,
   input  logic                rst,
+  input  logic                maint_rst,
   input  logic                scan_en,
 
   input  logic                key_valid,
@@ -124,10 +125,10 @@ module lpm_root_stage (
     read_vrf <= key_ready_q ? key_vrf : redirect_vrf;
     read_addr <= key_ready_q ? key_addr : (redirect_q ? redirect_addr : mreq_q.endpoint);
     read_tag <= key_ready_q ? key_tag : redirect_tag;
-    if (rst) begin
+    if (rst)
       read_valid <= 1'b0;
+    if (maint_rst)
       read_maint.valid <= 1'b0;
-    end
   end
 
   // root entry
@@ -156,10 +157,10 @@ module lpm_root_stage (
     pass_out <= pass_next;
     walk_out <= walk_next;
     maint_out <= read_maint;
-    if (rst) begin
+    if (rst)
       pass_out.valid <= 1'b0;
+    if (maint_rst)
       maint_out.valid <= 1'b0;
-    end
   end
 
   assign window_read = read_maint.valid & (read_maint.op == OP_WINDOW) & (read_maint.mem == MEM_ROOT) & !read_maint.write;

@@ -45,6 +45,7 @@ module lpm_slice #(
 
   logic                   rst;
   logic                   arst;
+  logic                   maint_rst;
 
   logic                   areq_toggle;
   lpm_maint_pkg::areq_t   areq;
@@ -70,6 +71,7 @@ module lpm_slice #(
   logic [8:0]             upd_leaf;
   logic [31:0]            upd_endpoint;
   logic [17:0]            upd_result;
+  logic                   upd_decided;
   logic                   upd_done;
   logic [2:0]             upd_code;
   logic                   upd_mreq_valid;
@@ -189,6 +191,7 @@ module lpm_slice #(
     .rst                (rst),
     .arst               (arst),
     .scan_en            (scan_en),
+    .maint_rst          (maint_rst),
     .areq_toggle        (areq_toggle),
     .areq               (areq),
     .aack_toggle        (aack_toggle),
@@ -217,6 +220,7 @@ module lpm_slice #(
     .upd_leaf           (upd_leaf),
     .upd_endpoint       (upd_endpoint),
     .upd_result         (upd_result),
+    .upd_decided        (upd_decided),
     .upd_done           (upd_done),
     .upd_code           (upd_code),
     .upd_mreq_valid     (upd_mreq_valid),
@@ -227,12 +231,14 @@ module lpm_slice #(
   lpm_update u_update (
     .clk            (clk),
     .rst            (rst),
+    .maint_rst      (maint_rst),
     .scan_en        (scan_en),
     .upd_start      (upd_start),
     .upd_delete     (upd_delete),
     .upd_leaf       (upd_leaf),
     .upd_endpoint   (upd_endpoint),
     .upd_result     (upd_result),
+    .upd_decided    (upd_decided),
     .upd_done       (upd_done),
     .upd_code       (upd_code),
     .upd_mreq_valid (upd_mreq_valid),
@@ -259,6 +265,7 @@ module lpm_slice #(
   lpm_root_stage u_root_stage (
     .clk                 (clk),
     .rst                 (rst),
+    .maint_rst           (maint_rst),
     .scan_en             (scan_en),
     .key_valid           (key_valid),
     .key_ready           (key_ready),
@@ -293,6 +300,7 @@ module lpm_slice #(
   ) u_top_stage (
     .clk         (clk),
     .rst         (rst),
+    .maint_rst   (maint_rst),
     .scan_en     (scan_en),
     .read_maint  (top_read_maint),
     .top_read    (top_read),
@@ -317,6 +325,7 @@ module lpm_slice #(
   lpm_middle_stage u_middle_stage (
     .clk         (clk),
     .rst         (rst),
+    .maint_rst   (maint_rst),
     .scan_en     (scan_en),
     .read_maint  (middle_read_maint),
     .middle_read (middle_read),
@@ -343,6 +352,7 @@ module lpm_slice #(
   lpm_leaf_stage u_leaf_stage (
     .clk             (clk),
     .rst             (rst),
+    .maint_rst       (maint_rst),
     .scan_en         (scan_en),
     .read_maint      (leaf_read_maint),
     .leaf_read       (leaf_read),

@@ -3,6 +3,7 @@ module lpm_top_stage #(
 ) (
   input  logic            clk,
   input  logic            rst,
+  input  logic            maint_rst,
   input  logic            scan_en,
 
   input  lpm_pkg::maint_t read_maint,
@@ -135,10 +136,10 @@ module lpm_top_stage #(
     index_pass <= pass_in;
     index_walk <= walk_in;
     index_maint <= maint_in;
-    if (rst) begin
+    if (rst)
       index_pass.valid <= 1'b0;
+    if (maint_rst)
       index_maint.valid <= 1'b0;
-    end
   end
 
   // middle node
@@ -168,10 +169,10 @@ module lpm_top_stage #(
     pass_out <= pass_next;
     walk_out <= walk_next;
     maint_out <= index_maint;
-    if (rst) begin
+    if (rst)
       pass_out.valid <= 1'b0;
+    if (maint_rst)
       maint_out.valid <= 1'b0;
-    end
   end
 
   assign window_read = maint_in.valid & (maint_in.op == OP_WINDOW) & (maint_in.mem == MEM_TOP) & !maint_in.write;

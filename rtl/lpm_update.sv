@@ -1,6 +1,7 @@
 module lpm_update (
   input  logic           clk,
   input  logic           rst,
+  input  logic           maint_rst,
   input  logic           scan_en,
 
   input  logic           upd_start,
@@ -8,6 +9,7 @@ module lpm_update (
   input  logic [8:0]     upd_leaf,
   input  logic [31:0]    upd_endpoint,
   input  logic [17:0]    upd_result,
+  output logic           upd_decided,
   output logic           upd_done,
   output logic [2:0]     upd_code,
 
@@ -69,9 +71,9 @@ module lpm_update (
   logic                       leaf_error;
   logic [3:0]                 results_clk;
   logic [RESULTS-1:0][17:0]   results;
+  logic [RESULTS-1:0]         half_error;
+  logic [RESULTS-1:0]         in_use;
   logic [7:0]                 word_error;
-  logic                       word0_error;
-  logic                       word1_error;
   logic                       parity_error;
   logic [31:0]                key_below;
   logic                       found;
@@ -109,8 +111,11 @@ module lpm_update (
 
   assign write_next = (since_next >= WRITE_FIRST) & (since_next <= WRITE_LAST);
 
+  // A core reset abandons the command before its last write slot, and lets it finish once that slot is taken.
+  assign upd_decided = active & (since >= DECIDE);
+
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (maint_rst | (rst & !upd_decided)) begin
       active <= 1'b0;
       reading <= 1'b0;
       granted <= 3'd0;
@@ -195,9 +200,6 @@ module lpm_update (
   end
 
   // result words of read slot j
-  assign word0_error = (^upd_res_word0[18:0]) | (^upd_res_word0[37:19]);
-  assign word1_error = (^upd_res_word1[18:0]) | (^upd_res_word1[37:19]);
-
   for (genvar j = 0; j < 4; j++) begin : g_results
     lpm_clock_gate u_gate_results (
       .clk         (clk),
@@ -207,15 +209,26 @@ module lpm_update (
     );
 
     logic [3:0][17:0] slot_results;
-    logic [1:0]       slot_error;
+    logic [3:0]       slot_error;
 
     always_ff @(posedge results_clk[j]) begin
       slot_results <= {upd_res_word1[36:19], upd_res_word1[17:0], upd_res_word0[36:19], upd_res_word0[17:0]};
-      slot_error <= {word1_error, word0_error};
+      slot_error <= {^upd_res_word1[37:19], ^upd_res_word1[18:0], ^upd_res_word0[37:19], ^upd_res_word0[18:0]};
     end
 
     assign results[4*j +: 4] = slot_results;
-    assign word_error[2*j +: 2] = slot_error;
+    assign half_error[4*j +: 4] = slot_error;
+  end
+
+  // only results 0 to count are in use, and the others may never have been written
+  assign in_use[0] = 1'b1;
+
+  for (genvar r = 1; r < RESULTS; r++) begin : g_in_use
+    assign in_use[r] = 4'(r) <= count;
+  end
+
+  for (genvar k = 0; k < 8; k++) begin : g_word_error
+    assign word_error[k] = |(half_error[2*k +: 2] & in_use[2*k +: 2]);
   end
 
   // status
