@@ -2305,6 +2305,62 @@ module lpm_slice_tb;
     clear_errors();
   endtask
 
+  // Each address is checked alone after a clear, because the log keeps only
+  // the first event. The model's own log is held to the intended word too, so
+  // that a change to the tree cannot leave the check without its event.
+  task automatic address_event(key_t k, int mem, int addr);
+    one_key(k);
+    if (!model.log_valid || model.log_mem != mem || model.log_addr != addr)
+      fail($sformatf("bench: vrf %0d addr %h does not log memory %0d word %h", k.vrf, k.addr, mem, addr));
+    errlog_check();
+    clear_errors();
+  endtask
+
+  // root rows with one row bit set, then all of them
+  task automatic root_row_addresses();
+    int rows[9] = '{1, 2, 4, 8, 16, 32, 64, 128, 255};
+    logic [15:0] unused = root_entry(0, 0, 0);
+    foreach (rows[i]) begin
+      int row = rows[i];
+      if (!model.holds(ROOT, row))
+        load_word(ROOT, row, root_row(unused, unused, unused, unused));
+      load_word(ROOT, row, model.get(ROOT, row), 1'b1);
+      address_event(key_t'{10'(4 * row + i % 4), 32'h1234_5678}, ROOT, row);
+      load_word(ROOT, row, model.get(ROOT, row));
+    end
+  endtask
+
+  // Every bit of the result word address is set in a different subset of
+  // these four words (0x555, 0x666, 0x878 and 0xf80), so a stuck or swapped
+  // bit of the address carried into the second pass changes a logged address.
+  task automatic carried_result_addresses();
+    int words[4] = '{12'h555, 12'h666, 12'h878, 12'hf80};
+    logic [9:0] peer = 10'd4;
+    logic [15:0] entries[4];
+    key_list_t keys;
+
+    for (int i = 0; i < 15; i++)
+      keys.push_back(32'(i + 1) << 28);
+    foreach (words[j]) begin
+      load_word(LEAF, words[j] / 8, leaf_node(keys, 15));
+      entries[j] = root_entry(1, 2, words[j] / 8);
+    end
+    load_word(ROOT, 3, root_row(entries[0], entries[1], entries[2], entries[3]));
+
+    // address p << 28 lands on result p of these leaves
+    foreach (words[j]) begin
+      int position = 2 * (words[j] % 8) + j % 2;
+      load_word(RESULT, words[j], result_word(result_half(2, peer), result_half(2, peer)), 1'b1);
+      address_event(key_t'{10'(12 + j), 32'(position) << 28}, RESULT, words[j]);
+    end
+
+    // a clean leak into a bad root row with VRF bit 9 set
+    load_word(RESULT, words[3], result_word(result_half(2, 1022), result_half(2, 1022)));
+    load_word(ROOT, 255, model.get(ROOT, 255), 1'b1);
+    address_event(key_t'{10'd15, 32'(2 * (words[3] % 8) + 1) << 28}, ROOT, 255);
+    load_word(ROOT, 255, model.get(ROOT, 255));
+  endtask
+
   task automatic test_parity();
     key_t k;
     word_t saved;
@@ -2479,6 +2535,10 @@ module lpm_slice_tb;
     drain();
     errlog_check();
     clear_errors();
+    load_word(ROOT, 0, model.get(ROOT, 0));
+
+    root_row_addresses();
+    carried_result_addresses();
   endtask
 
   // core reset
