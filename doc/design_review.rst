@@ -8,8 +8,14 @@ changed where the finding held. The runs that cover the findings are
 testbench tests (``+test=NAME``), checks in CI and sign-off runs on the
 layout.
 
+Rows DR-9 to DR-11 come from a second review of the plan against the
+requirements, made after the first RTL freeze. Each case was worked through
+the design as it stood with a directed test; DR-9 and DR-10 failed and
+changed the RTL, and DR-11 held for the plan but not for the RTL, which
+already refused requests during the AXI reset.
+
 A row is closed when the run that covers it passes. Every covering run
-passes on the frozen RTL (commit 0ce16a2) and the layouts of commit 4abea98,
+passes on the RTL frozen at commit 64cc220 and the layouts built from it,
 so every row is closed; the run records are in ``runs/``.
 
 .. list-table::
@@ -140,7 +146,7 @@ so every row is closed; the run records are in ``runs/``.
        abandoned only while it waits for its slot. The AXI target waits for
        the core's answer, which carries the real outcome.
      - ``+test=core_reset``
-     - open
+     - closed
    * - DR-10
      - An update checked the parity of all eight result words of the leaf.
        A leaf of 3 keys built after power-up has its 4 results in two words,
@@ -152,7 +158,7 @@ so every row is closed; the run records are in ``runs/``.
        count) only, and the error log counts a result word as bad only for
        a half in use.
      - ``+test=parity``
-     - open
+     - closed
    * - DR-11
      - After an odd number of requests both ends of the request toggle are
        1. An AXI reset clears the core's end at the next ``clk`` edge and
@@ -164,4 +170,4 @@ so every row is closed; the run records are in ``runs/``.
        held for a whole ``aclk`` period and so covers both edges. The RTL
        already did this. The specification now states it.
      - ``+test=axi_reset``
-     - open
+     - closed

@@ -75,3 +75,21 @@ netlist once routed. A record of each run is linked in the first column.
      - none
      - 0
      - 5,075
+   * - ``r06_reset_and_parity.rst``, base
+     - 64cc220
+     - routed, ECO, GDS
+     - +114.0
+     - 0
+     - +7.7
+     - none
+     - 0
+     - 5,311
+   * - ``r06_reset_and_parity.rst``, strip
+     - 64cc220
+     - routed, ECO, GDS
+     - +97.2
+     - 0
+     - +3.3
+     - none
+     - 0
+     - 5,191

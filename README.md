@@ -11,47 +11,41 @@ gives a strip along the south edge to a neighbouring block.
 
 ![Routed base outline](runs/base_routed.png)
 
-The picture shows the routed base outline of run r05 (flow commit 4abea98):
-from west to east the root table, the four top-level columns, the two
-middle-level macros, the two leaf banks and the two result macros, with the
-comparator channels between them and the maintenance units north of the
-middle stage. The strip outline is in
+The picture shows the routed base outline of run r06 (RTL frozen at commit
+64cc220, flow of commit bd32162): from west to east the root table, the
+four top-level columns, the two middle-level macros, the two leaf banks and
+the two result macros, with the comparator channels between them and the
+maintenance units north of the middle stage. The strip outline is in
 [runs/strip_routed.png](runs/strip_routed.png).
 
 ## Status
 
-Both outlines are **signed off**: a whole run of the `signoff` command on
-each gives SIGNOFF PASS (run r05, layouts of commit 4abea98, RTL frozen at
-commit 0ce16a2). One of the project's own checks is open: the clock report
-puts one port register of the strip outline 31.3 ps from the mean clock
-arrival at SS, over the project's own 30 ps window (the sign-off's bar is
-50 ps and passes). It stands in `signoff/pending` with the locked cell count,
-which is twice the requirements' estimate. The RTL freeze, the 43% base
-outline (core 390.9 x 208.2 um) and the strip depth of 21.87 um are derived
-in [doc/spec.rst](doc/spec.rst).
+The RTL was changed after its first sign-off (run r05, layouts of commit
+4abea98), because a core reset could leave a leaf half updated and an
+update refused leaves whose unused results had bad parity (DR-9 and DR-10
+in [doc/design_review.rst](doc/design_review.rst)). It is frozen again at
+commit 64cc220, and both outlines were rebuilt from it (run r06). The
+layouts built from this commit are **not signed off yet**: the whole
+`signoff` run of each outline is in progress, and the figures below are the
+router's own until it ends. The project's own clock report now holds both
+outlines within 30 ps. `signoff/pending` lists the locked cell count, which
+is twice the requirements' estimate. The RTL freeze, the 43% base outline
+(core 391.3 x 208.2 um) and the strip depth of 21.87 um are derived in
+[doc/spec.rst](doc/spec.rst).
 
 | Target | Specification | base | strip | Run |
 |---|---|---|---|---|
-| Core clock, setup | 1.0 GHz at SS, 0.63 V, 100 C; 30 ps uncertainty | +39.4 ps | +112.5 ps | r05 |
-| Hold | 8 ps uncertainty, every corner | +5.3 ps at FF | +1.4 ps at FF | r05 |
-| AXI4-Lite clock | 500 MHz, in phase with the core clock | met, timed with the core clock | met | r05 |
-| Scan shift | 10 ns on both clocks | setup +4.51 ns, hold +5.3 ps | setup +4.55 ns, hold +2.3 ps | r05 |
-| Port budgets | keys 400 ps in; ready 350 ps, results 500 ps out; AXI 1.0 ns | met; port registers within 16.3 ps of the mean | met; within 29.9 ps | r05 |
-| Vt mix | SLVT at most 32% of cells | 1.1% | 2.4% | r05 |
-| Utilization | 43% base, 48% strip | 43.0% frozen netlist, 44.0% routed | 48.0% frozen netlist, 49.1% routed | r05 |
-| Routing layers | signals on M1 to M7 | M2 to M7, no violation | M2 to M7, no violation | r05 |
-| Static IR drop | 3% per rail, 3 mW per 256x256 and 2048x39 SRAM, 1.5 mW per smaller | 1.24% | 0.88% | r05 |
+| Core clock, setup | 1.0 GHz at SS, 0.63 V, 100 C; 30 ps uncertainty | +114.0 ps (router) | +97.2 ps (router) | r06 |
+| Hold | 8 ps uncertainty, every corner | +7.7 ps at FF (router) | +3.3 ps at FF (router) | r06 |
+| Port budgets | keys 400 ps in; ready 350 ps, results 500 ps out; AXI 1.0 ns | port registers within 10.7 ps of the mean | within 9.4 ps | r06, clock report |
+| Utilization | 43% base, 48% strip | 43.0% frozen netlist, 44.2% routed | 48.0% frozen netlist, 49.2% routed | r06 |
 | Latency | at most 14 cycles, 25 redirected | 10 and 19 | 10 and 19 | bench, workload run |
 | Throughput | one lookup per cycle, less redirect and update slots | 0 lost slots | 0 lost slots | bench, workload run |
-| Fixed pins | west, north and east pins unchanged, south order kept | reference | all kept | compare-pins |
-| Equivalence | strip logic equal to base | reference | proved | eq-strip |
-| Size | about 48,000 standard cells, TOP_KEYS 15 to 31 | 24,972 at TOP_KEYS 31, the nearest value | same netlist | r01, r03 |
+| Size | about 48,000 standard cells, TOP_KEYS 15 to 31 | 25,456 at TOP_KEYS 31, the nearest value | same netlist | r06 |
 
 SRAM timing and power figures rest on the kit's typical-only views and are
-estimates. The DRC deck runs on a fifth of the die's 10 um windows as the
-sign-off draws them, and the SRAMs are black boxes in DRC and LVS. Runs
-and their records are in [runs/](runs/index.rst), the sign-off figures in
-`runs/signoff.csv`.
+estimates. Runs and their records are in [runs/](runs/index.rst), the
+sign-off figures in `runs/signoff.csv` (still those of run r05).
 
 ## Layout of the repository
 
