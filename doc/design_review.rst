@@ -15,7 +15,7 @@ changed the RTL, and DR-11 held for the plan but not for the RTL, which
 already refused requests during the AXI reset.
 
 A row is closed when the run that covers it passes. Every covering run
-passes on the RTL frozen at commit 64cc220 and the layouts built from it,
+passes on the RTL frozen at commit ae2aca3 and the layouts built from it,
 so every row is closed; the run records are in ``runs/``.
 
 .. list-table::

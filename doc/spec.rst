@@ -690,22 +690,24 @@ RTL freeze
 
 The RTL was first frozen at commit 0ce16a2. The cases DR-9 and DR-10 of the
 design review changed the maintenance sequencer, the update unit, the AXI
-target and the reset of the pipeline's maintenance fields, and the RTL is
-frozen again at commit 64cc220. Its synthesized netlist has 25,456 standard
-cells (4,319.7 um2 after the scan swap) and the 13 macros (30,458.6 um2).
-From it, the base core of 391.3 x 208.2 um gives 43.0% utilization, and a
-strip of 21.87 um (81 rows) still brings the netlist to 48.0% in a core of
-391.3 x 186.3 um. Every west and east pin lies 73.8 um or more above the
-south die edge, clear of the strip, which ends at 24.0 um. Later RTL changes
-need a reason from a report, a review or a failing test, and the strip
-depth is derived again from the netlist on every floorplan, which stops if
-it differs from the committed depth.
+target and the reset of the pipeline's maintenance fields, and the
+sign-off's crossing check then made the scan bypass of the reset
+synchronizers a net of its own. The RTL is frozen again at commit ae2aca3.
+Its synthesized netlist has 25,071 standard cells (4,303.2 um2 after the
+scan swap) and the 13 macros (30,458.6 um2). From it, the base core of
+391.1 x 208.2 um gives 43.0% utilization, and a strip of 21.87 um (81 rows)
+still brings the netlist to 48.0% in a core of 391.1 x 186.3 um. Every west
+and east pin lies 73.8 um or more above the south die edge, clear of the
+strip, which ends at 24.0 um. Later RTL changes need a reason from a report,
+a review or a failing test, and the strip depth is derived again from the
+netlist on every floorplan, which stops if it differs from the committed
+depth.
 
 Implemented floorplan
 ---------------------
 
 The estimates of the plan are set against the figures measured from the
-synthesis and floorplan of commit 64cc220, for both outlines. The
+synthesis and floorplan of commit ae2aca3, for both outlines. The
 standard-cell area is that of the scan netlist, before the clock tree and
 timing repair. The measured netlist is less than half the estimate, so the
 channels between the macro columns are narrower than planned, and the strip
@@ -722,22 +724,22 @@ depth comes out as planned because it depends on the core height alone.
      - 31
    * - standard cells
      - 48,000
-     - 25,456
+     - 25,071
    * - standard-cell area
      - 7,500 um2
-     - 4,319.7 um2, and 244.2 um2 of taps
+     - 4,303.2 um2, and 244.2 um2 of taps
    * - macro area
      - 30,458.6 um2
      - 30,458.6 um2
    * - base core
      - 424.1 x 208.2 um, 43%
-     - 391.3 x 208.2 um, 43.0%
+     - 391.1 x 208.2 um, 43.0%
    * - strip depth
      - 21.7 um
      - 21.87 um (81 rows)
    * - strip core
      - 424.1 x 186.5 um, 48%
-     - 391.3 x 186.3 um, 48.0%
+     - 391.1 x 186.3 um, 48.0%
    * - gap below the leaf stack (base, strip)
      - 40.2 um, 18.5 um
      - 40.0 um, 18.1 um

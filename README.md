@@ -11,11 +11,11 @@ gives a strip along the south edge to a neighbouring block.
 
 ![Routed base outline](runs/base_routed.png)
 
-The picture shows the routed base outline of run r06 (RTL frozen at commit
-64cc220, flow of commit bd32162): from west to east the root table, the
-four top-level columns, the two middle-level macros, the two leaf banks and
-the two result macros, with the comparator channels between them and the
-maintenance units north of the middle stage. The strip outline is in
+The picture shows the routed base outline built from commit ae2aca3 (run
+r07): from west to east the root table, the four top-level columns, the two
+middle-level macros, the two leaf banks and the two result macros, with the
+comparator channels between them and the maintenance units north of the
+middle stage. The strip outline is in
 [runs/strip_routed.png](runs/strip_routed.png).
 
 ## Status
@@ -23,25 +23,26 @@ maintenance units north of the middle stage. The strip outline is in
 The RTL was changed after its first sign-off (run r05, layouts of commit
 4abea98), because a core reset could leave a leaf half updated and an
 update refused leaves whose unused results had bad parity (DR-9 and DR-10
-in [doc/design_review.rst](doc/design_review.rst)). It is frozen again at
-commit 64cc220, and both outlines were rebuilt from it (run r06). The
-layouts built from this commit are **not signed off yet**: the whole
-`signoff` run of each outline is in progress, and the figures below are the
-router's own until it ends. The project's own clock report now holds both
-outlines within 30 ps. `signoff/pending` lists the locked cell count, which
-is twice the requirements' estimate. The RTL freeze, the 43% base outline
-(core 391.3 x 208.2 um) and the strip depth of 21.87 um are derived in
-[doc/spec.rst](doc/spec.rst).
+in [doc/design_review.rst](doc/design_review.rst)). The first whole
+sign-off of the new RTL then failed its crossing check, which was fixed in
+the reset synchronizers (run r07). The RTL is frozen again at commit
+ae2aca3. The layouts built from this commit are **not signed off yet**: the
+whole `signoff` run of each outline from a clean checkout is in progress,
+and the figures below are the router's own until it ends. The project's own
+clock report holds both outlines within 30 ps. `signoff/pending` lists the
+locked cell count, which is twice the requirements' estimate. The RTL
+freeze, the 43% base outline (core 391.1 x 208.2 um) and the strip depth of
+21.87 um are derived in [doc/spec.rst](doc/spec.rst).
 
 | Target | Specification | base | strip | Run |
 |---|---|---|---|---|
-| Core clock, setup | 1.0 GHz at SS, 0.63 V, 100 C; 30 ps uncertainty | +114.0 ps (router) | +97.2 ps (router) | r06 |
-| Hold | 8 ps uncertainty, every corner | +7.7 ps at FF (router) | +3.3 ps at FF (router) | r06 |
-| Port budgets | keys 400 ps in; ready 350 ps, results 500 ps out; AXI 1.0 ns | port registers within 10.7 ps of the mean | within 9.4 ps | r06, clock report |
-| Utilization | 43% base, 48% strip | 43.0% frozen netlist, 44.2% routed | 48.0% frozen netlist, 49.2% routed | r06 |
+| Core clock, setup | 1.0 GHz at SS, 0.63 V, 100 C; 30 ps uncertainty | +92.5 ps (router) | +100.9 ps (router) | r07 |
+| Hold | 8 ps uncertainty, every corner | +6.3 ps at FF (router) | +4.0 ps at FF (router) | r07 |
+| Port budgets | keys 400 ps in; ready 350 ps, results 500 ps out; AXI 1.0 ns | port registers within 12.4 ps of the mean | within 12.2 ps | r07, clock report |
+| Utilization | 43% base, 48% strip | 43.0% frozen netlist, 44.1% routed | 48.0% frozen netlist, 49.1% routed | r07 |
 | Latency | at most 14 cycles, 25 redirected | 10 and 19 | 10 and 19 | bench, workload run |
 | Throughput | one lookup per cycle, less redirect and update slots | 0 lost slots | 0 lost slots | bench, workload run |
-| Size | about 48,000 standard cells, TOP_KEYS 15 to 31 | 25,456 at TOP_KEYS 31, the nearest value | same netlist | r06 |
+| Size | about 48,000 standard cells, TOP_KEYS 15 to 31 | 25,071 at TOP_KEYS 31, the nearest value | same netlist | r07 |
 
 SRAM timing and power figures rest on the kit's typical-only views and are
 estimates. Runs and their records are in [runs/](runs/index.rst), the
