@@ -66,39 +66,71 @@ module lpm_slice_tb;
   logic [7:0] scan_in;
   wire [7:0] scan_out;
 
+  // Key and AXI inputs reach the design a quarter period after the edge at which the bench sets them. A netlist
+  // whose clock passes through more assignments than the bench's would otherwise sample the new value at that edge.
+  localparam realtime INPUT_DELAY = 0.25;
+
+  wire pin_key_valid;
+  wire [9:0] pin_key_vrf;
+  wire [31:0] pin_key_addr;
+  wire [7:0] pin_key_tag;
+  wire [11:0] pin_awaddr;
+  wire pin_awvalid;
+  wire [31:0] pin_wdata;
+  wire [3:0] pin_wstrb;
+  wire pin_wvalid;
+  wire pin_bready;
+  wire [11:0] pin_araddr;
+  wire pin_arvalid;
+  wire pin_rready;
+
+  assign #(INPUT_DELAY) pin_key_valid = key_valid;
+  assign #(INPUT_DELAY) pin_key_vrf = key_vrf;
+  assign #(INPUT_DELAY) pin_key_addr = key_addr;
+  assign #(INPUT_DELAY) pin_key_tag = key_tag;
+  assign #(INPUT_DELAY) pin_awaddr = s_axi_awaddr;
+  assign #(INPUT_DELAY) pin_awvalid = s_axi_awvalid;
+  assign #(INPUT_DELAY) pin_wdata = s_axi_wdata;
+  assign #(INPUT_DELAY) pin_wstrb = s_axi_wstrb;
+  assign #(INPUT_DELAY) pin_wvalid = s_axi_wvalid;
+  assign #(INPUT_DELAY) pin_bready = s_axi_bready;
+  assign #(INPUT_DELAY) pin_araddr = s_axi_araddr;
+  assign #(INPUT_DELAY) pin_arvalid = s_axi_arvalid;
+  assign #(INPUT_DELAY) pin_rready = s_axi_rready;
+
   lpm_slice dut (
     .clk(clk),
     .rst_n(rst_n),
     .aclk(aclk),
     .aresetn(aresetn),
-    .key_valid(key_valid),
+    .key_valid(pin_key_valid),
     .key_ready(key_ready),
-    .key_vrf(key_vrf),
-    .key_addr(key_addr),
-    .key_tag(key_tag),
+    .key_vrf(pin_key_vrf),
+    .key_addr(pin_key_addr),
+    .key_tag(pin_key_tag),
     .res_valid(res_valid),
     .res_tag(res_tag),
     .res_next_hop(res_next_hop),
     .res_drop(res_drop),
     .res_error(res_error),
     .res_redirected(res_redirected),
-    .s_axi_awaddr(s_axi_awaddr),
-    .s_axi_awvalid(s_axi_awvalid),
+    .s_axi_awaddr(pin_awaddr),
+    .s_axi_awvalid(pin_awvalid),
     .s_axi_awready(s_axi_awready),
-    .s_axi_wdata(s_axi_wdata),
-    .s_axi_wstrb(s_axi_wstrb),
-    .s_axi_wvalid(s_axi_wvalid),
+    .s_axi_wdata(pin_wdata),
+    .s_axi_wstrb(pin_wstrb),
+    .s_axi_wvalid(pin_wvalid),
     .s_axi_wready(s_axi_wready),
     .s_axi_bresp(s_axi_bresp),
     .s_axi_bvalid(s_axi_bvalid),
-    .s_axi_bready(s_axi_bready),
-    .s_axi_araddr(s_axi_araddr),
-    .s_axi_arvalid(s_axi_arvalid),
+    .s_axi_bready(pin_bready),
+    .s_axi_araddr(pin_araddr),
+    .s_axi_arvalid(pin_arvalid),
     .s_axi_arready(s_axi_arready),
     .s_axi_rdata(s_axi_rdata),
     .s_axi_rresp(s_axi_rresp),
     .s_axi_rvalid(s_axi_rvalid),
-    .s_axi_rready(s_axi_rready),
+    .s_axi_rready(pin_rready),
     .scan_en(scan_en),
     .scan_mode(scan_mode),
     .scan_in(scan_in),
