@@ -205,7 +205,7 @@ proc is_scan_flop {inst} {
 }
 
 proc is_repeater {inst} {
-  regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
+  regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]
 }
 
 proc is_synchronizer {inst} {

@@ -16,18 +16,21 @@ foreach inst [$block getInsts] {
   }
 }
 
-# nets that a port reaches through buffers
-proc buffered_nets {net} {
-  set nets [list $net]
+# nets that a port reaches through buffers and inverters, with an even
+# number of inverters on the way, since repair puts in inverter pairs too
+proc buffered_nets {net {inverted 0}} {
+  set nets [expr {$inverted ? {} : [list $net]}]
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|HB|INV|CKINV)} $master]} {
       continue
     }
     set pin [$iterm getMTerm]
     set output [$inst findITerm Y]
     if {[$pin getName] eq "A" && [$output getNet] ne "NULL" && [$output getNet] ne $net} {
-      lappend nets {*}[buffered_nets [$output getNet]]
+      set flip [regexp {INV} $master]
+      lappend nets {*}[buffered_nets [$output getNet] [expr {$inverted ^ $flip}]]
     }
   }
   return $nets
