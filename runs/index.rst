@@ -93,3 +93,21 @@ netlist once routed. A record of each run is linked in the first column.
      - none
      - 0
      - 5,191
+   * - ``r07_release.rst``, base
+     - 4882aac
+     - signed off
+     - +105.1
+     - 0
+     - +5.6
+     - none
+     - 0
+     - 5,183
+   * - ``r07_release.rst``, strip
+     - 4882aac
+     - signed off
+     - +113.8
+     - 0
+     - +4.2
+     - none
+     - 0
+     - 5,080

@@ -20,33 +20,45 @@ middle stage. The strip outline is in
 
 ## Status
 
-The RTL was changed after its first sign-off (run r05, layouts of commit
-4abea98), because a core reset could leave a leaf half updated and an
-update refused leaves whose unused results had bad parity (DR-9 and DR-10
-in [doc/design_review.rst](doc/design_review.rst)). The first whole
-sign-off of the new RTL then failed its crossing check, which was fixed in
-the reset synchronizers (run r07). The RTL is frozen again at commit
-ae2aca3. The layouts built from this commit are **not signed off yet**: the
-whole `signoff` run of each outline from a clean checkout is in progress,
-and the figures below are the router's own until it ends. The project's own
-clock report holds both outlines within 30 ps. `signoff/pending` lists the
-locked cell count, which is twice the requirements' estimate. The RTL
-freeze, the 43% base outline (core 391.1 x 208.2 um) and the strip depth of
-21.87 um are derived in [doc/spec.rst](doc/spec.rst).
+Both outlines are **signed off**: a whole run of the `signoff` command on
+each, started by `make signoff` from a clean checkout of commit 4882aac,
+gives SIGNOFF PASS (run r07). The RTL is frozen at commit ae2aca3. It was
+changed after the first sign-off (run r05, layouts of 4abea98), because a
+core reset could leave a leaf half updated and an update refused leaves
+whose unused results had bad parity (DR-9 and DR-10 in
+[doc/design_review.rst](doc/design_review.rst)), and again for a reset
+crossing that the sign-off found in the synthesized netlist. The project's
+own checks pass on the same layouts with the check scripts of commit
+70f48b2 (see run r07 for the two scripts that were corrected).
+`signoff/pending` lists the locked cell count, which is twice the
+requirements' estimate. The RTL freeze, the 43% base outline (core 391.1 x
+208.2 um) and the strip depth of 21.87 um are derived in
+[doc/spec.rst](doc/spec.rst).
 
 | Target | Specification | base | strip | Run |
 |---|---|---|---|---|
-| Core clock, setup | 1.0 GHz at SS, 0.63 V, 100 C; 30 ps uncertainty | +92.5 ps (router) | +100.9 ps (router) | r07 |
-| Hold | 8 ps uncertainty, every corner | +6.3 ps at FF (router) | +4.0 ps at FF (router) | r07 |
-| Port budgets | keys 400 ps in; ready 350 ps, results 500 ps out; AXI 1.0 ns | port registers within 12.4 ps of the mean | within 12.2 ps | r07, clock report |
+| Core clock, setup | 1.0 GHz at SS, 0.63 V, 100 C; 30 ps uncertainty | +105.1 ps | +113.8 ps | r07 |
+| Hold | 8 ps uncertainty, every corner | +5.6 ps at FF | +4.2 ps at FF | r07 |
+| AXI4-Lite clock | 500 MHz, in phase with the core clock | met, timed with the core clock | met | r07 |
+| Scan shift | 10 ns on both clocks | setup +4.55 ns, hold +5.6 ps | setup +4.56 ns, hold +4.2 ps | r07 |
+| Port budgets | keys 400 ps in; ready 350 ps, results 500 ps out; AXI 1.0 ns | met; port registers within 11.2 ps of the mean | met; within 10.6 ps | r07 |
+| Vt mix | SLVT at most 32% of cells | 1.4% | 2.9% | r07, vt-check |
 | Utilization | 43% base, 48% strip | 43.0% frozen netlist, 44.1% routed | 48.0% frozen netlist, 49.1% routed | r07 |
+| Routing layers | signals on M1 to M7 | M2 to M7, no violation | M2 to M7, no violation | r07 |
+| Static IR drop | 3% per rail, 3 mW per 256x256 and 2048x39 SRAM, 1.5 mW per smaller | 0.86% | 0.86% | r07 |
 | Latency | at most 14 cycles, 25 redirected | 10 and 19 | 10 and 19 | bench, workload run |
 | Throughput | one lookup per cycle, less redirect and update slots | 0 lost slots | 0 lost slots | bench, workload run |
+| Fixed pins | west, north and east pins unchanged, south order kept | reference | all kept | compare-pins |
+| Equivalence | strip logic equal to base | reference | proved | eq-strip |
 | Size | about 48,000 standard cells, TOP_KEYS 15 to 31 | 25,071 at TOP_KEYS 31, the nearest value | same netlist | r07 |
 
 SRAM timing and power figures rest on the kit's typical-only views and are
-estimates. Runs and their records are in [runs/](runs/index.rst), the
-sign-off figures in `runs/signoff.csv` (still those of run r05).
+estimates. The DRC deck runs on a fifth of the die's 10 um windows as the
+sign-off draws them, and the SRAMs are black boxes in DRC and LVS. One
+mutant of the sign-off's draw survives (an enable of the top stage whose
+effect cannot be seen at the ports); the bars are met. Runs and their
+records are in [runs/](runs/index.rst), the sign-off figures in
+`runs/signoff.csv`.
 
 ## Layout of the repository
 
@@ -84,4 +96,4 @@ minutes.
 |---|---|
 | `make all VARIANT=base` (or `strip`) | one outline from synthesis to GDS, with pictures, in `build/<outline>/` |
 | `make views VARIANT=...` | hand-off views: GDS, LEF, Liberty at three corners, netlist, SPEF, SDC |
-| `make signoff` | both outlines to GDS, a whole sign-off run of each, then the project's own checks |
+| `make signoff` | both outlines to GDS, a whole sign-off run of each side by side, then the project's own checks; `SIGNOFF_FLAGS=--record` records the figures |
