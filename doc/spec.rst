@@ -8,7 +8,7 @@ one slice. A lookup reads one node at each of three tree levels and one
 result, so every lookup takes the same number of cycles. The block accepts
 one lookup per cycle and returns its result after 10 cycles, or after 19
 when the result sends the lookup to a peer VRF. It is built flat in ASAP7 at
-1.0 GHz, from about 48,000 standard cells and 13 SRAM macros, in two
+1.0 GHz, from about 25,000 standard cells and 13 SRAM macros, in two
 outlines (``base`` and ``strip``) from one netlist.
 
 What is seen at the ports and registers is specified in ``interface.rst``.
@@ -588,6 +588,14 @@ outside in a 2.0 ns period, which leaves 970 ps inside the block. In
 Sizes and margins
 -----------------
 
+The requirements estimated the block at about 48,000 standard cells. The
+synthesized netlist at ``TOP_KEYS`` 31, the largest value, has 25,071, so
+the planned size is corrected to about 25,000 standard cells, and the
+sign-off's size check allows at most 50,000, twice that. No logic is added
+to reach a size and no function is cut. The floorplan below was derived
+from the first estimate, and the implemented floorplan gives the measured
+figures.
+
 The macro sizes come from the kit's LEF views.
 
 .. list-table::
@@ -619,8 +627,8 @@ The macro sizes come from the kit's LEF views.
      - 30,458.6
 
 Utilization is the area of the cells, tap cells and macros over the core
-area. The plan's estimate of the standard-cell area is 7,500 um2 (48,000
-cells at about 0.16 um2, taps included), so the instance area is
+area. The first estimate of the standard-cell area was 7,500 um2 (the
+requirements' 48,000 cells at about 0.16 um2, taps included), so the instance area is
 37,958.6 um2.
 
 The leaf stack is 2 x 84.0 = 168 um high and sets the core height. It
@@ -680,10 +688,12 @@ Sizing parameter
 
 ``TOP_KEYS`` is the number of keys in a top-level node, from 15 to 31, and
 it moves the size of the block most (comparators, the top compare vector and
-the position logic). The plan is 31. It is set at the first synthesis to the
-value whose netlist comes nearest to 48,000 standard cells, and it does not
-change the macros, the word layouts or the register map. The ``ID`` register
-reports it.
+the position logic). It was to be set at the first synthesis to the value
+whose netlist comes nearest to the requirements' estimate of about 48,000
+standard cells. At 31, the largest value, the netlist has 25,071 standard
+cells, so ``TOP_KEYS`` is 31 and the planned size is about 25,000 standard
+cells. It does not change the macros, the word layouts or the register map.
+The ``ID`` register reports it.
 
 RTL freeze
 ----------

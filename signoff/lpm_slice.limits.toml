@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 96000
+cells = 50000
 
 [limits]
 ir_drop_pct = 3
@@ -94,3 +94,8 @@ max = 14
 [[goal]]
 figure = "bench_max_redirect_latency"
 max = 25
+
+# base outline at 43% utilization of the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+max = 84100

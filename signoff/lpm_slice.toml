@@ -61,7 +61,6 @@ from = ["aresetn"]
 modes = ["func"]
 reason = "The AXI reset pin is asynchronous and enters through a two-flop synchronizer in aclk. Only scan_mode, which is low here, bypasses it."
 
-# activity from the sustained part of the workload, after the tables are loaded
 # outputs and inputs that the interface leaves fixed or unread
 [[allow]]
 what = "constant_output"
@@ -73,6 +72,7 @@ what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "only aligned 32-bit words are decoded, so address bits 1:0 are ignored"
 
+# activity from the sustained part of the workload, after the tables are loaded
 [power]
 workload = "test=workload"
 from_ns = "window_start_ns"

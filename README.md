@@ -30,8 +30,9 @@ whose unused results had bad parity (DR-9 and DR-10 in
 crossing that the sign-off found in the synthesized netlist. The project's
 own checks pass on the same layouts with the check scripts of commit
 70f48b2 (see run r07 for the two scripts that were corrected).
-`signoff/pending` lists the locked cell count, which is twice the
-requirements' estimate. The RTL freeze, the 43% base outline (core 391.1 x
+The locked limits were corrected after run r07 (size ceiling of 50,000
+cells, die area at most 84,100 um2), and `signoff/pending` is empty; run r07
+was compared with the earlier lock. The RTL freeze, the 43% base outline (core 391.1 x
 208.2 um) and the strip depth of 21.87 um are derived in
 [doc/spec.rst](doc/spec.rst).
 
@@ -50,7 +51,7 @@ requirements' estimate. The RTL freeze, the 43% base outline (core 391.1 x
 | Throughput | one lookup per cycle, less redirect and update slots | 0 lost slots | 0 lost slots | bench, workload run |
 | Fixed pins | west, north and east pins unchanged, south order kept | reference | all kept | compare-pins |
 | Equivalence | strip logic equal to base | reference | proved | eq-strip |
-| Size | about 48,000 standard cells, TOP_KEYS 15 to 31 | 25,071 at TOP_KEYS 31, the nearest value | same netlist | r07 |
+| Size | about 25,000 standard cells at TOP_KEYS 31 (the requirements estimated 48,000), at most 50,000 | 25,071 | same netlist | r07 |
 
 SRAM timing and power figures rest on the kit's typical-only views and are
 estimates. The DRC deck runs on a fifth of the die's 10 um windows as the
