@@ -443,6 +443,41 @@ directly, so the tester controls the resets.
      - 1
      - Scan shift through all eight chains.
 
+Test plan
+---------
+
+The testbench drives and checks the ports alone, against the reference
+model, so that its runs serve the RTL and both netlists unchanged. The clock
+gate in front of the bank of each lookup stage only saves power, and a gate
+that opens in a cycle with no pass for its stage changes no port. These gates
+are held by a checker of their own, which ``make bank-check`` binds into the
+four lookup stages of the RTL while it repeats every testbench run. A pass is
+for the top stage when its root entry is valid with level 0, for the middle
+stage with level 0 or 1, and for the leaf and result stages with any level
+from 0 to 2. The leaf stage also serves the read slots of an update. For each
+stage the checker counts the bank's clock edges, and it fails on an edge in a
+cycle with no pass for the stage and on a pass without an edge. It needs the
+RTL's module hierarchy, so it does not run on the netlists, and the
+sign-off's mutant check, which runs the testbench alone, does not count it.
+
+.. list-table:: Mutants answered outside the testbench
+   :header-rows: 1
+   :widths: 16 30 27 27
+
+   * - Mutant
+     - Change
+     - Effect at the ports
+     - Test
+   * - 95 of the sign-off's draw (control logic)
+     - ``active`` stuck at 1 in ``lpm_top_stage`` (``rtl/lpm_top_stage.sv``,
+       line 120), so the top stage's bank (``ge_q``, ``base_q`` and
+       ``error_q``) is clocked in every cycle.
+     - None. The bank is used only in the cycle after a top-level pass, and
+       it is loaded for every such pass with or without the change.
+     - ``make bank-check``. On a copy of the RTL with the change, which
+       ``make bank-check-bad`` builds, the checker fails at the first clock
+       edge.
+
 Floorplan
 ---------
 

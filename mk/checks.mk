@@ -31,3 +31,5 @@ ci:
 	$(MAKE) floorplan-case
 	$(MAKE) scan-shift VARIANT=base SCAN_DEF=build/base/global.def
 	$(MAKE) xcheck SCAN_DEF=build/base/global.def
+	$(MAKE) bank-check VARIANT=base
+	$(MAKE) bank-check-bad VARIANT=base

@@ -92,3 +92,44 @@ xcheck-bad: tests/cases/xcheck_key_valid_unknown.args
 		> $(SIM_DIR)/xcheck_bad.log 2>&1
 	grep -m 1 "xcheck: res_valid unknown at clk edge" $(SIM_DIR)/xcheck_bad.log
 	grep "^xcheck: [0-9]* samples, [1-9][0-9]* unknown$$" $(SIM_DIR)/xcheck_bad.log
+
+# Every testbench run again, with the bank gate of each lookup stage held to
+# the passes that reach the stage. A bank clocked without a pass changes no
+# port, so the testbench alone cannot see it. RTL only, since the checker
+# binds into the stage modules.
+BANK_DIR ?= $(SIM_DIR)/bank
+BANK_SOURCES := $(SRAM_MODELS) $(ICG_MODEL) model/lpm_model_pkg.sv tb/lpm_slice_tb.sv tb/bank/bank_check.sv
+
+define bank_build
+	@mkdir -p $(1)
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --x-initial unique \
+		--x-assign unique --top-module lpm_slice_tb $(2) $(BANK_SOURCES) --Mdir $(1)/obj -o bench \
+		> $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; exit 1; }
+endef
+
+.PHONY: bank-check bank-check-bad
+
+# the runs of the design description, with the first clock's period
+bank-check:
+	rm -f $(BANK_DIR)/*.log
+	$(call bank_build,$(BANK_DIR),$(RTL))
+	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
+		> $(BANK_DIR)/runs.txt
+	while read -r args; do \
+		log=$(BANK_DIR)/$$(echo $$args | tr -d + | tr ' ' ,).log; \
+		$(BANK_DIR)/obj/bench $$args +period_ns=1 > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+		grep -q "^BENCH PASS$$" $$log || { tail -20 $$log; exit 1; }; \
+		test $$(grep -c "^bank check: .*: [0-9]* loads, 0 outside a pass$$" $$log) -eq 4 || { grep "bank" $$log; exit 1; }; \
+		grep "^bank check:" $$log | sed "s/^/$$args: /"; \
+	done < $(BANK_DIR)/runs.txt
+	test $$(ls $(BANK_DIR)/*.log | grep -vc build.log) -eq $$(grep -c . $(BANK_DIR)/runs.txt)
+	grep -q "u_top_stage.u_bank_check: [1-9][0-9]* loads" $(BANK_DIR)/test=workload.log
+
+# the check must fail when the top stage's bank is clocked in every cycle
+bank-check-bad: tests/cases/top_bank_always_open.sed
+	@mkdir -p $(BANK_DIR)/bad
+	sed -f $< rtl/lpm_top_stage.sv > $(BANK_DIR)/bad/lpm_top_stage.sv
+	! cmp -s rtl/lpm_top_stage.sv $(BANK_DIR)/bad/lpm_top_stage.sv
+	$(call bank_build,$(BANK_DIR)/bad,$(patsubst rtl/lpm_top_stage.sv,$(BANK_DIR)/bad/lpm_top_stage.sv,$(RTL)))
+	! $(BANK_DIR)/bad/obj/bench +test=basic +period_ns=1 > $(BANK_DIR)/bad/test=basic.log 2>&1
+	grep -m 1 "u_top_stage.u_bank_check: bank clocked at .* with no pass for the stage" $(BANK_DIR)/bad/test=basic.log
