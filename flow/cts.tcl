@@ -35,6 +35,9 @@ foreach bterm [$block getBTerms] {
 }
 detailed_placement
 
+# the tree's buffer, barred from repair elsewhere
+unset_dont_use [concat $clock_root_buffer $clock_buffers]
+
 # The SRAM clock pins stay on the clock net. Under the skew bound each SRAM
 # gets a leaf of its own on a branch of the register tree and is balanced
 # with the registers beside it. Taken off the net and joined to the nearest
@@ -89,6 +92,7 @@ foreach inst [$block getInsts] {
   }
 }
 
+set_dont_use $dont_use_cells
 read_stage_constraints
 estimate_parasitics -placement
 report_clock_skew

@@ -133,3 +133,24 @@ bank-check-bad: tests/cases/top_bank_always_open.sed
 	$(call bank_build,$(BANK_DIR)/bad,$(patsubst rtl/lpm_top_stage.sv,$(BANK_DIR)/bad/lpm_top_stage.sv,$(RTL)))
 	! $(BANK_DIR)/bad/obj/bench +test=basic +period_ns=1 > $(BANK_DIR)/bad/test=basic.log 2>&1
 	grep -m 1 "u_top_stage.u_bank_check: bank clocked at .* with no pass for the stage" $(BANK_DIR)/bad/test=basic.log
+
+# no clock-tree cell on a data net
+CLOCK_CELLS_DEF ?= $(BUILD)/final.def
+CLOCK_CELLS_CHECK = openroad -threads 4 -no_splash -exit scripts/check_clock_cells.tcl
+
+.PHONY: clock-cells clock-cells-bad
+
+clock-cells:
+	@mkdir -p $(BUILD)/checks
+	$(FLOW_ENV) CLOCK_CELLS_DEF=$(CLOCK_CELLS_DEF) $(CLOCK_CELLS_CHECK) > $(BUILD)/checks/clock_cells.log 2>&1 \
+		|| { grep -v "^\[" $(BUILD)/checks/clock_cells.log | tail -20; exit 1; }
+	@grep "^clock cells:" $(BUILD)/checks/clock_cells.log
+
+# the check must refuse a data inverter swapped for a clock inverter
+clock-cells-bad:
+	@mkdir -p $(BUILD)/checks
+	awk -f tests/cases/clock_cell_on_data.awk $(CLOCK_CELLS_DEF) > $(BUILD)/checks/clock_cell_on_data.def
+	! cmp -s $(CLOCK_CELLS_DEF) $(BUILD)/checks/clock_cell_on_data.def
+	! $(FLOW_ENV) CLOCK_CELLS_DEF=$(BUILD)/checks/clock_cell_on_data.def $(CLOCK_CELLS_CHECK) \
+		> $(BUILD)/checks/clock_cells_bad.log 2>&1
+	grep "^MISS CKINVDCx5p33_ASAP7_75t_R .* drives data net" $(BUILD)/checks/clock_cells_bad.log

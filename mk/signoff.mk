@@ -45,6 +45,7 @@ own-checks-%:
 	$(MAKE) check-floorplan VARIANT=$* PLACED_DEF=build/$*/final.def || status=1; \
 	$(MAKE) clock-report VARIANT=$* || status=1; \
 	$(MAKE) vt-check VARIANT=$* || status=1; \
+	$(MAKE) clock-cells VARIANT=$* || status=1; \
 	exit $$status
 
 own-checks-both:
