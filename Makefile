@@ -28,7 +28,7 @@ CTS_INPUTS := flow/cts.tcl flow/timing.tcl flow/checks.tcl flow/settings/place.t
 	flow/settings/route.tcl tools/pnr_hooks.tcl $(SHIFT_SDC)
 ROUTE_INPUTS := flow/route.tcl flow/timing.tcl flow/checks.tcl flow/settings/place.tcl flow/settings/cts.tcl \
 	flow/settings/route.tcl tools/pnr_hooks.tcl $(SHIFT_SDC)
-ECO_INPUTS := flow/eco.tcl flow/timing.tcl flow/checks.tcl flow/settings/place.tcl flow/settings/cts.tcl \
+ECO_INPUTS := flow/eco.tcl flow/extract.tcl flow/timing.tcl flow/checks.tcl flow/settings/place.tcl flow/settings/cts.tcl \
 	flow/settings/route.tcl flow/settings/eco.tcl tools/pnr_hooks.tcl $(SHIFT_SDC)
 
 .PHONY: all synth floorplan ci-flow place picture cts route eco gds routed-picture clock-report clean FORCE

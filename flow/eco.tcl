@@ -12,7 +12,7 @@ set ::clock_tree_built 1
 read_stage_constraints
 set_max_fanout $max_fanout [current_design]
 add_shift_mode
-source $platform/setRC.tcl
+source flow/extract.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 set_dont_use $dont_use_cells
@@ -26,8 +26,7 @@ proc read_parasitics {spef} {
 }
 
 proc extract_timing {spef} {
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-  write_spef $spef
+  extract_with_vias $spef
   read_parasitics $spef
 }
 
@@ -92,13 +91,15 @@ proc report_offset {name offset} {
     $name [dict get $::port_registers $name] $slow $fast $clock]
 }
 
+# Setup must be met. Hold must keep the flow's margin, which routing erodes
+# after the repair on global routes.
 proc failing_checks {} {
   set failing {}
   foreach scene $::scenes {
-    foreach {check side} {setup -max hold -min} {
+    foreach {check side aim} [list setup -max 0 hold -min $::eco_hold_margin] {
       set slack [worst_slack $side -scene $scene]
-      if {$slack < 0} {
-        puts [format "eco: %s misses by %.1f ps at %s" $check [expr {-$slack}] $scene]
+      if {$slack < $aim} {
+        puts [format "eco: %s slack %.1f ps at %s, under %.1f ps" $check $slack $scene $aim]
         lappend failing $check
       }
     }
@@ -124,9 +125,17 @@ proc net_pins {} {
   return $pins
 }
 
+# worst hold ends at FF in both modes
+proc report_hold_ends {stage} {
+  foreach scene {fast shift_fast} {
+    report_checks -path_delay min -scene $scene -group_path_count 20 -format end > $::build/${stage}_hold_${scene}.rpt
+  }
+}
+
 extract_timing $build/eco.spef
 report_stage routed
 report_stage routed_shift {shift_slow shift_fast}
+report_hold_ends routed
 
 # registers of each clock, and those on port paths
 set clock_registers [dict create]
@@ -221,7 +230,7 @@ while {1} {
     repair_timing -setup -setup_margin $setup_margin {*}[tool_options eco_repair_setup]
   }
   if {"hold" in $failing} {
-    repair_timing -hold -hold_margin $hold_margin {*}[tool_options repair_hold] {*}[tool_options eco_repair_hold]
+    repair_timing -hold -hold_margin $eco_hold_margin {*}[tool_options repair_hold] {*}[tool_options eco_repair_hold]
   }
   detailed_placement
   check_placement -verbose
@@ -246,7 +255,7 @@ while {1} {
   extract_timing $build/eco.spef
 }
 if {$round == 0 && $outlying == 0} {
-  puts "eco: no port register beyond $eco_port_aim ps and no setup or hold miss, so the routed layout is kept as it is"
+  puts "eco: no port register beyond $eco_port_aim ps, setup met and hold above $eco_hold_margin ps, so the routed layout is kept as it is"
 } elseif {$round == 0} {
   puts "eco: no edit can mend the port registers above, so the routed layout is kept as it is"
 } else {
@@ -281,4 +290,5 @@ extract_timing $build/final.spef
 report_clock_skew
 report_stage final
 report_stage final_shift {shift_slow shift_fast}
+report_hold_ends final
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/final_limits.rpt

@@ -9,14 +9,13 @@ read_corner_libraries
 read_def $::env(CLOCK_DEF)
 set ::clock_tree_built 1
 read_sdc $func_sdc
-source $platform/setRC.tcl
+source flow/extract.tcl
 set corners {slow fast}
 
 # routed wires are extracted, placed ones estimated
 if {$::env(CLOCK_PARASITICS) eq "extract"} {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   set spef $::env(CLOCK_REPORT).spef
-  write_spef $spef
+  extract_with_vias $spef
   foreach corner $corners {
     read_spef -corner $corner $spef
   }

@@ -11,3 +11,8 @@ set eco_clock_delay_cell BUFx2_ASAP7_75t_R
 
 # rounds of edits, each routed and extracted again
 set eco_rounds 3
+
+# Hold slack kept at every scene on the router's extraction: the flow's
+# margin, and 2 ps because the sign-off's extraction read FF hold 1.4 ps
+# lower on the base layout of run r08.
+set eco_hold_margin [expr {$hold_margin + 2}]
