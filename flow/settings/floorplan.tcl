@@ -50,4 +50,12 @@ set grid_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set grid_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 set grid_m7 {width 0.544 spacing 0.544 pitch 21.6 offset 2.0}
 set grid_m8 {width 1.6 spacing 1.6 pitch 21.6 offset 4.0}
+
+# The strip's core starts 21.87 um higher, which is no multiple of the M8
+# pitch, so its M8 supply pins would lie 0.27 um off the base's. Their
+# offset is taken back to the base's straps.
+if {$variant eq "strip"} {
+  set pitch [dict get $grid_m8 pitch]
+  dict set grid_m8 offset [expr {fmod(fmod([dict get $grid_m8 offset] - $strip_depth, $pitch) + $pitch, $pitch)}]
+}
 set grid_m9 {width 1.6 spacing 1.6 pitch 21.6 offset 4.0}
