@@ -18,6 +18,11 @@ clocks must reach their pins in phase, and any skew between the pins comes
 out of that period and must be included in the chip's timing of the block.
 Both clock pins are near the middle of the north edge.
 
+The clock insertion delay of each pin, from the pin to the registers, is in
+the Liberty views (``min_clock_tree_path`` and ``max_clock_tree_path``). It
+differs between the two outlines, so the chip's clock tree must be balanced
+again when it changes outline.
+
 In scan shift both clock pins are driven at 100 MHz, in phase.
 
 Resets
@@ -48,11 +53,12 @@ Port timing
 
 The budgets below are the delays outside the block. They count from the
 mean clock arrival at the block's port registers, so the block's own clock
-insertion delay does not reduce them. The chip times the block from its
-Liberty views, which carry that insertion. The minimum outside delay is 0,
-so an input must not change before the clock edge at the block's port
-registers. Every port is budgeted with a ``BUFx4_ASAP7_75t_R`` driver and a
-4 fF load.
+insertion delay does not reduce them. In the delivered SDC each budget
+names one register clock pin near that mean (``-reference_pin``). The chip
+times the block from its Liberty views, which carry that insertion. The
+minimum outside delay is 0, so an input must not change before the clock
+edge at the block's port registers. Every port is budgeted with a
+``BUFx4_ASAP7_75t_R`` driver and a 4 fF load.
 
 .. list-table::
    :header-rows: 1
@@ -83,11 +89,27 @@ registers. Every port is budgeted with a ``BUFx4_ASAP7_75t_R`` driver and a
      - 1.0 ns
      - 1.0 ns
      - ``func``
-   * - every pin
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - clk
+     - 500 ps
+     - 500 ps
+     - ``func``
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - aclk
+     - 1.0 ns
+     - 1.0 ns
+     - ``func``
+   * - every port but the clocks, resets and test pins
      - both, 10 ns
      - 5.0 ns
      - 5.0 ns
      - ``shift``
+
+The reset pins are asynchronous. In ``func`` a path from ``rst_n`` or
+``aresetn`` to the first flip-flop of its synchronizer may take at most
+1.0 ns inside the block, and it has no hold check. ``scan_en`` and
+``scan_mode`` are held by case analysis, at 0 in ``func`` and at 1 in
+``shift``, where both reset pins are also held at 1 (inactive).
 
 Pins and outlines
 -----------------
@@ -97,13 +119,56 @@ edge, the clocks, resets and AXI4-Lite on the north edge and the scan pins
 on the south edge. The west and east pins lie in the upper 75% of their
 edge. The pin counts of each edge are listed in ``spec.rst`` (Floorplan).
 
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 10
+
+   * - Edge
+     - Ports
+     - Layer
+   * - west
+     - ``key_valid``, ``key_vrf``, ``key_addr``, ``key_tag``, ``key_ready``
+     - M4
+   * - north
+     - ``clk``, ``aclk``, ``rst_n``, ``aresetn``, ``s_axi_*``
+     - M5
+   * - east
+     - ``res_*``
+     - M6
+   * - south
+     - ``scan_in``, ``scan_out``, ``scan_en``, ``scan_mode``
+     - M5
+
 The ``strip`` outline gives up a strip along the south edge to the block
-below. Its depth is fixed at RTL freeze (about 22 um in the plan and at
-most 26 um, see ``spec.rst``, Sizes and margins). The west, north and east
-pins keep their exact positions and layers in both outlines, and no west or
-east pin lies in the strip. The south pins keep their order and move with the south edge. A
-comparison of the pins on the three fixed edges is delivered with both
-layouts.
+below. Its depth is fixed at RTL freeze at 21.870 um (at most 26 um, see
+``spec.rst``, Sizes and margins). The west, north and east pins keep their
+exact positions and layers in both outlines, and no west or east pin lies
+in the strip. The south pins keep their order and move with the south
+edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 56
+
+   * - Outline
+     - Size
+     - Origin of the LEF and GDS views
+   * - ``base``
+     - 395.388 x 212.490 um
+     - Lower-left corner of the base outline.
+   * - ``strip``
+     - 395.388 x 190.620 um
+     - Lower-left corner of the strip outline, 21.870 um above the base's.
+
+Each abstract counts from its own lower-left corner, so a pin of the fixed
+edges lies 21.870 um lower in the strip abstract than in the base abstract.
+A chip that has placed the base at (*x*, *y*) in orientation N or FN places
+the strip at (*x*, *y* + 21.870 um). In orientation S or FS the south edge
+faces up, and the strip is placed at (*x*, *y*). The west, north and east
+pins then lie exactly where the base had them, and the freed strip lies
+along the block's south edge. ``make compare-pins-views`` compares the pins
+of the two abstracts with the strip placed in this way, and ``make
+compare-pins STRIP_STAGE=final`` compares the two layouts.
 
 Loading tables
 --------------
@@ -143,50 +208,147 @@ Scan
 ----
 
 The block has full scan in eight chains, from ``scan_in[i]`` to
-``scan_out[i]``. Chains 0 to 6 hold the ``clk`` flip-flops and chain 7 the
-``aclk`` flip-flops. ``scan_en`` selects shift and opens every clock
-gate. ``scan_mode`` bypasses the reset synchronizers, which are not on the
-chains. The ASAP7 scan flip-flop has only an inverted output, so each
-flip-flop inverts the bit that it passes on. A bit arrives at ``scan_out``
-inverted once for each flip-flop of the chain, and the patterns must take
-the polarity of each position from the chain order of the delivered
-netlist.
+``scan_out[i]``. ``scan_en`` selects shift and opens every clock gate.
+``scan_mode`` bypasses the reset synchronizers, which are not on the
+chains. During shift ``scan_en``, ``scan_mode`` and both reset pins are
+held high, and both clocks run at 100 MHz in phase.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 20 50
+
+   * - Chains
+     - Clock
+     - Flip-flops
+     - ``scan_out``
+   * - 0 to 6
+     - ``clk``
+     - 734 each
+     - The bit shifted in 734 cycles earlier, true.
+   * - 7
+     - ``aclk``
+     - 186
+     - The bit shifted in 186 cycles earlier, true.
+
+The lengths are the same in both outlines, but each layout is stitched by
+placement, so the order of the flip-flops along a chain differs between
+them. The ASAP7 scan flip-flop has only an inverted output, so each
+flip-flop inverts the bit that it passes on, and the flip-flop at position
+*k* from ``scan_in`` (counting from 1) captures the bit inverted *k* - 1
+times. The patterns must take the position of each flip-flop from the
+chain order of the delivered netlist of the outline under test.
 
 Power
 -----
 
-The supply pins ``VDD`` and ``VSS`` are the block's straps on M8 and M9.
-Signals inside the block use M1 to M7, and routing over the block must keep
-clear of the M8 and M9 straps. The block's own static IR drop is held
-within 3% of the supply on each rail, measured from these pins, with each
-256x256 and 2048x39 macro counted at 3 mW and each smaller macro at 1.5 mW.
-The chip's drop up to the pins comes on top of it, so the chip must share
-its total drop budget out between its own grid and the block.
+The supply pins ``VDD`` and ``VSS`` are the block's straps on M8 and M9,
+1.6 um wide. The table gives their centre lines, counted from the origin of
+each outline's views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Layer
+     - ``VSS``
+     - ``VDD``
+     - Extent
+   * - M9, both outlines
+     - *x* = 6.16 um + *k* x 21.6 um, 18 straps
+     - *x* = 9.36 um + *k* x 21.6 um, 18 straps
+     - 2.151 um inside the north and south edges
+   * - M8, ``base``
+     - *y* = 6.16 um + *k* x 21.6 um, 10 straps
+     - *y* = 9.36 um + *k* x 21.6 um, 10 straps
+     - *x* from 2.16 um to 393.23 um
+   * - M8, ``strip``
+     - *y* = 5.89 um + *k* x 21.6 um, 9 straps
+     - *y* = 9.09 um + *k* x 21.6 um, 9 straps
+     - *x* from 2.16 um to 393.23 um
+
+The M9 straps keep their *x* positions in both outlines. Placed as above,
+21.870 um higher, the strip's M8 straps lie on the second to tenth M8
+straps of the base, so a chip grid laid for the base meets either outline.
+Signals inside the block use M1 to M7, and the LEF abstract blocks every
+layer from M1 to M9 over the whole outline, apart from the pins, so the chip
+routes no signal over the block and joins its supply on the M8 and M9 pins.
+
+The block's own static IR drop is held within 3% of the supply on each
+rail, measured from these pins, with each 256x256 and 2048x39 macro
+counted at 3 mW and each smaller macro at 1.5 mW. The chip's drop up to the
+pins comes on top of it, so the chip's grid must keep its own drop at the
+block's pins within the chip's total budget less the block's 3%.
 
 Hand-off views
 --------------
 
-``make views`` builds the views of each outline:
+``make views VARIANT=base`` and ``make views VARIANT=strip`` build the
+views of each outline into ``build/<outline>/views`` from the final
+database of that outline. They are not kept in the repository.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 12 24 64
 
    * - View
+     - File
      - Contents
    * - GDS
-     - Layout with the SRAM macros merged in.
+     - ``lpm_slice.gds``
+     - Layout of the final database, with the kit's standard-cell layouts
+       merged in. The kit has no SRAM layout, so each SRAM is an empty cell
+       named after its macro, to be filled from the memory's own layout.
    * - LEF
-     - Abstract with the outline, pins and obstructions.
+     - ``lpm_slice.lef``
+     - Abstract with the outline, every pin on its layer and an
+       obstruction over the whole outline on M1 to M9 and the implant
+       layers.
    * - Liberty
-     - Timing model at the slow and fast corners, one file a corner. The
-       SRAM paths in it rest on typical-only macro views and are estimates.
+     - ``lpm_slice_ss.lib``, ``lpm_slice_tt.lib``, ``lpm_slice_ff.lib``
+     - Timing model of the ``func`` mode at SS (0.63 V, 100 C), TT (0.7 V,
+       25 C) and FF (0.77 V, 0 C), in libraries named ``lpm_slice_ss``,
+       ``lpm_slice_tt`` and ``lpm_slice_ff``.
    * - netlist
-     - Routed netlist with the scan chains stitched.
+     - ``lpm_slice.v``
+     - Routed netlist with the scan chains stitched, without tap and fill
+       cells.
    * - SPEF
-     - Extracted parasitics of the routed layout.
+     - ``lpm_slice.spef``
+     - Parasitics extracted from the routed layout with the kit's rules.
    * - SDC
-     - Constraints of the ``func`` and ``shift`` modes.
+     - ``lpm_slice_func.sdc``, ``lpm_slice_shift.sdc``
+     - Constraints of each mode as applied to the final layout, with
+       propagated clocks. They name register pins of the delivered netlist
+       and read with it.
+
+Each Liberty view is written in a session that has only its own corner
+loaded, from the ``func`` constraints without the driving cell, with the
+extracted parasitics. The arcs include the block's 5% on-chip variation and
+the 10% derate on the SRAMs, so the chip must not derate the block's cell
+again. The kit's SRAM views are typical only (0.7 V, 25 C) and serve at
+every corner. The setup and hold arcs of ``key_valid`` and
+``key_vrf[9:2]`` end at pins of the root table, and the minimum period of
+``clk`` counts the SRAM paths, so these figures are estimates at every
+corner. Each library says so in its ``comment`` attribute. ``scan_en`` and
+``scan_mode`` have no arcs because ``func`` holds them low, and neither
+have ``s_axi_awaddr[1:0]`` and ``s_axi_araddr[1:0]``, which the block does
+not read, or ``s_axi_bresp[0]`` and ``s_axi_rresp[0]``, which are always
+0. Scan shift has no timing view. It is timed in the block's own sign-off.
+
+The SDC files keep the driving cell and the loads of the budgets. The port
+budgets are taken at the register nearest the mean clock arrival at SS and
+FF together.
+
+The layout of the strip outline keeps the base's coordinates, so its die
+starts at *y* = 21.870 um. Its LEF and GDS views are moved down by that
+much to count from the strip's own lower-left corner, and the LEF's
+``FOREIGN`` offset is 0 in both outlines. The netlist and SPEF carry no
+coordinates.
+
+``make views-check`` compares the views with the final DEF of the outline:
+the LEF's size, pin layers and positions, the pins of each Liberty view
+against the block's ports, the corner and the estimate note of each
+library, and each SDC read back into the design without a warning.
 
 The equivalence proof between the two outlines' netlists is delivered with
 the views.

@@ -49,9 +49,12 @@ own-checks-%:
 	exit $$status
 
 own-checks-both:
-	$(MAKE) xcheck
-	$(MAKE) compare-pins STRIP_STAGE=final
-	$(MAKE) eq-strip STRIP_STAGE=final
+	status=0; \
+	$(MAKE) xcheck || status=1; \
+	$(MAKE) compare-pins STRIP_STAGE=final || status=1; \
+	$(MAKE) eq-strip STRIP_STAGE=final || status=1; \
+	$(MAKE) views-both || status=1; \
+	exit $$status
 
 # the specification allows at most 32% of the cells in SLVT
 vt-check:

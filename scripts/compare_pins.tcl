@@ -1,4 +1,6 @@
-lassign $argv base_file strip_file
+# a LEF abstract is placed at 0 0 for the base, and at the given point in um
+# for the strip
+lassign $argv base_file strip_file strip_x strip_y
 set misses 0
 
 proc miss {text} {
@@ -64,6 +66,54 @@ proc read_def {file} {
   return [dict create units $units die $die pins $pins]
 }
 
+# units, outline and signal pin shapes of a LEF abstract placed at x y
+proc read_lef {file x y} {
+  set channel [open $file]
+  set units ""
+  set die {}
+  set pins [dict create]
+  set name ""
+  set layer ""
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*DATABASE MICRONS (\d+)} $line -> units]} {
+      set dx [expr {round($x * $units)}]
+      set dy [expr {round($y * $units)}]
+      continue
+    }
+    if {[regexp {^\s*SIZE (\S+) BY (\S+)} $line -> width height]} {
+      set die [list $dx $dy [expr {$dx + round($width * $units)}] [expr {$dy + round($height * $units)}]]
+    } elseif {[regexp {^\s*PIN (\S+)} $line -> name]} {
+      set layer ""
+    } elseif {$name eq ""} {
+      continue
+    } elseif {[regexp {^\s*USE (POWER|GROUND)} $line]} {
+      dict unset pins $name
+      set name ""
+    } elseif {[regexp {^\s*LAYER (\S+)} $line -> layer]} {
+      continue
+    } elseif {[regexp {^\s*RECT (\S+) (\S+) (\S+) (\S+)} $line -> x0 y0 x1 y1]} {
+      dict lappend pins $name [list $layer [expr {$dx + round($x0 * $units)}] [expr {$dy + round($y0 * $units)}] \
+        [expr {$dx + round($x1 * $units)}] [expr {$dy + round($y1 * $units)}]]
+    } elseif {[regexp {^\s*END (\S+)} $line -> ended] && $ended eq $name} {
+      set name ""
+    } elseif {[regexp {^\s*(POLYGON|VIA|PATH|MASK)} $line]} {
+      error "$file: unread line of pin $name: $line"
+    }
+  }
+  close $channel
+  if {$units eq "" || ![llength $die] || ![dict size $pins]} {
+    error "$file: no units, size or signal pins"
+  }
+  return [dict create units $units die $die pins $pins]
+}
+
+proc read_layout {file x y} {
+  if {[string match *.lef $file]} {
+    return [read_lef $file $x $y]
+  }
+  return [read_def $file]
+}
+
 # edges of the die that a shape touches
 proc edges {shape die} {
   lassign $shape layer x0 y0 x1 y1
@@ -80,8 +130,8 @@ proc um {value} {
   format %.3f [expr {double($value) / $::units}]
 }
 
-set base [read_def $base_file]
-set strip [read_def $strip_file]
+set base [read_layout $base_file 0 0]
+set strip [read_layout $strip_file [expr {$strip_x eq "" ? 0 : $strip_x}] [expr {$strip_y eq "" ? 0 : $strip_y}]]
 set units [dict get $base units]
 if {[dict get $strip units] != $units} {
   miss "$strip_file has [dict get $strip units] units to the micron, $base_file has $units"
