@@ -154,3 +154,10 @@ clock-cells-bad:
 	! $(FLOW_ENV) CLOCK_CELLS_DEF=$(BUILD)/checks/clock_cell_on_data.def $(CLOCK_CELLS_CHECK) \
 		> $(BUILD)/checks/clock_cells_bad.log 2>&1
 	grep "^MISS CKINVDCx5p33_ASAP7_75t_R .* drives data net" $(BUILD)/checks/clock_cells_bad.log
+
+# hold at FF before the ECO, on global-route estimates against extraction
+.PHONY: hold-erosion
+
+hold-erosion: $(BUILD)/routed.odb
+	$(PNR_CMD) scripts/hold_erosion.tcl > $(BUILD)/hold_erosion.log 2>&1 || { tail -30 $(BUILD)/hold_erosion.log; exit 1; }
+	@sed -n '/^endpoint/,$$p' $(BUILD)/hold_erosion.log
