@@ -350,5 +350,19 @@ the LEF's size, pin layers and positions, the pins of each Liberty view
 against the block's ports, the corner and the estimate note of each
 library, and each SDC read back into the design without a warning.
 
-The equivalence proof between the two outlines' netlists is delivered with
-the views.
+The pin comparison and the equivalence proof between the two outlines'
+routed netlists are made by ``make`` and delivered with the views:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Target
+     - Report
+   * - ``make compare-pins STRIP_STAGE=final``
+     - ``build/strip/compare_pins_final.rpt``, the two layouts
+   * - ``make compare-pins-views``
+     - ``build/strip/views/compare_pins.rpt``, the two abstracts
+   * - ``make eq-strip STRIP_STAGE=final``
+     - ``build/strip/eq_base/run.log``, functional mode with the scan
+       outputs taken off both netlists

@@ -21,7 +21,9 @@ PIN_COMPARE = tclsh scripts/compare_pins.tcl
 .PHONY: compare-pins compare-pins-bad eq-strip eq-strip-bad
 
 compare-pins:
-	$(PIN_COMPARE) $(STRIP_BASE_DEF) $(STRIP_DEF)
+	$(PIN_COMPARE) $(STRIP_BASE_DEF) $(STRIP_DEF) > build/strip/compare_pins_$(STRIP_STAGE).rpt 2>&1 \
+		|| { cat build/strip/compare_pins_$(STRIP_STAGE).rpt; exit 1; }
+	@cat build/strip/compare_pins_$(STRIP_STAGE).rpt
 
 # the comparison must refuse a moved west pin, an east pin on another layer
 # and two south pins that trade places

@@ -52,7 +52,9 @@ views-check-bad:
 STRIP_DEPTH = $(shell awk '$$1 == "set" && $$2 == "strip_depth" { print $$3 }' flow/variant/strip.tcl)
 
 compare-pins-views:
-	$(PIN_COMPARE) build/base/views/$(TOP).lef build/strip/views/$(TOP).lef 0 $(STRIP_DEPTH)
+	$(PIN_COMPARE) build/base/views/$(TOP).lef build/strip/views/$(TOP).lef 0 $(STRIP_DEPTH) \
+		> build/strip/views/compare_pins.rpt 2>&1 || { cat build/strip/views/compare_pins.rpt; exit 1; }
+	@cat build/strip/views/compare_pins.rpt
 
 # the comparison must refuse a moved west pin and an east pin on another layer
 # in the strip abstract
