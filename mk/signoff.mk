@@ -63,3 +63,19 @@ vt-check:
 # the check must refuse a netlist with two SLVT cells of three
 vt-case:
 	! python3 scripts/check_vt.py tests/cases/vt_slvt_heavy.v
+
+# more draws of the DRC windows on one outline, and the windows that the
+# whole sign-off's draw and these covered together
+DRC_SEEDS := 1 2 3 4
+DRC_DRAWS_DIR := build/drc_draws
+
+.PHONY: drc-draws
+
+drc-draws:
+	@mkdir -p $(DRC_DRAWS_DIR)
+	for seed in $(DRC_SEEDS); do \
+	  $(SIGNOFF_RUN) -D variant=$(VARIANT) --only drc --seed $$seed --out $(DRC_DRAWS_DIR)/$(VARIANT)_seed$$seed \
+	    > $(DRC_DRAWS_DIR)/$(VARIANT)_seed$$seed.log 2>&1 || exit 1; \
+	done
+	python3 scripts/drc_windows.py build/$(VARIANT)/final.def $(SIGNOFF_DIR)/$(VARIANT) \
+	  $(addprefix $(DRC_DRAWS_DIR)/$(VARIANT)_seed,$(DRC_SEEDS))
