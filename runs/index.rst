@@ -111,3 +111,57 @@ netlist once routed. A record of each run is linked in the first column.
      - none
      - 0
      - 5,080
+   * - ``r08_closure.rst``, base
+     - 6b9b612
+     - routed, ECO, GDS; timing signed
+     - +91.3
+     - 0
+     - +10.7
+     - none
+     - not run
+     - 5,188.9
+   * - ``r08_closure.rst``, strip
+     - 6b9b612
+     - routed, ECO, GDS; timing signed
+     - +107.6
+     - 0
+     - +10.5
+     - none
+     - not run
+     - 5,116.3
+   * - ``r09_drc_draws.rst``, base
+     - dd7ec3a
+     - DRC draws on the r10 layout
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 5,188.9
+   * - ``r09_drc_draws.rst``, strip
+     - dd7ec3a
+     - DRC draws on the r10 layout
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 5,116.3
+   * - ``r10_release.rst``, base
+     - dd7ec3a
+     - signed off, release 1.0
+     - +91.3
+     - 0
+     - +10.7
+     - none
+     - 0
+     - 5,188.9
+   * - ``r10_release.rst``, strip
+     - dd7ec3a
+     - signed off, release 1.0
+     - +107.6
+     - 0
+     - +10.5
+     - none
+     - 0
+     - 5,116.3
