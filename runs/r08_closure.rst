@@ -27,9 +27,10 @@ modes, but the routed layouts of r07 kept only +5.6 ps (base) and +4.2 ps
 
 Routing moves the data, not the clocks. ``scripts/hold_erosion.tcl`` times
 the routed database of commit 6b9b612, before the ECO, once on extracted
-wires and once on a new global route with the flow's estimates. For the 20
-lowest ends of each outline the data arrived 0.2 to 6.0 ps earlier on the
-extracted wires, and the capture clock moved by 2.6 ps at most. The ends
+wires and once on a new global route with the flow's estimates. Of the 20
+lowest ends, the data arrived earlier on the extracted wires at 15 (base)
+and 18 (strip), by up to 6.0 ps, while the capture clock moved by 2.6 ps at
+most. The ends
 are short paths padded by hold repair: scan inputs of neighbouring
 registers, the write data and address pins of the SRAMs, whose timing views
 are typical only, and the AXI input registers. None is on a clock gate.
@@ -45,8 +46,9 @@ are typical only, and the AXI input registers. None is on a clock gate.
 The flow's extraction also read hold higher than the sign-off's. The
 platform's ``setRC.tcl`` gives via resistance in kilohms, and extraction
 reads a cut layer's resistance in ohms, so after it every via extracted as
-a short. Over 3,000 nets the flow's extraction gave half the resistance of
-the same layout extracted with the vias' 17.2, 11.8, 8.2 and 6.3 ohms. A
+a short. Over the first 2,000 nets of the base the flow's extraction gave
+53% of the resistance of the same layout extracted with the vias' 17.2,
+11.8, 8.2 and 6.3 ohms. A
 trial build with the ECO aiming at 12 ps but without the via resistance
 reached +12.1 ps in the flow and only +8.6 ps (base) and +9.9 ps (strip)
 in the sign-off.
@@ -113,8 +115,8 @@ No end was left under 10 ps, so none is listed as unmendable.
 
 The base's worst setup path, from a leaf SRAM's read data to the leaf's
 parity error register, lost 23 ps against the trial. The ECO did not change
-it. It follows from the routes of the new placement, in which setup repair
-no longer has the tree's buffer.
+it. The layouts differ from the trial's from placement on, because the
+tree's buffer was then barred from repair.
 
 Clock-tree cells on data nets
 -----------------------------
