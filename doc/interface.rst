@@ -388,8 +388,9 @@ address not listed completes with SLVERR and has no effect. Registers marked
      - RO
      - core
      - Bit 31 valid, bit 30 more (a further error came after the logged one),
-       bits 18:16 memory id, bits 11:0 word address, of the first parity
-       error since the last clear.
+       bits 27:20 tag, bit 19 update, bits 18:16 memory id, bits 11:0 word
+       address, of the first parity error since the last clear. Other bits
+       read 0.
    * - 0x024
      - ``ERRCOUNT``
      - RO
@@ -488,6 +489,18 @@ top, middle, leaf, result; the first pass ahead of the second). Later events
 set ``more`` and count. When a lookup event and an update event come in one
 cycle, the lookup's is logged and both count. Window reads check no parity
 and log nothing.
+
+For a lookup event the tag field holds the value of ``res_tag`` in the cycle
+in which the result was presented with ``res_error`` high, and the update
+bit is 0. A redirected lookup is logged with its own tag, whichever pass
+found the error. For an update event the tag field is 0 and the update bit
+is 1. ``ERRCLEAR`` and the core reset clear both fields with the rest of the
+log. An event in the cycle of an ``ERRCLEAR`` is the first event after that
+clear and is logged.
+
+Release 1.0 has neither field, and its ``ERRLOG`` bits 29:19 read 0. The
+two fields were added in release 1.1, and no other register or port
+changed.
 
 Ordering
 ~~~~~~~~
