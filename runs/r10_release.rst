@@ -8,8 +8,10 @@ sign-off run of each side by side, then the project's own checks and the
 hand-off views), and then ``signoff run signoff/lpm_slice.toml --release``
 on each outline, each with its own ``--out``. The final DEFs of this build
 are the same files as those judged in ``r08_closure.rst`` and
-``r09_drc_draws.rst`` (``77c6613a...`` for the base and ``04ffe08c...`` for
-the strip), and ``strmcmp`` finds no difference between the GDS files.
+``r09_drc_draws.rst``, and ``strmcmp`` finds no difference between the GDS
+files. Their MD5 sums are ``77c6613a780bf3df6539cf8ccc8a1ac8`` (base) and
+``04ffe08c7254a00bad74200d61102b2f`` (strip), as ``eco/release_1.0.md5``
+holds them for the rebuild check of later releases.
 
 First attempt, commit 270cadf
 -----------------------------
