@@ -14,6 +14,12 @@ the design as it stood with a directed test; DR-9 and DR-10 failed and
 changed the RTL, and DR-11 held for the plan but not for the RTL, which
 already refused requests during the AXI reset.
 
+Rows DR-12 to DR-16 come from a review of the plan for release 1.1 (the
+error log names the lookup, as an ECO), read against the requirements, the
+released design and the sign-off's rules for a frozen layout. The error
+log's own behaviour held up. The faults lay in the ECO stage and its
+sign-off.
+
 A row is closed when the run that covers it passes. Every covering run
 passes on the RTL frozen at commit ae2aca3 and the layouts built from it,
 so every row is closed; the run records are in ``runs/``.
@@ -171,3 +177,57 @@ so every row is closed; the run records are in ``runs/``.
        already did this. The specification now states it.
      - ``+test=axi_reset``
      - closed
+   * - DR-12
+     - Spare scan flops with every input tied sit on no chain, so the
+       floorplan and scan table checks fail on the 1.1 layout, and the
+       frozen clock tree check lists each spare as an added sink.
+     - high
+     - Spare flops are clocked by ``clk`` with D tied and stitched into the
+       chains with the new registers, keeping the seven core chains within
+       one flop of each other. The ECO writes a new chain table, and the
+       frozen clock tree check excepts the new and spare sinks by name.
+     - Scan shift simulation and scan table check on both 1.1 layouts, the
+       frozen check of the 1.1 sign-off
+     - open
+   * - DR-13
+     - Spares placed by area give the base about 32 groups and the strip
+       about 26, named in each layout. The proof between the two outlines
+       pairs registers by name and fails on the base's extra spare flops.
+     - high
+     - Both outlines get one spare set, sized from the strip, with the same
+       count and names.
+     - ``make eq-strip`` on the two 1.1 routed netlists
+     - open
+   * - DR-14
+     - Stitching after routing and repair leaves the 17 new scan hops and
+       the spares' tie nets unrouted or unrepaired. Scan hops were the
+       lowest hold ends at FF in release 1.0, and routing alone took up to
+       6 ps of hold there.
+     - high
+     - The ECO places, stitches and ties first, then routes, extracts and
+       repairs in ``func`` and ``shift`` in rounds until every scene keeps
+       the flow's 10 ps of hold after the last route.
+     - Hold at FF in both modes in the 1.1 sign-off, with the 20 lowest
+       ends before and after in the ECO's reports
+     - open
+   * - DR-15
+     - The sign-off's DRC draw favours dense windows and covers a fifth of
+       the die, so most windows with the ECO's new cells and wires can go
+       unchecked while the run passes.
+     - medium
+     - Further draws run on both 1.1 layouts until every window with a new
+       cell or a rerouted net is covered, and any that remain are named in
+       the release notes.
+     - DRC draws of both 1.1 layouts, with the windows covered
+     - open
+   * - DR-16
+     - Nothing compares the rebuilt start with release 1.0. After a tool
+       update the rebuild is another layout, the ECO patches it, and the
+       frozen check, whose start is the rebuild, still passes.
+     - high
+     - Make compares the rebuilt final DEFs of both outlines with the MD5
+       sums of release 1.0's release run and stops before the ECO on any
+       difference.
+     - ``make release-1.0-check`` in ``make signoff``, and
+       ``release-1.0-check-bad``
+     - open
