@@ -3,7 +3,7 @@
 Each run leaves one GDS a window, holding every shape that touches the
 window and a margin of 0.6 um round it. Shapes under 2 um on each side
 then lie within 1.6 um of the window, so the window is the column and row
-whose reach holds the most of them. Usage: drc_windows.py DEF RUN_FOLDER...
+whose reach holds the most of them. Usage: drc_windows.py [--needed WINDOWS.tsv] DEF RUN_FOLDER...
 """
 import json
 import math
@@ -71,10 +71,16 @@ def window_of(gds, die):
 
 
 def main():
-    die = die_of(sys.argv[1])
+    arguments = sys.argv[1:]
+    needed = None
+    if arguments[:1] == ["--needed"]:
+        with open(arguments[1]) as table:
+            needed = {tuple(int(value) for value in line.split()[:2]) for line in list(table)[1:]}
+        arguments = arguments[2:]
+    die = die_of(arguments[0])
     covered = set()
     total = None
-    for folder in map(Path, sys.argv[2:]):
+    for folder in map(Path, arguments[1:]):
         report = json.loads((folder / "report.json").read_text())
         check = report["checks"].get("drc")
         if check is None or check["status"] != "pass":
@@ -92,6 +98,11 @@ def main():
               f"{judged} markers judged, {stock} stock markers")
         covered |= windows
     print(f"covered: {len(covered)} of {total} windows ({100.0 * len(covered) / total:.1f}%)")
+    if needed is not None:
+        left = sorted(needed - covered)
+        print(f"needed windows covered: {len(needed) - len(left)} of {len(needed)}")
+        for column, row in left:
+            print(f"not covered: column {column}, row {row}")
 
 
 main()
