@@ -10,3 +10,8 @@ sim_run = timeout $(SIM_TIME_LIMIT) poppy sim --top $(1) --seed $(SIM_SEED) --th
 
 # netlists start from X, with the cell models as a library and no timing
 sim_netlist_run = $(call sim_run,$(1),-nospecify $(addprefix -v ,$(CELL_MODELS)) $(2),$(3))
+
+# The top-level testbench starts every register at 0. From X, the bank gates
+# are clocked with an unknown enable in the first cycles of reset, and the bank
+# check would count those clocks.
+sim_bench_run = $(call sim_run,$(1),--timescale 1ns/1ps --x-initial 0 $(2),$(3))
