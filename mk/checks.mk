@@ -1,8 +1,10 @@
+include tools/checks.mk
+
 SIGNOFF_CONFIG := signoff/lpm_slice.toml
 SIGNOFF_RUN := signoff run $(SIGNOFF_CONFIG) -j 4
 VARIANT ?= base
 PLACED_DEF ?= build/$(VARIANT)/global.def
-FLOORPLAN_CHECK = openroad -threads 1 -no_splash -no_init -exit scripts/check_floorplan.tcl
+FLOORPLAN_CHECK = $(LAYOUT_SCRIPT_CMD) scripts/check_floorplan.tcl
 
 .PHONY: bench early check-floorplan floorplan-case ci
 

@@ -14,7 +14,7 @@ SCAN_OUTPUT := scan_out
 eq-inputs: $(BUILD)/global.odb $(BUILD)/synth.v
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
-	$(FLOW_ENV) NETLIST_DEF=$(EQ_DEF) NETLIST_OUT=$(EQ_DIR)/global.v openroad -threads 4 -no_splash -exit \
+	$(FLOW_ENV) NETLIST_DEF=$(EQ_DEF) NETLIST_OUT=$(EQ_DIR)/global.v $(LAYOUT_SCRIPT_CMD) \
 		scripts/write_netlist.tcl > $(EQ_DIR)/netlist.log 2>&1 || { tail -20 $(EQ_DIR)/netlist.log; exit 1; }
 	awk -v port=$(SCAN_OUTPUT) -f scripts/drop_output.awk $(EQ_DIR)/global.v > $(EQ_DIR)/in/netlist.v
 	$(call eq_reference,$(EQ_DIR)/in/reference.v,$(SCAN_OUTPUT)) > $(EQ_DIR)/reference.log 2>&1 \

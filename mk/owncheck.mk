@@ -23,9 +23,9 @@ build/sim_cells/asap7_%.v: $(KIT_MODELS)
 	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' $^ > $@
 
 # netlist of the placed design
-$(SCAN_NETLIST): $(SCAN_DEF) scripts/write_netlist.tcl flow/config.tcl
+$(SCAN_NETLIST): $(SCAN_DEF) scripts/write_netlist.tcl flow/config.tcl tools/checks.mk
 	@mkdir -p $(@D)
-	$(FLOW_ENV) NETLIST_DEF=$(SCAN_DEF) NETLIST_OUT=$@ openroad -threads 4 -no_splash -exit scripts/write_netlist.tcl \
+	$(FLOW_ENV) NETLIST_DEF=$(SCAN_DEF) NETLIST_OUT=$@ $(LAYOUT_SCRIPT_CMD) scripts/write_netlist.tcl \
 		> $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 
 .PHONY: scan-shift scan-shift-bad xcheck xcheck-rtl xcheck-bad
@@ -39,7 +39,7 @@ scan-shift: $(SCAN_NETLIST) $(SCAN_TABLE) $(CELL_MODELS)
 		> $(SIM_DIR)/scan_shift.log 2>&1 || { cat $(SIM_DIR)/scan_shift.log; exit 1; }
 	@grep "^scan:" $(SIM_DIR)/scan_shift.log
 	@grep -q "^scan: .* 16 passed, 0 failed$$" $(SIM_DIR)/scan_shift.log
-	$(FLOW_ENV) SCAN_DEF=$(SCAN_DEF) SCAN_TABLE=$(SCAN_TABLE) openroad -threads 4 -no_splash -exit scripts/check_scan_table.tcl \
+	$(FLOW_ENV) SCAN_DEF=$(SCAN_DEF) SCAN_TABLE=$(SCAN_TABLE) $(LAYOUT_SCRIPT_CMD) scripts/check_scan_table.tcl \
 		> $(SIM_DIR)/scan_table.log 2>&1 || { grep -v "^\[INFO" $(SIM_DIR)/scan_table.log | tail -20; exit 1; }
 	@grep "^scan table:" $(SIM_DIR)/scan_table.log
 
@@ -59,6 +59,9 @@ scan-shift-bad: $(SCAN_NETLIST) $(SCAN_TABLE) $(CELL_MODELS)
 	grep "chain 3 .*FAIL" $(SIM_DIR)/scan_short.log
 	grep "chain 3 behaves as" $(SIM_DIR)/scan_short.log
 	grep -q "^scan: .* 14 passed, 2 failed$$" $(SIM_DIR)/scan_short.log
+	! $(FLOW_ENV) SCAN_DEF=$(SCAN_DEF) SCAN_TABLE=$(SIM_DIR)/scan_chains_short.tsv $(LAYOUT_SCRIPT_CMD) scripts/check_scan_table.tcl \
+		> $(SIM_DIR)/scan_table_short.log 2>&1
+	grep "^MISS the table has [0-9]* flops on chains, the design [0-9]* scan flops" $(SIM_DIR)/scan_table_short.log
 
 # control outputs known after reset: RTL, synthesized and placed netlists
 XCHECK_TB := tb/xcheck/xcheck_tb.sv
@@ -100,29 +103,23 @@ xcheck-bad: tests/cases/xcheck_key_valid_unknown.args
 BANK_DIR ?= $(SIM_DIR)/bank
 BANK_SOURCES := $(SRAM_MODELS) $(ICG_MODEL) model/lpm_model_pkg.sv tb/lpm_slice_tb.sv tb/bank/bank_check.sv
 
-define bank_build
-	@mkdir -p $(1)
-	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --x-initial unique \
-		--x-assign unique --top-module lpm_slice_tb $(2) $(BANK_SOURCES) --Mdir $(1)/obj -o bench \
-		> $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; exit 1; }
-endef
-
 .PHONY: bank-check bank-check-bad
 
 # the runs of the design description, with the first clock's period
 bank-check:
+	@mkdir -p $(BANK_DIR)
 	rm -f $(BANK_DIR)/*.log
-	$(call bank_build,$(BANK_DIR),$(RTL))
 	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
 		> $(BANK_DIR)/runs.txt
 	while read -r args; do \
 		log=$(BANK_DIR)/$$(echo $$args | tr -d + | tr ' ' ,).log; \
-		$(BANK_DIR)/obj/bench $$args +period_ns=1 > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+		$(call sim_bench_run,lpm_slice_tb,$(RTL) $(BANK_SOURCES),$$args +period_ns=1) > $$log 2>&1 \
+			|| { tail -20 $$log; exit 1; }; \
 		grep -q "^BENCH PASS$$" $$log || { tail -20 $$log; exit 1; }; \
 		test $$(grep -c "^bank check: .*: [0-9]* loads, 0 outside a pass$$" $$log) -eq 4 || { grep "bank" $$log; exit 1; }; \
 		grep "^bank check:" $$log | sed "s/^/$$args: /"; \
 	done < $(BANK_DIR)/runs.txt
-	test $$(ls $(BANK_DIR)/*.log | grep -vc build.log) -eq $$(grep -c . $(BANK_DIR)/runs.txt)
+	test $$(ls $(BANK_DIR)/*.log | wc -l) -eq $$(grep -c . $(BANK_DIR)/runs.txt)
 	grep -q "u_top_stage.u_bank_check: [1-9][0-9]* loads" $(BANK_DIR)/test=workload.log
 
 # the check must fail when the top stage's bank is clocked in every cycle
@@ -130,13 +127,13 @@ bank-check-bad: tests/cases/top_bank_always_open.sed
 	@mkdir -p $(BANK_DIR)/bad
 	sed -f $< rtl/lpm_top_stage.sv > $(BANK_DIR)/bad/lpm_top_stage.sv
 	! cmp -s rtl/lpm_top_stage.sv $(BANK_DIR)/bad/lpm_top_stage.sv
-	$(call bank_build,$(BANK_DIR)/bad,$(patsubst rtl/lpm_top_stage.sv,$(BANK_DIR)/bad/lpm_top_stage.sv,$(RTL)))
-	! $(BANK_DIR)/bad/obj/bench +test=basic +period_ns=1 > $(BANK_DIR)/bad/test=basic.log 2>&1
+	! $(call sim_bench_run,lpm_slice_tb,$(patsubst rtl/lpm_top_stage.sv,$(BANK_DIR)/bad/lpm_top_stage.sv,$(RTL)) $(BANK_SOURCES),+test=basic +period_ns=1) \
+		> $(BANK_DIR)/bad/test=basic.log 2>&1
 	grep -m 1 "u_top_stage.u_bank_check: bank clocked at .* with no pass for the stage" $(BANK_DIR)/bad/test=basic.log
 
 # no clock-tree cell on a data net
 CLOCK_CELLS_DEF ?= $(BUILD)/final.def
-CLOCK_CELLS_CHECK = openroad -threads 4 -no_splash -exit scripts/check_clock_cells.tcl
+CLOCK_CELLS_CHECK = $(LAYOUT_SCRIPT_CMD) scripts/check_clock_cells.tcl
 
 .PHONY: clock-cells clock-cells-bad
 

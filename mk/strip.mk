@@ -45,7 +45,7 @@ eq-strip:
 	mkdir -p $(STRIP_EQ_DIR)/in
 	for variant in base strip; do \
 		$(FLOW_ENV) NETLIST_DEF=build/$$variant/$(STRIP_STAGE).def NETLIST_OUT=$(STRIP_EQ_DIR)/$$variant.v \
-			openroad -threads 4 -no_splash -exit scripts/write_netlist.tcl > $(STRIP_EQ_DIR)/$$variant.log 2>&1 \
+			$(LAYOUT_SCRIPT_CMD) scripts/write_netlist.tcl > $(STRIP_EQ_DIR)/$$variant.log 2>&1 \
 			|| { tail -20 $(STRIP_EQ_DIR)/$$variant.log; exit 1; }; \
 		awk -v port=$(SCAN_OUTPUT) -f scripts/drop_output.awk $(STRIP_EQ_DIR)/$$variant.v \
 			> $(STRIP_EQ_DIR)/in/$$variant.v || exit 1; \

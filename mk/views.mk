@@ -2,7 +2,7 @@
 # Liberty at SS, TT and FF, netlist, SPEF and SDC of both modes
 VIEW_DIR = $(BUILD)/views
 VIEW_SESSIONS := func shift ss tt ff
-VIEW_CHECK = $(FLOW_ENV) openroad -threads 4 -no_splash -exit scripts/check_views.tcl
+VIEW_CHECK = $(FLOW_ENV) $(LAYOUT_SCRIPT_CMD) scripts/check_views.tcl
 
 .PHONY: views views-check views-check-bad compare-pins-views compare-pins-views-bad
 
