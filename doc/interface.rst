@@ -495,8 +495,18 @@ in which the result was presented with ``res_error`` high, and the update
 bit is 0. A redirected lookup is logged with its own tag, whichever pass
 found the error. For an update event the tag field is 0 and the update bit
 is 1. ``ERRCLEAR`` and the core reset clear both fields with the rest of the
-log. An event in the cycle of an ``ERRCLEAR`` is the first event after that
-clear and is logged.
+log.
+
+A lookup event and an update event cannot in fact come in one cycle. An
+update's event is taken 17 cycles after its last read slot, and no result
+is presented from 16 to 19 cycles after that slot, because the read window
+accepts no key and the write slots carry no lookup. The rule that the
+lookup's event wins is kept for completeness. The order of an update's
+event and lookup events that reach the port between its last write slot and
+its response is free, and so is the order of an event and an ``ERRCLEAR``
+that meet: the log then holds the state of one of the two orders, with
+``more`` and ``ERRCOUNT`` to match. A result presented in the cycle that
+ends at edge *k* + 2 of a core reset is not logged.
 
 Release 1.0 has neither field, and its ``ERRLOG`` bits 29:19 read 0. The
 two fields were added in release 1.1, and no other register or port
