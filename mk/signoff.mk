@@ -1,12 +1,27 @@
-# both outlines from a clean checkout to GDS, the sign-off command on each,
-# then the project's own checks; every step runs, and any failure fails
+# Both releases of both outlines from a clean checkout to GDS, the sign-off
+# command on each layout of the current release, then the project's own
+# checks. Every check runs, and any failure fails.
 SIGNOFF_OUTLINES := base strip
 SIGNOFF_DIR := build/signoff
+SIGNOFF_1_1_CONFIG := signoff/lpm_slice_eco.toml
+SIGNOFF_1_1_DIR := build/signoff_1.1
 
-.PHONY: signoff signoff-layouts signoff-runs own-checks own-checks-both \
-	vt-check vt-case
+.PHONY: signoff signoff-1.0 signoff-layouts signoff-layouts-1.1 signoff-runs signoff-runs-1.1 \
+	own-checks own-checks-both vt-check vt-case
 
+# The ECO starts only from the layouts of release 1.0, so a failed
+# rebuild or sum stops the run before it.
 signoff:
+	$(MAKE) signoff-layouts
+	$(MAKE) release-1.0-check
+	$(MAKE) signoff-layouts-1.1
+	status=0; \
+	$(MAKE) signoff-runs-1.1 || status=1; \
+	$(MAKE) -k own-checks-1.1 || status=1; \
+	exit $$status
+
+# release 1.0 alone, with its own configuration
+signoff-1.0:
 	$(MAKE) signoff-layouts
 	status=0; \
 	$(MAKE) signoff-runs || status=1; \
@@ -16,6 +31,10 @@ signoff:
 signoff-layouts:
 	$(MAKE) gds VARIANT=base
 	$(MAKE) gds VARIANT=strip
+
+signoff-layouts-1.1:
+	$(MAKE) eco-layout VARIANT=base
+	$(MAKE) eco-layout VARIANT=strip
 
 # the two outlines side by side, four cores each; SIGNOFF_FLAGS=--record
 # writes the figures to runs/signoff.csv
@@ -37,6 +56,9 @@ signoff-runs:
 	done; \
 	exit $$status
 
+signoff-runs-1.1:
+	$(MAKE) signoff-runs SIGNOFF_CONFIG=$(SIGNOFF_1_1_CONFIG) SIGNOFF_DIR=$(SIGNOFF_1_1_DIR)
+
 own-checks: own-checks-base own-checks-strip own-checks-both
 
 own-checks-%:
@@ -57,25 +79,57 @@ own-checks-both:
 	exit $$status
 
 # the specification allows at most 32% of the cells in SLVT
+VT_NETLIST = build/$(VARIANT)/final.v
+
 vt-check:
-	python3 scripts/check_vt.py build/$(VARIANT)/final.v
+	python3 scripts/check_vt.py $(VT_NETLIST)
 
 # the check must refuse a netlist with two SLVT cells of three
 vt-case:
 	! python3 scripts/check_vt.py tests/cases/vt_slvt_heavy.v
 
-# more draws of the DRC windows on one outline, and the windows that the
-# whole sign-off's draw and these covered together
+# More draws of the DRC windows on one outline of one release, and the
+# windows that the whole sign-off's draw and these covered together. For
+# release 1.1 the count also names every window that the ECO touched and
+# no draw has covered.
+DRC_RELEASE ?= 1.1
 DRC_SEEDS := 1 2 3 4
-DRC_DRAWS_DIR := build/drc_draws
 
-.PHONY: drc-draws
+ifeq ($(DRC_RELEASE),1.0)
+DRC_CONFIG = signoff/lpm_slice.toml
+DRC_LAYOUT = build/$(VARIANT)
+DRC_RUN_DIR = $(SIGNOFF_DIR)
+DRC_DRAWS_DIR = build/drc_draws
+else
+DRC_CONFIG = $(SIGNOFF_1_1_CONFIG)
+DRC_LAYOUT = $(RELEASE_1_1)/$(VARIANT)
+DRC_RUN_DIR = $(SIGNOFF_1_1_DIR)
+DRC_DRAWS_DIR = build/drc_draws_1.1
+DRC_NEEDED = $(DRC_LAYOUT)/eco_windows.tsv
+endif
+
+# the whole run's draw where it exists, and every draw made so far
+DRC_FOLDERS = $(wildcard $(DRC_RUN_DIR)/$(VARIANT)) \
+	$(sort $(filter-out %.log,$(wildcard $(DRC_DRAWS_DIR)/$(VARIANT)_seed*)))
+
+.PHONY: drc-draws drc-coverage eco-windows
 
 drc-draws:
 	@mkdir -p $(DRC_DRAWS_DIR)
 	for seed in $(DRC_SEEDS); do \
-	  $(SIGNOFF_RUN) -D variant=$(VARIANT) --only drc --seed $$seed --out $(DRC_DRAWS_DIR)/$(VARIANT)_seed$$seed \
-	    > $(DRC_DRAWS_DIR)/$(VARIANT)_seed$$seed.log 2>&1 || exit 1; \
+	  signoff run $(DRC_CONFIG) -j 4 -D variant=$(VARIANT) --only drc --seed $$seed \
+	    --out $(DRC_DRAWS_DIR)/$(VARIANT)_seed$$seed > $(DRC_DRAWS_DIR)/$(VARIANT)_seed$$seed.log 2>&1 || exit 1; \
 	done
-	python3 scripts/drc_windows.py build/$(VARIANT)/final.def $(SIGNOFF_DIR)/$(VARIANT) \
-	  $(addprefix $(DRC_DRAWS_DIR)/$(VARIANT)_seed,$(DRC_SEEDS))
+	$(MAKE) drc-coverage
+
+drc-coverage: $(DRC_NEEDED)
+	@test -n "$(strip $(DRC_FOLDERS))" || { echo "no DRC draw of $(DRC_LAYOUT) in $(DRC_RUN_DIR) or $(DRC_DRAWS_DIR)"; exit 1; }
+	python3 scripts/drc_windows.py $(if $(DRC_NEEDED),--needed $(DRC_NEEDED)) $(DRC_LAYOUT)/final.def $(DRC_FOLDERS)
+
+# windows of the die that hold a new cell or a rerouted net of the ECO
+ECO_WINDOW_LEFS = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+eco-windows: $(RELEASE_1_1)/$(VARIANT)/eco_windows.tsv
+
+$(RELEASE_1_1)/$(VARIANT)/eco_windows.tsv: build/$(VARIANT)/final.def $(RELEASE_1_1)/$(VARIANT)/final.def
+	python3 scripts/eco_windows.py $^ $(ECO_WINDOW_LEFS) > $@

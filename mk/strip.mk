@@ -14,16 +14,18 @@ endif
 
 # layouts compared, placed ones until the routed ones exist
 STRIP_STAGE ?= placed
-STRIP_BASE_DEF = build/base/$(STRIP_STAGE).def
-STRIP_DEF = build/strip/$(STRIP_STAGE).def
+# folder of both outlines, another for an ECO
+STRIP_LAYOUTS ?= build
+STRIP_BASE_DEF = $(STRIP_LAYOUTS)/base/$(STRIP_STAGE).def
+STRIP_DEF = $(STRIP_LAYOUTS)/strip/$(STRIP_STAGE).def
 PIN_COMPARE = tclsh scripts/compare_pins.tcl
 
 .PHONY: compare-pins compare-pins-bad eq-strip eq-strip-bad
 
 compare-pins:
-	$(PIN_COMPARE) $(STRIP_BASE_DEF) $(STRIP_DEF) > build/strip/compare_pins_$(STRIP_STAGE).rpt 2>&1 \
-		|| { cat build/strip/compare_pins_$(STRIP_STAGE).rpt; exit 1; }
-	@cat build/strip/compare_pins_$(STRIP_STAGE).rpt
+	$(PIN_COMPARE) $(STRIP_BASE_DEF) $(STRIP_DEF) > $(STRIP_LAYOUTS)/strip/compare_pins_$(STRIP_STAGE).rpt 2>&1 \
+		|| { cat $(STRIP_LAYOUTS)/strip/compare_pins_$(STRIP_STAGE).rpt; exit 1; }
+	@cat $(STRIP_LAYOUTS)/strip/compare_pins_$(STRIP_STAGE).rpt
 
 # the comparison must refuse a moved west pin, an east pin on another layer
 # and two south pins that trade places
@@ -38,13 +40,13 @@ compare-pins-bad:
 
 # Functional mode only: the chains are stitched apart in each layout, so the
 # scan outputs come off both netlists.
-STRIP_EQ_DIR := build/strip/eq_base
+STRIP_EQ_DIR := $(STRIP_LAYOUTS)/strip/eq_base
 
 eq-strip:
 	rm -rf $(STRIP_EQ_DIR)
 	mkdir -p $(STRIP_EQ_DIR)/in
 	for variant in base strip; do \
-		$(FLOW_ENV) NETLIST_DEF=build/$$variant/$(STRIP_STAGE).def NETLIST_OUT=$(STRIP_EQ_DIR)/$$variant.v \
+		$(FLOW_ENV) NETLIST_DEF=$(STRIP_LAYOUTS)/$$variant/$(STRIP_STAGE).def NETLIST_OUT=$(STRIP_EQ_DIR)/$$variant.v \
 			$(LAYOUT_SCRIPT_CMD) scripts/write_netlist.tcl > $(STRIP_EQ_DIR)/$$variant.log 2>&1 \
 			|| { tail -20 $(STRIP_EQ_DIR)/$$variant.log; exit 1; }; \
 		awk -v port=$(SCAN_OUTPUT) -f scripts/drop_output.awk $(STRIP_EQ_DIR)/$$variant.v \
@@ -54,7 +56,7 @@ eq-strip:
 	$(call eq_run,$(STRIP_EQ_DIR))
 
 # the proof must fail on a strip netlist that swaps res_next_hop[0] and [1]
-STRIP_EQ_BAD_DIR := build/strip/eq_base_bad
+STRIP_EQ_BAD_DIR := $(STRIP_LAYOUTS)/strip/eq_base_bad
 
 eq-strip-bad: eq-strip
 	rm -rf $(STRIP_EQ_BAD_DIR)

@@ -1,30 +1,32 @@
 # hand-off views of one outline under build/<outline>/views: GDS, LEF,
 # Liberty at SS, TT and FF, netlist, SPEF and SDC of both modes
-VIEW_DIR = $(BUILD)/views
+VIEW_BUILD = $(BUILD)
+VIEW_DIR = $(VIEW_BUILD)/views
 VIEW_SESSIONS := func shift ss tt ff
 VIEW_CHECK = $(FLOW_ENV) $(LAYOUT_SCRIPT_CMD) scripts/check_views.tcl
 
 .PHONY: views views-check views-check-bad compare-pins-views compare-pins-views-bad
 
-# each session is one corner or one mode
-views: $(BUILD)/final.gds
+# Each session is one corner or one mode. VIEW_BUILD can name another
+# layout folder, such as an ECO's, which the views script finds by BUILD.
+views: $(VIEW_BUILD)/final.gds
 	@mkdir -p $(VIEW_DIR)
 	grep -v "set_driving_cell" $(FUNC_SDC) > $(VIEW_DIR)/timing_model.sdc
 	for session in $(VIEW_SESSIONS); do \
-	  VIEW_SESSION=$$session VIEW_SDC=$(VIEW_DIR)/timing_model.sdc $(PNR_CMD) flow/views.tcl \
+	  VIEW_SESSION=$$session VIEW_SDC=$(VIEW_DIR)/timing_model.sdc $(let BUILD,$(VIEW_BUILD),$(PNR_CMD)) flow/views.tcl \
 	    > $(VIEW_DIR)/views_$$session.log 2>&1 || { tail -20 $(VIEW_DIR)/views_$$session.log; exit 1; }; \
 	done
-	$(GDS_CMD) -rd design=$(TOP) -rd def_file=$(BUILD)/final.def -rd gds_in=$(BUILD)/final.gds \
+	$(GDS_CMD) -rd design=$(TOP) -rd def_file=$(VIEW_BUILD)/final.def -rd gds_in=$(VIEW_BUILD)/final.gds \
 		-rd gds_out=$(VIEW_DIR)/$(TOP).gds -r scripts/move_gds.py > $(VIEW_DIR)/gds.log 2>&1 \
 		|| { tail -20 $(VIEW_DIR)/gds.log; exit 1; }
 	@cat $(VIEW_DIR)/gds.log
-	cp $(BUILD)/final.v $(VIEW_DIR)/$(TOP).v
-	cp $(BUILD)/final.spef $(VIEW_DIR)/$(TOP).spef
+	cp $(VIEW_BUILD)/final.v $(VIEW_DIR)/$(TOP).v
+	cp $(VIEW_BUILD)/final.spef $(VIEW_DIR)/$(TOP).spef
 	@ls $(VIEW_DIR)
 
 # every view against the final DEF of its outline
 views-check:
-	VIEW_DIR=$(VIEW_DIR) VIEW_DEF=$(BUILD)/final.def $(VIEW_CHECK) > $(VIEW_DIR)/check.log 2>&1 \
+	VIEW_DIR=$(VIEW_DIR) VIEW_DEF=$(VIEW_BUILD)/final.def $(VIEW_CHECK) > $(VIEW_DIR)/check.log 2>&1 \
 		|| { grep -E "^(ok|MISS|Error)|misses" $(VIEW_DIR)/check.log; exit 1; }
 	@grep -E "^(ok|views)" $(VIEW_DIR)/check.log
 
@@ -40,7 +42,7 @@ views-check-bad:
 	sed -f tests/cases/views_lib_pin_renamed.sed $(VIEW_DIR)/$(TOP)_ff.lib > $(VIEW_BAD_DIR)/$(TOP)_ff.lib
 	sed -f tests/cases/views_sdc_unknown_port.sed $(VIEW_DIR)/$(TOP)_shift.sdc > $(VIEW_BAD_DIR)/$(TOP)_shift.sdc
 	for view in $(TOP).lef $(TOP)_ff.lib $(TOP)_shift.sdc; do ! cmp -s $(VIEW_DIR)/$$view $(VIEW_BAD_DIR)/$$view || exit 1; done
-	! VIEW_DIR=$(VIEW_BAD_DIR) VIEW_DEF=$(BUILD)/final.def $(VIEW_CHECK) > $(VIEW_BAD_DIR)/check.log 2>&1
+	! VIEW_DIR=$(VIEW_BAD_DIR) VIEW_DEF=$(VIEW_BUILD)/final.def $(VIEW_CHECK) > $(VIEW_BAD_DIR)/check.log 2>&1
 	grep "^MISS LEF: pin key_valid at (0.000 .*) um, at (0.000 .*) in the DEF" $(VIEW_BAD_DIR)/check.log
 	grep "^MISS LEF: pin res_valid is on M4, on M6 in the DEF" $(VIEW_BAD_DIR)/check.log
 	grep "^MISS Liberty ff: no pin key_ready" $(VIEW_BAD_DIR)/check.log

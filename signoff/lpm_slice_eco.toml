@@ -1,4 +1,4 @@
-include = ["signoff/lpm_slice.limits.toml", "signoff/lpm_slice_common.toml"]
+include = ["signoff/lpm_slice.limits.toml", "signoff/lpm_slice_common.toml", "signoff/lpm_slice_eco_$variant.toml"]
 name = "lpm_slice-1.1-$variant"
 design = "build/release_1.1/source/design.json"
 related_clocks = [["clk", "aclk"]]
@@ -13,6 +13,7 @@ def = "build/release_1.1/$variant/final.def"
 gds = "build/release_1.1/$variant/final.gds"
 
 # the routed 1.0 layout is the start, and only the change's own cells may differ
+# (each outline's exceptions are in lpm_slice_eco_<outline>.toml)
 [frozen]
 start = "build/$variant/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
