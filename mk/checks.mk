@@ -24,6 +24,7 @@ floorplan-case:
 	grep "MISS port key_valid lies .* in the bottom quarter" build/cases/floorplan_misses.log
 	grep "MISS macro .* is turned (R90)" build/cases/floorplan_misses.log
 
+# release 1.0's function and flow, then the function of the 1.1 patch
 ci:
 	$(SIGNOFF_RUN) --only lock,design,bench,mutants,coverage --out build/ci/signoff
 	$(MAKE) ci-flow VARIANT=base
@@ -35,3 +36,5 @@ ci:
 	$(MAKE) xcheck SCAN_DEF=build/base/global.def
 	$(MAKE) bank-check VARIANT=base
 	$(MAKE) bank-check-bad VARIANT=base
+	$(MAKE) eco-source
+	signoff run signoff/lpm_slice_eco.toml -j 4 --only lock,design,bench,mutants,coverage --out build/ci/signoff_1.1
