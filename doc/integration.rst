@@ -221,16 +221,23 @@ held high, and both clocks run at 100 MHz in phase.
      - Clock
      - Flip-flops
      - ``scan_out``
-   * - 0 to 6
+   * - 0
      - ``clk``
-     - 734 each
-     - The bit shifted in 734 cycles earlier, true.
+     - 739
+     - The bit shifted in 739 cycles earlier, inverted.
+   * - 1 to 6
+     - ``clk``
+     - 740 each
+     - The bit shifted in 740 cycles earlier, true.
    * - 7
      - ``aclk``
      - 186
      - The bit shifted in 186 cycles earlier, true.
 
-The lengths are the same in both outlines, but each layout is stitched by
+These are the chains of release 1.1, which adds the 17 flip-flops of the
+change and 24 spare flip-flops to the core chains. In release 1.0 chains 0
+to 6 hold 734 flip-flops each, and every chain output is true. The lengths
+are the same in both outlines, but each layout is stitched by
 placement, so the order of the flip-flops along a chain differs between
 them. The ASAP7 scan flip-flop has only an inverted output, so each
 flip-flop inverts the bit that it passes on, and the flip-flop at position
@@ -279,12 +286,28 @@ counted at 3 mW and each smaller macro at 1.5 mW. The chip's drop up to the
 pins comes on top of it, so the chip's grid must keep its own drop at the
 block's pins within the chip's total budget less the block's 3%.
 
+Spare cells
+-----------
+
+Release 1.1 adds 24 groups of spare cells for metal-only fixes, the same
+groups with the same names in both outlines. Each group ``spare_<unit>_<n>``
+holds one scan flip-flop (``_flop``, SDFHx1), a NAND2 (``_nand``), a NOR2
+(``_nor``), an inverter (``_inverter``), an AO22 (``_mux``), an AOI21
+(``_aoi``) and a tie-low cell (``_tie``) that holds every input of the
+group. The flip-flops are clocked by ``clk`` and sit on the core scan
+chains. A fix reconnects the cells in metal, and must take a spare
+flip-flop off its chain with the chain table updated, or leave it there.
+
 Hand-off views
 --------------
 
-``make views VARIANT=base`` and ``make views VARIANT=strip`` build the
-views of each outline into ``build/<outline>/views`` from the final
-database of that outline. They are not kept in the repository.
+``make views-1.1`` builds the views of both outlines of release 1.1 into
+``build/release_1.1/<outline>/views`` from the ECO's final database of each
+outline, and checks them. ``make views VARIANT=base`` and ``make views
+VARIANT=strip`` still build release 1.0's views into
+``build/<outline>/views``. They are not kept in the repository. The ports,
+pins and outline of release 1.1 are those of release 1.0 (``make
+pins-kept-1.1``).
 
 .. list-table::
    :header-rows: 1

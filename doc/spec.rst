@@ -460,6 +460,20 @@ cycle with no pass for the stage and on a pass without an edge. It needs the
 RTL's module hierarchy, so it does not run on the netlists, and the
 sign-off's mutant check, which runs the testbench alone, does not count it.
 
+In release 1.1 the run ``+test=errlog`` checks the tag and update bit of
+``ERRLOG`` for a lookup error in each memory, with tags that set and clear
+every bit, for an update error before and after a lookup error, and for an
+error in the first and in the second pass of a redirected lookup, each among
+keys of other tags. It also moves one lookup error across the end of a
+failing update, writes ``ERRCLEAR`` while a lookup error arrives in every
+cycle, and asserts each reset alone in mid-traffic, including an update that
+ends inside a core reset and one that the core holds through an AXI reset.
+Every ``ERRLOG`` read of every run is compared with the reference model in
+bits 27:19, and bits 29:19 must read 0 while nothing is logged. A lookup
+event and an update event in one cycle cannot be made at the ports
+(``interface.rst``, Error log), so the rule that the lookup's event wins is
+not tested there.
+
 .. list-table:: Mutants answered outside the testbench
    :header-rows: 1
    :widths: 16 30 27 27
@@ -788,3 +802,115 @@ depth comes out as planned because it depends on the core height alone.
    * - gap below the leaf stack (base, strip)
      - 40.2 um, 18.5 um
      - 40.0 um, 18.1 um
+
+Release 1.1
+-----------
+
+Release 1.1 adds the tag of the lookup, or a mark for an update, to the
+error log, so that the chip's fault manager can match a logged parity error
+with the dropped result that it received (``interface.rst``, Error log).
+Release 1.0 was already signed off, so the change is made as an ECO on the
+routed 1.0 layouts of both outlines, and release 1.0 stays buildable.
+
+Change
+~~~~~~
+
+The result stage keeps a copy of its output tag register
+(``lkp_err_tag``), loaded at the same edge as ``res_tag`` and
+``lkp_err_event``, so the output port keeps the load and timing that were
+signed off. The copy crosses the block to the maintenance sequencer, about
+200 um from the result column to the units north of the middle stage, in
+one cycle. The sequencer loads ``log_tag`` and ``log_update`` with the
+memory id and address of the logged event, under the same clock gate and
+the same rules. The read path of ``ERRLOG`` gains bits 27:19. This adds 17
+flip-flops (8 tag copies, 8 logged tag bits and the update bit).
+
+The RTL and testbench of release 1.0 are left as they are. The change is a
+pair of patches in ``eco/``, one for the RTL and one for the model,
+testbench and design description, which ``make eco-source`` applies to a
+copy of the sources. The copy is synthesized with the same script
+(``make eco-synth``). ``make signoff`` rebuilds the 1.0 layouts first and
+stops before the ECO unless their final DEFs have the MD5 sums of release
+1.0's release run (``eco/release_1.0.md5``).
+
+Netlist change
+~~~~~~~~~~~~~~
+
+No tool computes a functional patch, so the change is derived by
+``eco/derive_netlist_change.py`` for each outline. The 1.1 synthesized
+netlist and the routed 1.0 netlist are simulated for one cycle from their
+shared leaves (ports, registers by name, macro and clock-gate outputs) with
+12,288 patterns, biased bus by bus so that rare words such as a 16-bit zero
+occur. A cone of a new or changed register is copied from the 1.1 netlist
+up to the first net that equals a 1.0 net, and 1.0 cells that then drive
+nothing are removed. A match found by simulation is only a candidate.
+``make eco-netlist-eq`` applies the change to a copy of the 1.0 database
+and proves the result equal to the 1.1 RTL and, register by register, to
+the 1.1 synthesized netlist. ``eco-netlist-eq-bad`` shows both proofs
+failing on a change in which two tag bits trade places.
+
+The change adds 17 scan flip-flops and 37 gates in both outlines. It
+removes 26 cells of the old ``ERRLOG`` read path, the same in both, and the
+repair buffers that fed only them (34 in the base and 29 in the strip).
+
+ECO stage
+~~~~~~~~~
+
+``flow/functional_eco.tcl`` starts from each outline's routed 1.0 database
+and writes ``build/release_1.1/<outline>/``. The start cells are locked, so
+that only new cells are legalized, and the stage fails if any start cell
+has moved. In order, it applies the netlist change, adds the spare cells,
+places the new cells in free sites (fillers give way), stitches the new and
+spare flip-flops into the scan chains, ties the spare inputs, routes the
+nets that the change touched, extracts, and repairs setup and hold in
+``func`` and ``shift`` in rounds, each routed and extracted again, until
+every scene keeps the flow's 10 ps hold margin after the last route. Fill
+is put back last.
+
+Each new or spare flip-flop goes into the core chain and the place in it
+nearest to it, and the seven core chains stay within one flip-flop of each
+other. The ECO writes a new chain table. The AXI chain is not changed.
+
+Spare cells
+~~~~~~~~~~~
+
+The spare cells allow metal-only fixes after tapeout. A group holds one of
+each of the design's common cells at its usual size and threshold: a scan
+flip-flop, NAND2, NOR2, an inverter, AO22 (the kit has no 2:1 mux) and
+AOI21, with a tie cell for their inputs. One group stands for each 40 x 40 um
+of the strip outline's rows, 24 groups in all. Both outlines get the same
+groups with the same names, so that their netlists can still be proved
+equal, and the groups are shared out among the units by register count and
+placed among each unit's flip-flops. Spare flip-flops are clocked by
+``clk``, have D tied low, and sit on the scan chains.
+
+Footprint bounds
+~~~~~~~~~~~~~~~~
+
+The sign-off of release 1.1 (``signoff/lpm_slice_eco.toml``) freezes the
+routed 1.0 layout and bounds the ECO's footprint. The bounds were set from
+the plan before the first ECO run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Derivation
+   * - cells moved
+     - 0
+     - The start cells are locked.
+   * - cells added
+     - 450
+     - 17 flip-flops and at most 80 gates of the change, about 27 spare
+       groups of 7 cells, and up to two repair buffers for each of the
+       about 52 new scan hops and tag bits.
+   * - cells removed
+     - 60
+     - The old read path of nine ``ERRLOG`` bits, up to four cells a bit,
+       and the buffers behind it.
+   * - nets routed again
+     - 1,000
+     - About 450 nets that the change, the spares, the stitching and the
+       repair touch, and as many again for neighbours that the router may
+       move to clear its own rule violations.
