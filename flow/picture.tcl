@@ -9,7 +9,17 @@ read_def $::env(PICTURE_DEF)
 # cells and macros, and the signal wires of a routed layout; the supply
 # straps would hide them
 set routing [expr {[info exists ::env(PICTURE_ROUTING)] ? "true" : "false"}]
+# cells named in a list, such as those an ECO added, in highlight group 0
+set highlight {}
+if {[info exists ::env(PICTURE_HIGHLIGHT)]} {
+  set list [open $::env(PICTURE_HIGHLIGHT)]
+  set highlight [split [string trim [read $list]] "\n"]
+  close $list
+}
 set view {
+  foreach name $highlight {
+    gui::highlight_inst $name 0
+  }
   gui::fit
   gui::set_display_controls "Nets/Power" visible false
   gui::set_display_controls "Nets/Ground" visible false

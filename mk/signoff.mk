@@ -132,4 +132,12 @@ ECO_WINDOW_LEFS = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p
 eco-windows: $(RELEASE_1_1)/$(VARIANT)/eco_windows.tsv
 
 $(RELEASE_1_1)/$(VARIANT)/eco_windows.tsv: build/$(VARIANT)/final.def $(RELEASE_1_1)/$(VARIANT)/final.def
-	python3 scripts/eco_windows.py $^ $(ECO_WINDOW_LEFS) > $@
+	python3 scripts/eco_windows.py --cells $(RELEASE_1_1)/$(VARIANT)/eco_cells.txt $^ $(ECO_WINDOW_LEFS) > $@
+
+# the 1.1 layout with the cells that the ECO added highlighted
+.PHONY: eco-picture
+
+eco-picture: $(RELEASE_1_1)/$(VARIANT)/eco_windows.tsv
+	PICTURE_DEF=$(RELEASE_1_1)/$(VARIANT)/final.def PICTURE_HIGHLIGHT=$(RELEASE_1_1)/$(VARIANT)/eco_cells.txt \
+		PICTURE_OUT=runs/$(VARIANT)_1.1_eco.png $(PICTURE_CMD) flow/picture.tcl \
+		> $(RELEASE_1_1)/$(VARIANT)/eco_picture.log 2>&1 || { tail -20 $(RELEASE_1_1)/$(VARIANT)/eco_picture.log; exit 1; }

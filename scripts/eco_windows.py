@@ -1,6 +1,7 @@
 """Windows of the die that an ECO touched: those that hold a cell that the
 start layout lacks, or a wire of a net whose routing differs between the two
-layouts. Usage: eco_windows.py START_DEF FINAL_DEF LEF... > windows.tsv
+layouts. Usage: eco_windows.py [--cells LIST] START_DEF FINAL_DEF LEF... > windows.tsv
+With --cells, the names of the new cells are written to LIST as well.
 """
 import math
 import re
@@ -73,11 +74,15 @@ def wire_runs(statement):
 
 
 def main():
-    start_units, die, start_cells, start_nets = read_def(sys.argv[1])
-    units, final_die, final_cells, final_nets = read_def(sys.argv[2])
+    arguments = sys.argv[1:]
+    cell_list = None
+    if arguments[:1] == ["--cells"]:
+        cell_list, arguments = arguments[1], arguments[2:]
+    start_units, die, start_cells, start_nets = read_def(arguments[0])
+    units, final_die, final_cells, final_nets = read_def(arguments[1])
     if (start_units, die) != (units, final_die):
         sys.exit("the two layouts differ in units or die area")
-    sizes = cell_sizes(sys.argv[3:])
+    sizes = cell_sizes(arguments[2:])
     x0, y0, x1, y1 = (value / units for value in die)
     columns, rows = math.ceil((x1 - x0) / WINDOW_UM), math.ceil((y1 - y0) / WINDOW_UM)
     width, height = (x1 - x0) / columns, (y1 - y0) / rows
@@ -86,9 +91,11 @@ def main():
         return (min(int((x - x0) / width), columns - 1), min(int((y - y0) / height), rows - 1))
 
     reasons = {}
+    new_cells = []
     for name, (master, x, y) in final_cells.items():
         if name in start_cells or master.startswith(("FILLER", "TAPCELL")):
             continue
+        new_cells.append(name)
         if master not in sizes:
             sys.exit(f"no size for {master}")
         left, bottom = x / units, y / units
@@ -107,6 +114,9 @@ def main():
                 for column in range(first[0], last[0] + 1):
                     for row in range(first[1], last[1] + 1):
                         reasons.setdefault((column, row), set()).add(f"net {name}")
+    if cell_list:
+        with open(cell_list, "w") as names:
+            names.write("".join(f"{name}\n" for name in sorted(new_cells)))
     print("column\trow\tcells\tnets")
     for (column, row), found in sorted(reasons.items()):
         cells = sum(reason.startswith("cell ") for reason in found)
