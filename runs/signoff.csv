@@ -1,4 +1,40 @@
 name,figure,value
+lpm_slice-1.1-base,bench_latency,10
+lpm_slice-1.1-base,bench_lost_slots,0
+lpm_slice-1.1-base,bench_redirect_latency,19
+lpm_slice-1.1-base,bench_window_end_ns,20898
+lpm_slice-1.1-base,bench_window_start_ns,14781
+lpm_slice-1.1-base,cell_area_um2,5217.07
+lpm_slice-1.1-base,core_area_um2,81408.6
+lpm_slice-1.1-base,die_area_um2,84016
+lpm_slice-1.1-base,excepted_endpoints,8
+lpm_slice-1.1-base,exceptions,8
+lpm_slice-1.1-base,hold_slack_ns,0.010696
+lpm_slice-1.1-base,max_delays_ns,1
+lpm_slice-1.1-base,period_ns,1
+lpm_slice-1.1-base,power_mw,77.875
+lpm_slice-1.1-base,setup_slack_ns,0.09124
+lpm_slice-1.1-base,synth_cells,25028
+lpm_slice-1.1-base,timed_endpoints,27428
+lpm_slice-1.1-base,wire_length_um,453245
+lpm_slice-1.1-strip,bench_latency,10
+lpm_slice-1.1-strip,bench_lost_slots,0
+lpm_slice-1.1-strip,bench_redirect_latency,19
+lpm_slice-1.1-strip,bench_window_end_ns,20898
+lpm_slice-1.1-strip,bench_window_start_ns,14781
+lpm_slice-1.1-strip,cell_area_um2,5145.7
+lpm_slice-1.1-strip,core_area_um2,72856
+lpm_slice-1.1-strip,die_area_um2,75368.9
+lpm_slice-1.1-strip,excepted_endpoints,8
+lpm_slice-1.1-strip,exceptions,8
+lpm_slice-1.1-strip,hold_slack_ns,0.010533
+lpm_slice-1.1-strip,max_delays_ns,1
+lpm_slice-1.1-strip,period_ns,1
+lpm_slice-1.1-strip,power_mw,77.6802
+lpm_slice-1.1-strip,setup_slack_ns,0.10924
+lpm_slice-1.1-strip,synth_cells,25028
+lpm_slice-1.1-strip,timed_endpoints,27428
+lpm_slice-1.1-strip,wire_length_um,445528
 lpm_slice-base,bench_latency,10
 lpm_slice-base,bench_lost_slots,0
 lpm_slice-base,bench_redirect_latency,19
