@@ -101,7 +101,9 @@ xcheck-bad: tests/cases/xcheck_key_valid_unknown.args
 # port, so the testbench alone cannot see it. RTL only, since the checker
 # binds into the stage modules.
 BANK_DIR ?= $(SIM_DIR)/bank
-BANK_SOURCES := $(SRAM_MODELS) $(ICG_MODEL) model/lpm_model_pkg.sv tb/lpm_slice_tb.sv tb/bank/bank_check.sv
+BANK_DESIGN ?= design.json
+BANK_BENCH ?= model/lpm_model_pkg.sv tb/lpm_slice_tb.sv
+BANK_SOURCES = $(SRAM_MODELS) $(ICG_MODEL) $(BANK_BENCH) tb/bank/bank_check.sv
 
 .PHONY: bank-check bank-check-bad
 
@@ -109,7 +111,7 @@ BANK_SOURCES := $(SRAM_MODELS) $(ICG_MODEL) model/lpm_model_pkg.sv tb/lpm_slice_
 bank-check:
 	@mkdir -p $(BANK_DIR)
 	rm -f $(BANK_DIR)/*.log
-	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
+	python3 -c 'import json; print("\n".join(json.load(open("$(BANK_DESIGN)"))["bench"]["plusargs"]))' \
 		> $(BANK_DIR)/runs.txt
 	while read -r args; do \
 		log=$(BANK_DIR)/$$(echo $$args | tr -d + | tr ' ' ,).log; \

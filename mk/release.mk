@@ -56,7 +56,15 @@ own-checks-1.1-both:
 	$(MAKE) eq-strip STRIP_LAYOUTS=$(RELEASE_1_1) STRIP_STAGE=final || status=1; \
 	$(MAKE) views-1.1 || status=1; \
 	$(MAKE) frozen-except-check || status=1; \
+	$(MAKE) bank-check-1.1 || status=1; \
 	exit $$status
+
+# the bank clock-gate check with the 1.1 RTL and testbench
+.PHONY: bank-check-1.1
+
+bank-check-1.1:
+	$(MAKE) bank-check RTL="$(RTL_1_1)" BANK_DESIGN=$(ECO_SOURCE)/design.json \
+	  BANK_BENCH="$(ECO_SOURCE)/model/lpm_model_pkg.sv $(ECO_SOURCE)/tb/lpm_slice_tb.sv" BANK_DIR=$(RELEASE_1_1)/bank
 
 # The Makefile's clock report would bring the 1.0 stages up to date first, so
 # the script is called here on the ECO's DEF.
