@@ -20,9 +20,11 @@ released design and the sign-off's rules for a frozen layout. The error
 log's own behaviour held up. The faults lay in the ECO stage and its
 sign-off.
 
-A row is closed when the run that covers it passes. Every covering run
-passes on the RTL frozen at commit ae2aca3 and the layouts built from it,
-so every row is closed; the run records are in ``runs/``.
+A row is closed when the run that covers it passes. The covering runs of
+DR-1 to DR-11 pass on the RTL frozen at commit ae2aca3 and the layouts built
+from it, and those of DR-12 to DR-16 on release 1.1. DR-15 stays open,
+because the DRC draws did not reach every window of the ECO. The run
+records are in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -187,8 +189,8 @@ so every row is closed; the run records are in ``runs/``.
        one flop of each other. The ECO writes a new chain table, and the
        frozen clock tree check excepts the new and spare sinks by name.
      - Scan shift simulation and scan table check on both 1.1 layouts, the
-       frozen check of the 1.1 sign-off
-     - open
+       frozen check of the 1.1 sign-off (runs r11 and r13)
+     - closed
    * - DR-13
      - Spares placed by area give the base about 32 groups and the strip
        about 26, named in each layout. The proof between the two outlines
@@ -196,8 +198,9 @@ so every row is closed; the run records are in ``runs/``.
      - high
      - Both outlines get one spare set, sized from the strip, with the same
        count and names.
-     - ``make eq-strip`` on the two 1.1 routed netlists
-     - open
+     - ``make eq-strip`` on the two 1.1 routed netlists (runs r11 and
+       r13)
+     - closed
    * - DR-14
      - Stitching after routing and repair leaves the 17 new scan hops and
        the spares' tie nets unrouted or unrepaired. Scan hops were the
@@ -208,8 +211,8 @@ so every row is closed; the run records are in ``runs/``.
        repairs in ``func`` and ``shift`` in rounds until every scene keeps
        the flow's 10 ps of hold after the last route.
      - Hold at FF in both modes in the 1.1 sign-off, with the 20 lowest
-       ends before and after in the ECO's reports
-     - open
+       ends before and after in the ECO's reports (runs r11 and r13)
+     - closed
    * - DR-15
      - The sign-off's DRC draw favours dense windows and covers a fifth of
        the die, so most windows with the ECO's new cells and wires can go
@@ -218,8 +221,8 @@ so every row is closed; the run records are in ``runs/``.
      - Further draws run on both 1.1 layouts until every window with a new
        cell or a rerouted net is covered, and any that remain are named in
        the release notes.
-     - DRC draws of both 1.1 layouts, with the windows covered
-     - open
+     - DRC draws of both 1.1 layouts, with the windows covered (run r12)
+     - open, the draws left part of the windows unchecked
    * - DR-16
      - Nothing compares the rebuilt start with release 1.0. After a tool
        update the rebuild is another layout, the ECO patches it, and the
@@ -229,5 +232,5 @@ so every row is closed; the run records are in ``runs/``.
        sums of release 1.0's release run and stops before the ECO on any
        difference.
      - ``make release-1.0-check`` in ``make signoff``, and
-       ``release-1.0-check-bad``
-     - open
+       ``release-1.0-check-bad`` (run r13)
+     - closed

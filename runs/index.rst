@@ -165,3 +165,48 @@ netlist once routed. A record of each run is linked in the first column.
      - none
      - 0
      - 5,116.3
+   * - ``r11_eco.rst``, base
+     - 93741c8
+     - release 1.1 ECO, signed off in the working checkout
+     - +91.2
+     - 0
+     - +10.7
+     - none
+     - 0
+     - 5,217.1
+   * - ``r11_eco.rst``, strip
+     - 93741c8
+     - release 1.1 ECO, signed off in the working checkout
+     - +109.2
+     - 0
+     - +10.5
+     - none
+     - 0
+     - 5,145.7
+   * - ``r12_drc_draws_1_1.rst``
+     - 93741c8
+     - DRC draws of both 1.1 layouts
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+   * - ``r13_release_1_1.rst``, base
+     - f2d057a
+     - signed off, release 1.1
+     - +91.2
+     - 0
+     - +10.7
+     - none
+     - 0
+     - 5,217.1
+   * - ``r13_release_1_1.rst``, strip
+     - f2d057a
+     - signed off, release 1.1
+     - +109.2
+     - 0
+     - +10.5
+     - none
+     - 0
+     - 5,145.7
