@@ -121,7 +121,7 @@ def main():
     for (column, row), found in sorted(reasons.items()):
         cells = sum(reason.startswith("cell ") for reason in found)
         print(f"{column}\t{row}\t{cells}\t{len(found) - cells}")
-    print(f"{len(reasons)} of {columns * rows} windows hold {len(final_cells.keys() - start_cells.keys())} new cells "
+    print(f"{len(reasons)} of {columns * rows} windows hold {len(new_cells)} new cells (fill aside) "
           f"or wires of {len(changed)} rerouted nets", file=sys.stderr)
 
 
