@@ -1,6 +1,188 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 adds two fields to the error log: ``ERRLOG`` bits 27:20 give
+the tag of the lookup whose result reported the logged parity error, and
+bit 19 marks an update's event (``interface.rst``, Error log). No port and
+no other register changed. Release 1.0 was signed off, so the change was
+made as an ECO on its routed layouts, and release 1.0 stays buildable from
+the same commits.
+
+The release commit is f2d057a. A fresh clone of it, with ``build/`` at an
+empty folder, ran ``make signoff SIGNOFF_FLAGS=--record``: both outlines of
+release 1.0 from synthesis to GDS, the check of their final DEFs against
+the MD5 sums of release 1.0's release run, the ECO on both outlines, a
+whole sign-off run of each 1.1 outline with ``signoff/lpm_slice_eco.toml``,
+and the project's own checks and the hand-off views of both 1.1 outlines.
+Then ``signoff run signoff/lpm_slice_eco.toml --release`` ran on each
+outline. The run is recorded in run r13, the ECO's development in run r11,
+the further DRC draws in run r12.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``base``
+     - ``strip``
+   * - rebuilt 1.0 final DEF against release 1.0
+     - same MD5
+     - same MD5
+   * - whole sign-off, with the figures recorded
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 29 checks
+   * - sign-off under the release bars
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+   * - setup at SS, hold at FF, worst of ``func`` and ``shift``
+     - +91.2 ps, +10.7 ps
+     - +109.2 ps, +10.5 ps
+   * - the project's own checks
+     - all pass
+     - all pass
+
+What changed
+~~~~~~~~~~~~
+
+The result stage keeps a copy of its output tag register, whose value
+crosses to the maintenance sequencer, and the sequencer logs the tag and
+the update mark with the rest of the first event after a clear. The RTL and
+testbench of release 1.0 are unchanged. The change is the pair of patches
+in ``eco/``, and its test is the run ``+test=errlog`` with the model's
+prediction of the new bits in every ``ERRLOG`` read. The register map of
+the integration notes and the scan chain lengths changed with it.
+
+ECO footprint
+~~~~~~~~~~~~~
+
+The netlist change was derived from the 1.1 synthesized netlist by
+``eco/derive_netlist_change.py`` and proved against the 1.1 RTL and its
+synthesized netlist before the layout. The ECO stage placed the new cells
+in free sites with every start cell locked, added the spare cells,
+stitched the new flip-flops into the scan chains, routed and repaired. The
+frozen check of the sign-off compared each 1.1 layout with its 1.0 start
+(ports, pins, pin order, outline, placement and clock tree kept, with the
+removed cells and the new clock sinks excepted by name).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - ``base``
+     - ``strip``
+   * - cells added (fill aside)
+     - 450
+     - 244
+     - 257
+   * - of which the change: 17 flip-flops and 37 gates
+     -
+     - 54
+     - 54
+   * - of which spare cells: 24 groups of 7
+     -
+     - 168
+     - 168
+   * - of which repair buffers (hold and slew)
+     -
+     - 22
+     - 35
+   * - cells removed: the old read path and its buffers
+     - 60
+     - 60
+     - 55
+   * - cells moved, cells resized
+     - 0, not bounded
+     - 0, 0
+     - 0, 0
+   * - nets routed again
+     - 1,000
+     - 552
+     - 565
+
+The core scan chains now hold 739 and 740 flip-flops (734 in release 1.0),
+and the chain table of each outline is written by the ECO.
+
+Spare cells
+~~~~~~~~~~~
+
+Both outlines carry the same 24 spare groups, named ``spare_<unit>_<n>``,
+each of a scan flip-flop, NAND2, NOR2, an inverter, AO22, AOI21 and a tie
+cell, placed among the registers of the units in proportion to their
+register counts (update unit 7, top stage 6, middle stage 4, leaf stage 3,
+and one each for the root stage, result stage, maintenance sequencer and
+AXI target). The spare flip-flops are clocked by ``clk`` and sit on the
+core chains. The integration notes say how to use them.
+
+DRC of the ECO's windows
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The windows that hold a new cell or a wire of a rerouted net were listed
+for each outline by ``scripts/eco_windows.py``, 342 of the base's 880 and
+291 of the strip's 800, and matched against the sign-off's own draw and
+eight further draws of each outline (run r12). No draw judged any marker.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Windows covered by nine draws
+     - ECO windows covered
+     - ECO windows not covered
+   * - ``base``
+     - 520 of 880 (59.1%)
+     - 257 of 342
+     - 85, of which 2 hold new cells
+   * - ``strip``
+     - 462 of 800 (57.8%)
+     - 211 of 291
+     - 80, of which 2 hold new cells
+
+The windows that no draw reached are named in run r12 and were not
+checked.
+
+Skipped, waived and open in release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Everything listed for release 1.0 below still holds, with these changes
+and additions:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Reason
+   * - ECO windows not reached by any DRC draw
+     - The draws favour dense windows and each covers a fifth of the die.
+       They are named in run r12.
+   * - 44 of about 18,970 compare points of the sign-off's ``rtl`` check
+       rest on 20,000 random cycles (49 of 18,897 in release 1.0)
+     - They are the address pins of one middle-level SRAM and others,
+       which the check cannot prove through the pipeline. eqcheck proves
+       each final netlist equal to its RTL in functional mode with the
+       macros compared at their pins (``make eq-final-1.1``, and ``make
+       eq-final`` for release 1.0), which covers them.
+   * - The rule that a lookup event wins over an update event in one cycle
+       is not tested at the ports
+     - The two events cannot meet in one cycle (``interface.rst``, Error
+       log). The testbench moves a lookup error across the end of a
+       failing update and finds each logged on its own side.
+   * - The netlist change rests on signatures from random simulation
+     - A match is only a candidate for reuse. The change is proved equal
+       to the 1.1 RTL and the 1.1 synthesized netlist before the layout,
+       and the sign-off's ``equiv`` and ``rtl`` judge the routed result.
+   * - The strip's clock slew at TT rose from 31.6 ps to 49.7 ps (limit
+       60 ps)
+     - The new and spare flip-flops load leaf nets of the frozen clock
+       tree, which was not rebuilt.
+   * - Spare gate outputs are left open, and spare flip-flops hold a tied
+       input
+     - They serve only later metal fixes. The sign-off's structure and
+       equivalence checks pass with them.
+
 Release 1.0
 -----------
 

@@ -5,61 +5,66 @@ ASIC. It maps a key (10-bit VRF, 32-bit address, 8-bit tag) through a root
 table and a three-level multiway search tree of address intervals to a next
 hop, a drop or a leak into a peer VRF, at one lookup per cycle, with a
 fixed latency of 10 cycles (19 when redirected). An AXI4-Lite target loads
-the tables and updates leaves in place. The block is built flat in ASAP7 at
-1.0 GHz, with 13 SRAM macros, in two outlines: `base`, and `strip`, which
-gives a strip along the south edge to a neighbouring block.
+the tables, updates leaves in place and reads the parity error log, which
+since release 1.1 names the tag of the failing lookup. The block is built
+flat in ASAP7 at 1.0 GHz, with 13 SRAM macros, in two outlines: `base`, and
+`strip`, which gives a strip along the south edge to a neighbouring block.
 
-![Routed base outline](runs/base_routed.png)
+![Base outline of release 1.1](runs/base_1.1_eco.png)
 
-The picture shows the routed base outline of release 1.0, built from
-commit dd7ec3a (run r10): from west to east the root table, the four
-top-level columns, the two middle-level macros, the two leaf banks and the
-two result macros, with the comparator channels between them and the
-maintenance units north of the middle stage. The strip outline is in
-[runs/strip_routed.png](runs/strip_routed.png).
+The picture shows the base outline of release 1.1 (run r13, commit
+f2d057a), with the cells that the ECO added in green: the change's 54
+cells and the 24 spare groups among the units' registers. From west to east
+lie the root table, the four top-level columns, the two middle-level macros,
+the two leaf banks and the two result macros, with the maintenance units
+north of the middle stage. The routed layout of release 1.0 is in
+[runs/base_routed.png](runs/base_routed.png), and the strip's are beside it.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit dd7ec3a. A fresh clone of it was built from synthesis
-to GDS by `make signoff SIGNOFF_FLAGS=--record`, and both outlines are
-**signed off**: each gives SIGNOFF PASS in that whole run and again under
-the release bars (`signoff run signoff/lpm_slice.toml --release`), every
-own check of the project passes, and the hand-off views of both outlines
-were built and checked from the same build (run r10,
-[runs/r10_release.rst](runs/r10_release.rst)). The RTL is frozen at commit
-ae2aca3. The release notes, with what is estimated and every item skipped,
-waived or left open, are in [doc/release_notes.rst](doc/release_notes.rst),
-and what a chip needs to place either outline is in
-[doc/integration.rst](doc/integration.rst). `signoff/pending` is empty.
-Later commits add records only.
+Release 1.1 is commit f2d057a. It adds the tag of the lookup (bits 27:20)
+and an update mark (bit 19) to `ERRLOG`, as an ECO on the routed layouts of
+release 1.0, so that every other figure of release 1.0 stays as it was. The
+RTL and testbench change is a patch in `eco/`, applied to a copy of the
+frozen sources, and the ECO is a stage of its own on each outline's 1.0
+database (`flow/functional_eco.tcl`). A fresh clone of the release commit,
+with `build/` at an empty folder, rebuilt both 1.0 layouts, found their
+final DEFs equal to those of release 1.0, ran the ECO and signed off both
+1.1 outlines with `make signoff SIGNOFF_FLAGS=--record`, and then ran
+`signoff run signoff/lpm_slice_eco.toml --release` on each outline (run
+r13, [runs/r13_release_1_1.rst](runs/r13_release_1_1.rst)). The release
+notes, with the ECO's footprint and every item skipped, waived or left
+open, are in [doc/release_notes.rst](doc/release_notes.rst).
 
-Every figure below is from run r10 unless its row names another run.
+Every 1.1 figure below is from run r13 and every 1.0 figure from run r10,
+unless a row names another run.
 
-| Target | Specification | base | strip | Run |
-|---|---|---|---|---|
-| Core clock, setup | 1.0 GHz at SS, 0.63 V, 100 C; 30 ps uncertainty | +91.3 ps | +107.6 ps | r10 |
-| Hold | 8 ps uncertainty, every corner; the flow keeps 10 ps | +10.7 ps at FF | +10.5 ps at FF | r10 |
-| AXI4-Lite clock | 500 MHz, in phase with the core clock | met, timed with the core clock | met | r10 |
-| Scan shift | 10 ns on both clocks | setup +4.53 ns, hold +10.7 ps | setup +4.54 ns, hold +10.5 ps | r10 |
-| Port budgets | keys 400 ps in; ready 350 ps, results 500 ps out; AXI 1.0 ns | met; port registers within 20.8 ps of the mean | met; within 13.8 ps | r10 |
-| Vt mix | SLVT at most 32% of cells | 1.3% | 1.1% | r10, vt-check |
-| Utilization | 43% base, 48% strip | 43.0% frozen netlist, 44.1% routed | 48.0% frozen netlist, 49.1% routed | r10 |
-| Die area | at most 84,100 um2 | 84,016 um2 | 75,369 um2 | r10 |
-| Routing layers | signals on M1 to M7 | M2 to M7, no violation | M2 to M7, no violation | r10 |
-| Static IR drop | 3% per rail, 3 mW per 256x256 and 2048x39 SRAM, 1.5 mW per smaller | 1.06% | 0.87% | r10 |
-| Latency | at most 14 cycles, 25 redirected | 10 and 19 | 10 and 19 | r10, workload run |
-| Throughput | one lookup per cycle, less redirect and update slots | 0 lost slots | 0 lost slots | r10, workload run |
-| Fixed pins | west, north and east pins unchanged, south order kept | reference | all kept, in the layouts and the abstracts | r10, compare-pins |
-| Equivalence | strip logic equal to base | reference | proved | r10, eq-strip |
-| Size | about 25,000 standard cells at TOP_KEYS 31 (the requirements estimated 48,000), at most 50,000 | 25,071 | same netlist | r10 |
-| Clock-tree cells | none on data nets | 0 | 0 | r10, clock-cells |
+| Target | Specification | base 1.0 | base 1.1 | strip 1.0 | strip 1.1 |
+|---|---|---|---|---|---|
+| Core clock, setup | 1.0 GHz at SS, 0.63 V, 100 C; 30 ps uncertainty | +91.3 ps | +91.2 ps | +107.6 ps | +109.2 ps |
+| Hold | 8 ps uncertainty, every corner; the flow keeps 10 ps | +10.7 ps at FF | +10.7 ps | +10.5 ps at FF | +10.5 ps |
+| AXI4-Lite clock | 500 MHz, in phase with the core clock | met | met | met | met |
+| Scan shift | 10 ns on both clocks | setup +4.53 ns, hold +10.7 ps | +4.53 ns, +10.7 ps | +4.54 ns, +10.5 ps | +4.54 ns, +10.5 ps |
+| Port budgets | keys 400 ps in; ready 350 ps, results 500 ps out; AXI 1.0 ns | met, port registers within 20.8 ps of the mean | met, 21.0 ps | met, 13.8 ps | met, 13.1 ps |
+| Vt mix | SLVT at most 32% of cells | 1.3% | 1.3% | 1.1% | 1.1% |
+| Utilization | 43% base, 48% strip | 44.1% routed | 44.1% | 49.1% routed | 49.2% |
+| Die area | at most 84,100 um2 | 84,016 um2 | 84,016 um2 | 75,369 um2 | 75,369 um2 |
+| Routing layers | signals on M1 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 |
+| Static IR drop | 3% per rail | 1.06% | 1.06% | 0.87% | 0.88% |
+| Latency | at most 14 cycles, 25 redirected | 10 and 19 | 10 and 19 | 10 and 19 | 10 and 19 |
+| Throughput | one lookup per cycle, less redirect and update slots | 0 lost slots | 0 lost slots | 0 lost slots | 0 lost slots |
+| Fixed pins | west, north and east pins unchanged, south order kept | reference | every pin as in 1.0 | kept | kept, and every pin as in 1.0 |
+| Equivalence | strip logic equal to base; final netlist equal to RTL | proved | proved | proved | proved |
+| Size | about 25,000 cells (estimated 48,000), at most 50,000 | 25,071 | 1.0 netlist, 54 cells in, 26 out, 168 spares (25,028 resynthesized) | same netlist | same as base |
+| Clock-tree cells | none on data nets | 0 | 0 | 0 | 0 |
+| ECO footprint | no start cell moved; at most 450 added, 60 removed, 1,000 nets rerouted | | 0 moved, 244 added, 60 removed, 552 nets | | 0 moved, 257 added, 55 removed, 565 nets |
 
 ## Status
 
-Closed: the sign-off of both outlines with the corrected limits, the hold
-margin that routing took (the ECO keeps 10 ps, [runs/r08_closure.rst](runs/r08_closure.rst)),
-clock-tree cells on data nets, the strip's supply pins, and the hand-off
-views with their checks.
+Closed: the sign-off of release 1.1 in both outlines under its own
+configuration, with the locked limits, the frozen 1.0 layout and the ECO's
+footprint bounds; the rebuild check of release 1.0; the own checks of both
+1.1 layouts; the review rows DR-12 to DR-16 but DR-15 (see below).
 
 Open, and not met by a check of this release:
 
@@ -67,29 +72,47 @@ Open, and not met by a check of this release:
   estimates, in the sign-off and in the block's Liberty views.
 - The kit has no SRAM layout: the SRAMs are empty cells in the GDS and
   black boxes in DRC and LVS.
-- The DRC deck runs on a fifth of the die's 10 um windows in each draw.
-  Five draws covered 399 of the base's 880 windows and 356 of the strip's 800, with
-  no marker judged ([runs/r09_drc_draws.rst](runs/r09_drc_draws.rst)); the
-  other windows are unchecked.
+- The DRC deck runs on a fifth of the die's 10 um windows in each draw, and
+  the draws favour dense windows. Nine draws on each 1.1 layout (run r12,
+  [runs/r12_drc_draws_1_1.rst](runs/r12_drc_draws_1_1.rst)) reached 257 of
+  the base's 342 windows that hold a new cell or a rerouted net and 211 of
+  the strip's 291, with no marker judged. The other 85 and 80 windows,
+  nearly all holding rerouted wires alone, are named there and unchecked.
+- The sign-off's `rtl` check leaves 44 of about 18,970 compare points (the
+  address pins of one middle-level SRAM and others) to 20,000 random cycles.
+  The eqcheck proof of each final netlist against the 1.1 RTL (`make
+  eq-final-1.1`, macros compared at their pins, functional mode) covers them.
 - Mutant 95 of the sign-off's draw (the top stage's bank enable held at 1)
   changes no port and survives the sign-off's mutant check, whose bar is
-  met. `make bank-check` kills it on the RTL, and does not run on the
-  netlists.
+  met. `make bank-check` and `make bank-check-1.1` kill it on the RTL, not
+  on the netlists.
+- A lookup event and an update event cannot reach the error log in one
+  cycle, so the rule that the lookup's wins is not tested at the ports.
 
 Runs and their records are in [runs/](runs/index.rst), the sign-off figures
 in `runs/signoff.csv`.
+
+## Release 1.0
+
+Release 1.0 is commit dd7ec3a (run r10, [runs/r10_release.rst](runs/r10_release.rst)),
+signed off in both outlines with `signoff/lpm_slice.toml`. Its RTL is frozen
+at commit ae2aca3, and later commits leave its sources and flow as they are.
+`make signoff-layouts` rebuilds its layouts, `make release-1.0-check`
+compares their final DEFs with the MD5 sums of its release run, and `make
+signoff-1.0` runs its sign-off and own checks again.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog RTL, one module per file |
+| `rtl/` | SystemVerilog RTL of release 1.0, one module per file |
 | `tb/`, `model/` | self-checking testbench, reference model, SRAM simulation models, scan and unknown-output benches |
+| `eco/` | release 1.1: the RTL and testbench patches, the derivation of the netlist change, the sums of release 1.0 |
 | `constraints/` | SDC of the `func` and `shift` modes |
-| `flow/` | place-and-route scripts, one per stage, and their settings by stage and outline |
+| `flow/` | place-and-route scripts, one per stage, the 1.1 ECO stage among them, and their settings by stage and outline |
 | `tools/` | everything that names a particular tool: commands, synthesis script, equivalence jobs ([tools/README.rst](tools/README.rst)) |
-| `signoff/` | sign-off configuration, the locked limits and the open items |
-| `doc/` | specification, interface, design review, integration notes |
+| `signoff/` | sign-off configurations of both releases, the locked limits and the open items |
+| `doc/` | specification, interface, design review, integration notes, release notes |
 | `scripts/`, `mk/`, `tests/cases/` | the project's own checks, their make targets and their bad inputs |
 | `runs/` | run table, run records, sign-off figures and layout pictures |
 
@@ -105,16 +128,19 @@ The test command is
     make ci
 
 It runs the sign-off checks of the lock, the design description, the
-testbench, its mutants and coverage, the flow through global placement, the
-equivalence proof of that netlist against the RTL, the early sign-off check
-on the placed design, the floorplan and scan check with its bad input, the
-scan shift simulation, the unknown-output check and the bank clock-gate
-check with its bad input; it takes about twelve minutes.
+testbench, its mutants and coverage, for release 1.0 and for the patched
+1.1 sources, the flow through global placement, the equivalence proof of
+that netlist against the RTL, the early sign-off check on the placed
+design, the floorplan and scan check with its bad input, the scan shift
+simulation, the unknown-output check and the bank clock-gate check with its
+bad input.
 
 | Target | What it makes |
 |---|---|
-| `make all VARIANT=base` (or `strip`) | one outline from synthesis to GDS, with pictures, in `build/<outline>/` |
-| `make views VARIANT=...` | hand-off views: GDS, LEF, Liberty at three corners, netlist, SPEF, SDC of both modes; `views-check` checks them |
-| `make signoff` | both outlines to GDS, a whole sign-off run of each side by side, then the project's own checks and the views of both outlines; `SIGNOFF_FLAGS=--record` records the figures |
-| `make drc-draws VARIANT=...` | four more draws of the sign-off's DRC windows, and the windows covered |
-| `make hold-erosion VARIANT=...` | hold at FF before the ECO, on global-route estimates against extraction |
+| `make all VARIANT=base` (or `strip`) | one outline of release 1.0 from synthesis to GDS, with pictures, in `build/<outline>/` |
+| `make eco-layout VARIANT=...` | the release 1.1 layout of one outline, from its 1.0 database, in `build/release_1.1/<outline>/` |
+| `make signoff` | both outlines of both releases to GDS, the check of the rebuilt 1.0 layouts, a whole sign-off run of each 1.1 outline side by side, then the own checks and views of both 1.1 outlines; `SIGNOFF_FLAGS=--record` records the figures |
+| `make signoff-1.0` | the same for release 1.0 alone, with its own configuration |
+| `make views-1.1` | hand-off views of both 1.1 outlines: GDS, LEF, Liberty at three corners, netlist, SPEF, SDC of both modes, with their checks (`make views VARIANT=...` for 1.0) |
+| `make drc-draws VARIANT=... DRC_SEEDS=...` | more draws of the sign-off's DRC windows on a 1.1 layout (`DRC_RELEASE=1.0` for 1.0), and the ECO's windows covered |
+| `make eco-netlist-eq VARIANT=...` | the netlist change applied to a copy of the 1.0 database and proved against the 1.1 RTL and its synthesized netlist |
