@@ -161,9 +161,9 @@ and additions:
    * - 44 of about 18,970 compare points of the sign-off's ``rtl`` check
        rest on 20,000 random cycles (49 of 18,897 in release 1.0)
      - They are the address pins of one middle-level SRAM and others,
-       which the check cannot prove through the pipeline. eqcheck proves
-       each final netlist equal to its RTL in functional mode with the
-       macros compared at their pins (``make eq-final-1.1``, and ``make
+       which the check's proof left undecided. The equivalence checker
+       proves each final netlist equal to its RTL in functional mode with
+       the macros compared at their pins (``make eq-final-1.1``, and ``make
        eq-final`` for release 1.0), which covers them.
    * - The rule that a lookup event wins over an update event in one cycle
        is not tested at the ports

@@ -168,7 +168,7 @@ run ended with exit 0:
    * - pins and die against the 1.0 layout
      - all 210 pins and the die unchanged
      - the same
-   * - final netlist against the 1.1 RTL (eqcheck)
+   * - final netlist against the 1.1 RTL (equivalence checker)
      - equivalent
      - equivalent
    * - hand-off views against the final DEF

@@ -80,7 +80,7 @@ Open, and not met by a check of this release:
   nearly all holding rerouted wires alone, are named there and unchecked.
 - The sign-off's `rtl` check leaves 44 of about 18,970 compare points (the
   address pins of one middle-level SRAM and others) to 20,000 random cycles.
-  The eqcheck proof of each final netlist against the 1.1 RTL (`make
+  The equivalence checker's proof of each final netlist against the 1.1 RTL (`make
   eq-final-1.1`, macros compared at their pins, functional mode) covers them.
 - Mutant 95 of the sign-off's draw (the top stage's bank enable held at 1)
   changes no port and survives the sign-off's mutant check, whose bar is
