@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import gzip
 import hashlib
 import random
@@ -543,16 +544,22 @@ def flops(design):
 # the change
 
 class Change:
-    def __init__(self, old, new, prefix, inverter):
+    def __init__(self, old, new, prefix, inverter, unused=(), other=None):
         self.old = old
         self.new = new
         self.prefix = prefix
         self.inverter = inverter
         self.mask = old.patterns.mask
         self.old_by_value = defaultdict(list)
+        # nets driven by spare cells of the routed netlist carry no function
+        # With a second outline given, only nets of the same name and function
+        # in both serve, so that both outlines take the same change.
         for net, value in old.values.items():
-            if net not in ("0", "1"):
-                self.old_by_value[value].append(net)
+            if net in ("0", "1") or old.drivers.get(net, ("",))[0] in unused:
+                continue
+            if other is not None and other.values.get(net) != value:
+                continue
+            self.old_by_value[value].append(net)
         self.created_nets = []
         self.created_cells = []
         self.connections = []
@@ -711,7 +718,9 @@ def dead_cells(design, removed_loads, added_loads):
 def derive(arguments):
     old_netlist = Netlist(arguments.routed)
     new_netlist = Netlist(arguments.synthesized)
-    masters = {instance.master for netlist in (old_netlist, new_netlist) for instance in netlist.instances.values()}
+    other_netlist = Netlist(arguments.other_routed) if arguments.other_routed else None
+    masters = {instance.master for netlist in (old_netlist, new_netlist, other_netlist) if netlist
+               for instance in netlist.instances.values()}
     masters.add(arguments.inverter)
     masters.add(arguments.scan_flop)
     cells = read_liberty(arguments.liberty, masters)
@@ -719,8 +728,10 @@ def derive(arguments):
     old = Design(old_netlist, cells, patterns)
     new = Design(new_netlist, cells, patterns)
 
-    # registers
-    old_flops = flops(old)
+    # registers; spare flops of the routed netlist have no counterpart
+    unused = {name for name in old.netlist.instances
+              if any(fnmatch.fnmatchcase(name, pattern) for pattern in arguments.spare)}
+    old_flops = {name: instance for name, instance in flops(old).items() if name not in unused}
     new_flops = flops(new)
     added = sorted(set(new_flops) - set(old_flops))
     dropped = sorted(set(old_flops) - set(new_flops))
@@ -758,7 +769,8 @@ def derive(arguments):
             if new.values.get(bit) != old.values.get(bit):
                 fail(f"output {bit} changes its function, which the derivation does not rewire")
 
-    change = Change(old, new, arguments.prefix, arguments.inverter)
+    other = Design(other_netlist, cells, patterns) if other_netlist else None
+    change = Change(old, new, arguments.prefix, arguments.inverter, unused, other)
     change.new_registers = set(added)
     change.dying = dead_cells(old, [old.net_of(old_flops[name], "D") for name in changed], []) - \
         dead_cells(old, [], [])
@@ -1019,6 +1031,59 @@ write_verilog -remove_cells {{TAPCELL* FILLER*}} $::env(ECO_NETLIST)
     Path(path).write_text(text)
 
 
+def verilog_function(text):
+    if re.search(r"[^\w\s()!*+^]", text):
+        fail(f"liberty function {text} has an operator that the patch module does not write")
+    return text.replace("!", "~").replace("*", "&").replace("+", "|")
+
+
+# The change's gates as one module, from the reused nets to the new data of
+# the rewired registers, for mapping onto other cells.
+def write_patch_module(path, table, change, added):
+    if added:
+        fail("a patch module holds gates only, and this change adds registers")
+    masters = dict(change.created_cells)
+    outputs_of = defaultdict(dict)
+    inputs_of = defaultdict(dict)
+    driven = set()
+    for instance, pin, net in change.connections:
+        cell = change.old.cells[masters[instance]]
+        if pin in cell.outputs:
+            outputs_of[instance][pin] = net
+            driven.add(net)
+        else:
+            inputs_of[instance][pin] = net
+    sources = sorted({net for _, _, _, net in change.rewired})
+    inputs = sorted({net for pins in inputs_of.values() for net in pins.values() if net not in driven} |
+                    {net for net in sources if net not in driven})
+    if set(inputs) & set(sources):
+        fail("a rewired register takes an unchanged net, which needs no gate")
+    ports = {net: f"in_{index}" for index, net in enumerate(inputs)}
+    ports.update({net: f"out_{index}" for index, net in enumerate(sources)})
+    internal = {net: f"w_{index}" for index, net in enumerate(sorted(driven - set(sources)))}
+
+    def name(net):
+        return ports.get(net) or internal[net]
+    lines = ["module eco_patch ("]
+    lines.append(",\n".join(f"  {'input' if net in inputs else 'output'} wire {ports[net]}" for net in inputs + sources))
+    lines.append(");")
+    lines += [f"  wire {wire};" for wire in internal.values()]
+    for instance, _ in change.created_cells:
+        cell = change.old.cells[masters[instance]]
+        for pin, net in sorted(outputs_of[instance].items()):
+            expression = verilog_function(cell.functions[pin])
+            for input_pin in sorted(cell.inputs, key=len, reverse=True):
+                expression = re.sub(rf"\b{input_pin}\b", name(inputs_of[instance][input_pin]), expression)
+            lines.append(f"  assign {name(net)} = {expression};")
+    lines.append("endmodule")
+    Path(path).write_text("\n".join(lines) + "\n")
+    rows = [f"{ports[net]}\t{net}\tinput" for net in inputs]
+    rows += [f"{ports[net]}\t{net}\toutput\t" + " ".join(f"{instance}/{pin}:{old_net}"
+                                                     for instance, pin, old_net, new in change.rewired if new == net)
+             for net in sources]
+    Path(table).write_text("\n".join(rows) + "\n")
+
+
 def main():
     parser = argparse.ArgumentParser(
         description="Derive the netlist edits that take a routed netlist to the function of a newer synthesized one.")
@@ -1030,7 +1095,13 @@ def main():
     parser.add_argument("--proof-script",
                         help="also write a Tcl that applies ECO_EDITS to ECO_DATABASE, holds the new flops in "
                              "functional mode and writes ECO_NETLIST")
+    parser.add_argument("--patch-module", nargs=2, metavar=("VERILOG", "TABLE"),
+                        help="also write the change's gates as one module and its ports' nets")
+    parser.add_argument("--other-routed",
+                        help="routed netlist of the other outline, whose nets must match by name to be reused")
     parser.add_argument("--prefix", default="eco_errlog")
+    parser.add_argument("--spare", nargs="*", default=[],
+                        help="name patterns of the routed netlist's spare cells, which no net of the change reuses")
     parser.add_argument("--inverter", default="INVx1_ASAP7_75t_R")
     parser.add_argument("--scan-flop", default="SDFHx1_ASAP7_75t_R")
     parser.add_argument("--ignore-output", nargs="*", default=["scan_out"])
@@ -1045,6 +1116,8 @@ def main():
     write_summary(arguments.summary, change, added, clock_peer, removed, removed_nets, emptied, old, arguments)
     if arguments.proof_script:
         write_proof_script(arguments.proof_script, added)
+    if arguments.patch_module:
+        write_patch_module(*arguments.patch_module, change, added)
     print(f"netlist change: {len(added)} registers added, {len(changed)} rewired, "
           f"{len(change.created_cells)} cells added, {len(removed)} removed")
 
