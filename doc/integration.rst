@@ -298,6 +298,203 @@ group. The flip-flops are clocked by ``clk`` and sit on the core scan
 chains. A fix reconnects the cells in metal, and must take a spare
 flip-flop off its chain with the chain table updated, or leave it there.
 
+Spare cells by clock domain and unit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The groups are shared among the units in proportion to their flip-flops and
+placed among each unit's registers. Every group holds the same seven cells
+(SDFHx1, NAND2x1, NOR2x1, INVx1, AO22x1, AOI21x1 and TIELOx1), and every
+spare flip-flop is clocked by ``clk`` through a leaf of the clock tree with
+no clock gate on the way. All 24 spare flip-flops therefore serve the
+ungated ``clk`` domain. No spare flip-flop is clocked by ``aclk`` or by a
+gated clock, so a metal-only fix can add a register only to ungated ``clk``
+logic. A fix in the AXI4-Lite target can use the gates of a group, but a
+register in the ``aclk`` domain needs a new cell or a clock pin moved onto
+an ``aclk`` leaf, and either changes the frozen layout.
+
+.. list-table:: Spare groups of each unit
+   :header-rows: 1
+   :widths: 40 16 44
+
+   * - Unit
+     - Clock of its flip-flops
+     - Groups
+   * - AXI4-Lite target (``u_axi``)
+     - ``aclk``
+     - ``spare_axi_0``
+   * - Input and root stage (``u_root_stage``)
+     - ``clk``
+     - ``spare_root_stage_0``
+   * - Top compare stage (``u_top_stage``)
+     - ``clk``
+     - ``spare_top_stage_0`` to ``_5``
+   * - Middle compare stage (``u_middle_stage``)
+     - ``clk``
+     - ``spare_middle_stage_0`` to ``_3``
+   * - Leaf compare stage (``u_leaf_stage``)
+     - ``clk``
+     - ``spare_leaf_stage_0`` to ``_2``
+   * - Result stage (``u_result_stage``)
+     - ``clk``
+     - ``spare_result_stage_0``
+   * - Leaf update unit (``u_update``)
+     - ``clk``
+     - ``spare_update_0`` to ``_6``
+   * - Maintenance sequencer (``u_maint``)
+     - ``clk``
+     - ``spare_maint_0``
+
+The table below gives each group's place, as the centre of its cells in
+the coordinates of the layout (the strip keeps the base's coordinates, and
+its die starts at *y* = 21.87 um), the clock leaf of its flip-flop and the
+number of ``aclk`` flip-flops among all flip-flops within 20 um of that
+centre, counted as the sum of the distances in *x* and *y*. The groups were
+placed and numbered on each layout by itself, so a group keeps its unit in
+both outlines but not always its place. Five groups lie 52 to 75 um apart
+in the two outlines (``spare_leaf_stage_1``, ``spare_leaf_stage_2``,
+``spare_middle_stage_3``, ``spare_top_stage_2`` and ``spare_top_stage_3``),
+and the others within 24 um.
+
+.. list-table:: Spare groups of release 1.1
+   :header-rows: 1
+   :widths: 22 13 13 30 22
+
+   * - Group
+     - ``base`` (um)
+     - ``strip`` (um)
+     - Flip-flop's ``clk`` leaf, ``base`` and ``strip``
+     - ``aclk`` flip-flops within 20 um, ``base`` and ``strip``
+   * - ``spare_axi_0``
+     - 200.9, 159.7
+     - 200.1, 151.6
+     - ``clknet_leaf_75_clk``, ``clknet_leaf_63_clk``
+     - 19 of 37, 46 of 74
+   * - ``spare_root_stage_0``
+     - 138.8, 129.9
+     - 141.1, 129.2
+     - ``clknet_leaf_36_clk``, ``clknet_leaf_26_clk``
+     - 0, 0
+   * - ``spare_top_stage_0``
+     - 82.3, 144.7
+     - 83.6, 132.4
+     - ``clknet_leaf_30_clk``, ``clknet_leaf_26_clk``
+     - 0, 0
+   * - ``spare_top_stage_1``
+     - 87.1, 91.0
+     - 87.3, 88.2
+     - ``clknet_leaf_25_clk``, ``clknet_leaf_32_clk``
+     - 0, 0
+   * - ``spare_top_stage_2``
+     - 86.8, 124.1
+     - 88.2, 72.4
+     - ``clknet_leaf_29_clk``, ``clknet_leaf_32_clk``
+     - 0, 0
+   * - ``spare_top_stage_3``
+     - 87.4, 70.5
+     - 90.2, 119.3
+     - ``clknet_leaf_26_clk``, ``clknet_leaf_26_clk``
+     - 0, 0
+   * - ``spare_top_stage_4``
+     - 93.6, 139.5
+     - 92.4, 145.0
+     - ``clknet_leaf_30_clk``, ``clknet_leaf_33_clk``
+     - 0, 0
+   * - ``spare_top_stage_5``
+     - 177.2, 119.1
+     - 181.8, 120.6
+     - ``clknet_leaf_50_clk``, ``clknet_leaf_63_clk``
+     - 0, 0
+   * - ``spare_middle_stage_0``
+     - 179.6, 104.8
+     - 181.9, 88.6
+     - ``clknet_leaf_42_clk``, ``clknet_leaf_36_clk``
+     - 0, 0
+   * - ``spare_middle_stage_1``
+     - 183.2, 85.3
+     - 182.7, 106.4
+     - ``clknet_leaf_64_clk``, ``clknet_leaf_36_clk``
+     - 0, 0
+   * - ``spare_middle_stage_2``
+     - 185.0, 125.7
+     - 191.0, 126.2
+     - ``clknet_leaf_58_clk``, ``clknet_leaf_63_clk``
+     - 0, 6 of 560
+   * - ``spare_middle_stage_3``
+     - 265.5, 128.8
+     - 287.6, 75.9
+     - ``clknet_leaf_86_clk``, ``clknet_leaf_92_clk``
+     - 0, 0
+   * - ``spare_leaf_stage_0``
+     - 186.8, 130.7
+     - 185.8, 127.6
+     - ``clknet_leaf_69_clk``, ``clknet_leaf_36_clk``
+     - 1 of 611, 0
+   * - ``spare_leaf_stage_1``
+     - 275.6, 147.3
+     - 273.4, 88.3
+     - ``clknet_leaf_91_clk``, ``clknet_leaf_92_clk``
+     - 0, 0
+   * - ``spare_leaf_stage_2``
+     - 276.2, 96.0
+     - 276.9, 148.2
+     - ``clknet_leaf_98_clk``, ``clknet_leaf_95_clk``
+     - 0, 0
+   * - ``spare_result_stage_0``
+     - 221.3, 129.2
+     - 224.9, 130.5
+     - ``clknet_leaf_84_clk``, ``clknet_leaf_63_clk``
+     - 26 of 183, 26 of 200
+   * - ``spare_update_0``
+     - 209.3, 133.5
+     - 213.4, 134.3
+     - ``clknet_leaf_81_clk``, ``clknet_leaf_63_clk``
+     - 85 of 382, 90 of 352
+   * - ``spare_update_1``
+     - 270.0, 103.3
+     - 274.0, 84.0
+     - ``clknet_leaf_97_clk``, ``clknet_leaf_92_clk``
+     - 0, 0
+   * - ``spare_update_2``
+     - 273.6, 85.0
+     - 274.5, 105.8
+     - ``clknet_leaf_97_clk``, ``clknet_leaf_85_clk``
+     - 0, 0
+   * - ``spare_update_3``
+     - 276.5, 154.6
+     - 277.7, 160.5
+     - ``clknet_leaf_90_clk``, ``clknet_leaf_95_clk``
+     - 0, 0
+   * - ``spare_update_4``
+     - 285.3, 134.6
+     - 280.8, 139.6
+     - ``clknet_leaf_89_clk``, ``clknet_leaf_95_clk``
+     - 0, 0
+   * - ``spare_update_5``
+     - 287.3, 112.3
+     - 287.5, 119.9
+     - ``clknet_leaf_95_clk``, ``clknet_leaf_82_clk``
+     - 0, 0
+   * - ``spare_update_6``
+     - 289.4, 93.0
+     - 289.3, 96.8
+     - ``clknet_leaf_98_clk``, ``clknet_leaf_85_clk``
+     - 0, 0
+   * - ``spare_maint_0``
+     - 192.4, 133.1
+     - 195.0, 133.5
+     - ``clknet_leaf_72_clk``, ``clknet_leaf_36_clk``
+     - 56 of 576, 62 of 486
+
+Only ``spare_axi_0`` lies in an area where ``aclk`` flip-flops are about
+half of the registers or more, and its flip-flop is clocked by ``clk``.
+Between 26 and 90 of the AXI target's flip-flops also lie within 20 um of
+``spare_update_0``, ``spare_maint_0`` and ``spare_result_stage_0``, whose
+flip-flops are clocked by ``clk`` as well.
+
+The leaf names are those of the final layouts of release 1.1, whose clock
+trees release 1.2 keeps. The spares that release 1.2 uses are given in the
+release 1.2 section of the specification.
+
 Hand-off views
 --------------
 

@@ -210,3 +210,12 @@ netlist once routed. A record of each run is linked in the first column.
      - none
      - 0
      - 5,145.7
+   * - ``r14_spare_clock_leaves.rst``
+     - 34fda4a
+     - clock leaves of the 1.1 new and spare flops
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
