@@ -234,3 +234,84 @@ records are in ``runs/``.
      - ``make release-1.0-check`` in ``make signoff``, and
        ``release-1.0-check-bad`` (run r13)
      - closed
+
+Release 1.2 plan
+----------------
+
+Rows DR-17 to DR-20 come from a review of the plan for release 1.2 (a
+reserved result kind is an error, as a metal-only ECO), read against the
+requirements, the 1.1 design with its spare cells and the sign-off's rules
+for a frozen layout. The function held up against the interface: the
+selected half, both passes, the log fields, the order of the status codes
+and the behaviour of the window agree. The faults lay where the change meets
+the layout. Each row stays open until the runs that cover it have passed on
+release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 27 20 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - DR-17
+     - The plan registered a kind-3 flag beside the result word, which is
+       clocked by the result stage's gated clock. Every spare flop runs on
+       plain ``clk``, so the spare loads in cycles in which the RTL's
+       register holds, and the sign-off's ``equiv`` fails at that register.
+       Moving the spare's clock pin to the gated clock breaks the frozen
+       clock tree instead.
+     - high
+     - No register is added. Kind 3 is decoded after the word register, in
+       the decode stage, from the selected half that the stage already
+       forms.
+     - The sign-off's ``equiv`` and ``frozen`` checks on both 1.2 layouts
+       (run r17, release 1.2)
+     - open
+   * - DR-18
+     - The plan took the raw kind of cycle 8, which drives the leak
+       decision and its flop beside the root stage over the longest wires
+       of the design, and a metal-only change cannot upsize a cell to win
+       the delay back. The result stage also owns a single spare group,
+       and a half select, an AND with the route and a flop with its
+       inverters need more cells than that group holds.
+     - high
+     - Half bits 17:16 of the decode stage feed a NAND2 and an OR into the
+       half's parity error, so the error path gains one gate and the
+       redirect path none. The mapped change is counted per unit against
+       that unit's spare groups before the first run, and a gate may use a
+       neighbouring unit's spare where timing allows.
+     - Setup at SS on the redirect endpoints and on ``res_error`` and
+       ``lkp_err_event``, before and after the ECO, and the spare count per
+       unit (run r15, metal-only ECO)
+     - open
+   * - DR-19
+     - For windows that no DRC draw reaches, the plan ran the flow's own
+       deck on the 1.2 layout and on its start and failed on new markers. A
+       judged marker already in the start then passes, and a rerouted wire
+       shifts stock markers, which fail unless the sign-off's list of stock
+       rules is copied. The check duplicates one of the sign-off's and is
+       wrong in both directions.
+     - medium
+     - Only the sign-off's own draws are used. Each window with a changed
+       wire or a used spare that no draw reaches is named as unchecked in
+       the run record and the release notes.
+     - DRC draws on both 1.2 layouts, with the ECO's windows covered (run
+       r16)
+     - open
+   * - DR-20
+     - After release 1.1 the 20 lowest hold ends at FF lay between 12.08
+       and 12.43 ps, just above the ECO stage's 12 ps target, and a
+       metal-only change can mend hold only by a detour or a spare gate
+       threaded into the net. Routing untouched nets again could push
+       unchanged ends below the target with nothing left to mend them.
+     - medium
+     - Only the changed nets are routed again, and every other net keeps
+       its route. A hold miss that spares and routing cannot mend is listed
+       with its figure rather than chased in an open-ended loop.
+     - Hold at FF in ``func`` and ``shift``, with the 20 lowest ends before
+       and after (runs r15 and r17)
+     - open

@@ -68,7 +68,7 @@ Ports
      - east
      - out
      - 1
-     - The drop was caused by a parity error.
+     - The drop was caused by a parity error or by a result of kind 3.
    * - ``res_redirected``
      - east
      - out
@@ -184,7 +184,8 @@ leaf *n*, the result index is ``16n + p``.
        the same address and tag. ``value[15:10]`` is ignored.
    * - 3
      - reserved
-     - Taken as a drop.
+     - ``res_drop`` and ``res_error`` high, ``res_next_hop`` zero. Logged as
+       a parity error of the result word.
 
 A leak found by a second pass returns a drop. Every result of a second pass
 has ``res_redirected`` high. A parity error in any word that a pass reads
@@ -194,6 +195,15 @@ has a leak kind and a parity error is still redirected, and its second pass
 returns a drop with ``res_error`` high. A first pass with an earlier parity
 error is not redirected. A drop with ``res_error`` high has
 ``res_next_hop`` zero.
+
+In a lookup, a result half of kind 3 is treated as a result half with a parity
+error. Only the half that the pass selects counts, and the other half of the
+word is never checked. A first pass that selects kind 3 is not a leak, so it
+gives the lookup's result, a drop with ``res_error`` high. A second pass that
+selects kind 3 returns a drop with ``res_error`` and ``res_redirected``
+high. A half of kind 3 with a parity error as well is one error.
+
+Releases 1.0 and 1.1 take kind 3 as a plain drop, with ``res_error`` low.
 
 Slot rule
 ~~~~~~~~~
@@ -389,13 +399,13 @@ address not listed completes with SLVERR and has no effect. Registers marked
      - core
      - Bit 31 valid, bit 30 more (a further error came after the logged one),
        bits 27:20 tag, bit 19 update, bits 18:16 memory id, bits 11:0 word
-       address, of the first parity error since the last clear. Other bits
+       address, of the first error event since the last clear. Other bits
        read 0.
    * - 0x024
      - ``ERRCOUNT``
      - RO
      - core
-     - Bits 15:0: parity error events since the last clear, saturating at
+     - Bits 15:0: error events since the last clear, saturating at
        0xFFFF.
    * - 0x028
      - ``ERRCLEAR``
@@ -428,6 +438,9 @@ write response or read data is returned once the access has been made. The
 access is ordered with lookups by its slot: a lookup accepted before the
 slot sees the old word, and one accepted after it sees the new word.
 
+A window write stores a result half of any kind, 3 included, and a lookup
+that later selects a half of kind 3 reports it as an error.
+
 Update commands
 ~~~~~~~~~~~~~~~
 
@@ -437,6 +450,11 @@ by one place, and the new interval that starts at the endpoint gets
 ``ENDPOINT`` from leaf *n*: its interval merges into the one below, which
 keeps its result, and the keys and results above move down by one place.
 Result entries above the new count are not defined after an update.
+
+The kind of ``RESULT`` is the only kind that an update checks. An INSERT
+whose ``RESULT`` bits 17:16 are 3 is refused with code 6. DELETE ignores
+``RESULT``. Results of kind 3 already in the leaf, written through the
+window, are moved like any other result and are not reported by the update.
 
 A leaf with *c* keys has *c* + 1 results in use, its results 0 to *c*. An
 update checks the parity of the leaf word and of the result halves in use,
@@ -467,6 +485,15 @@ not initialize them.
    * - 5
      - the core was reset before the command ended
      - SLVERR
+   * - 6
+     - INSERT whose ``RESULT`` kind is 3
+     - SLVERR
+
+When more than one condition holds, an INSERT ends with the first code of
+the order 4, 6, 1, 2, and a DELETE with 4 before 3. An INSERT of kind 3
+that finds a parity error therefore ends with code 4 and is logged, while a
+refused kind is reported for a full leaf or a duplicate endpoint. Code 5 replaces
+any of them when a core reset abandons the command.
 
 A failed command writes nothing. Every update, a failed one too, takes eight
 maintenance slots: four read slots and four consecutive write slots. From
@@ -479,6 +506,9 @@ error found by an update is logged as one event, with the first bad word in
 the order leaf, result words ``8n`` to ``8n + 7``. A result word counts as
 bad only when a half in use is bad.
 
+Releases 1.0 and 1.1 have no code 6. An INSERT of kind 3 there ends like any
+other INSERT and, with code 0, writes the kind as given.
+
 Error log
 ~~~~~~~~~
 
@@ -489,6 +519,10 @@ top, middle, leaf, result; the first pass ahead of the second). Later events
 set ``more`` and count. When a lookup event and an update event come in one
 cycle, the lookup's is logged and both count. Window reads check no parity
 and log nothing.
+
+A selected result half of kind 3 makes its result word a bad word, with
+memory id 4 and the word's address, in either pass. An update that ends with
+code 6 is not an error event and logs nothing.
 
 For a lookup event the tag field holds the value of ``res_tag`` in the cycle
 in which the result was presented with ``res_error`` high, and the update
@@ -510,7 +544,8 @@ ends at edge *k* + 2 of a core reset is not logged.
 
 Release 1.0 has neither field, and its ``ERRLOG`` bits 29:19 read 0. The
 two fields were added in release 1.1, and no other register or port
-changed.
+changed. Releases 1.0 and 1.1 count and log no event for a result of kind 3.
+Release 1.2 changes no port and no register layout.
 
 Ordering
 ~~~~~~~~
@@ -601,7 +636,8 @@ ends with code 4 in that time logs nothing.
    * - Access
      - Outcome
    * - Update whose last write slot ends at edge *k* + 2 or earlier
-     - Its writes are made, and it completes with its own code.
+     - It completes with its own code, and its writes are made if that code
+       is 0.
    * - Update whose last write slot would end after edge *k* + 2
      - Abandoned. Nothing is written, SLVERR with code 5.
    * - Window access whose slot ends at edge *k* + 2 or earlier

@@ -914,3 +914,196 @@ the plan before the first ECO run.
      - About 450 nets that the change, the spares, the stitching and the
        repair touch, and as many again for neighbours that the router may
        move to clear its own rule violations.
+
+Release 1.2
+-----------
+
+Release 1.2 refuses result kind 3, which is reserved, and reports it. The
+control plane never writes kind 3, so a half that reads 3 is either a half
+with two flipped bits, whose parity still holds, or a table written wrongly
+through the window. Releases 1.0 and 1.1 return such a half as a plain drop
+with ``res_error`` low, and their INSERT writes it. Release 1.1 is signed
+off and its base layers are taken as frozen, so the change is a metal-only
+ECO on the routed 1.1 layouts of both outlines, made from the spare cells
+that release 1.1 put in. Releases 1.0 and 1.1 stay as they are and stay
+buildable, and ``make signoff`` builds all three in order and signs off
+1.2. The 1.0 and 1.1 sign-offs keep their own targets.
+
+Behaviour at the ports
+~~~~~~~~~~~~~~~~~~~~~~
+
+A pass that selects a result half of kind 3 is handled as if that half had
+failed its parity check. The lookup returns a drop with ``res_error`` high,
+and the error log takes it as a parity error of the result word (memory id
+4, the word address, the lookup's tag and update bit 0), with ``more`` and
+``ERRCOUNT`` as for any other event. This holds for the second pass of a
+redirected lookup as well. A first pass that selects kind 3 is not a leak,
+so it is the lookup's only pass. The half that the lookup does not select
+never counts.
+
+An INSERT whose ``RESULT`` bits 17:16 are 3 writes nothing and ends with the
+new status code 6 and SLVERR, after its eight slots as before. A parity
+error still ends it with code 4 and is logged, and code 6 comes before codes
+1 and 2. DELETE, window reads and window writes are unchanged, so the window
+can still write kind 3, and a lookup that then selects it reports it. No
+port and no other register changes. The rules at the ports are given in the
+Interface manual (Lookup, Update commands and Error log).
+
+RTL change
+~~~~~~~~~~
+
+The decode stage of the result stage (cycle 9) already forms the selected
+half from the registered word, for its parity tree and its next-hop test.
+Kind 3 is decoded there from half bits 17:16 and joins the half's parity
+error (``half_bad``), so it reaches ``res_error`` and ``lkp_err_event`` on
+the path of a parity error, and the log takes the result word's memory id
+and address as it does for one. The error path gains an AND of the two kind
+bits and an OR beside the 19-input parity tree. The next-hop test is left as
+it is, because a half of kind 3 never has kind 1. In the 1.1 netlist the
+selected kind bits are already nets of the decode stage, so the change needs
+no half select of its own.
+
+No register is added. The registered word (``word_q``) is clocked by the
+result stage's gated clock, and every spare flip-flop is clocked by plain
+``clk``, so a flag registered beside the word could not be proved equal to
+the RTL, and moving a spare's clock pin to the gated clock would change the
+frozen clock tree. The raw kind of cycle 8 is not used either. It feeds the
+leak decision, whose flip-flop beside the root stage is reached over the
+design's longest wires, and a metal-only change cannot upsize a cell to win
+time back there. The leak decision, the redirect path and the parity that
+follows a redirect (``redirect_error``) are therefore untouched. A
+redirected first pass has kind 2 in its selected half, so ``redirect_error``
+never has to carry kind 3.
+
+In the update unit, code 6 is one more branch of the status priority, after
+the parity check and the DELETE branch and ahead of the full-leaf and
+duplicate tests. A nonzero code already suppresses the writes, so nothing
+else changes. ``STATUS`` and the completion already carry three bits of
+code.
+
+The RTL change is one patch in ``eco/release_1.2/``, and the testbench and
+reference model change is a second one there. ``make eco12-source`` applies
+both on top of the two 1.1 patches to a copy of the frozen sources
+(``build/release_1.2/source``), and ``make eco12-synth`` synthesizes the
+copy with the same script.
+
+Metal-only ECO
+~~~~~~~~~~~~~~
+
+The start is each outline's 1.1 final database, rebuilt from committed
+files. Make rebuilds release 1.0 and checks its final DEFs against the MD5
+sums of release 1.0's release run, applies the 1.1 ECO and checks those DEFs
+against the sums of release 1.1's release run, and stops before the 1.2 ECO
+on any difference.
+
+The netlist change is derived from the 1.2 RTL as in release 1.1 and then
+mapped onto the spare kinds alone: the scan flip-flop, NAND2, NOR2, the
+inverter, AO22 and AOI21. Each gate is bound to a spare instance by place
+and timing, and both outlines use the same instances, so that their
+netlists can still be proved equal. Before the first run the mapped change
+is counted per unit against that unit's groups. The result stage owns one of
+the 24 groups and the update unit seven, and a gate may take a spare of a
+neighbouring unit where timing allows.
+
+No cell is added, removed, moved or resized, and the fill stays. The inputs
+of a used spare leave its tie cell. The change as planned needs no
+flip-flop. A spare flip-flop that is used all the same keeps its place on
+its chain, and only its D and Q are reconnected, so the chain table does not
+change. Cells that the change leaves without a load stay in place. Only the
+changed nets are routed again, and every other net keeps its route. In the
+1.1 ECO the router rerouted about twice as many nets as the stage had
+cleared, so the wiring of every other net is held while the changed nets
+are routed. An antenna violation on a changed net can only be mended by its
+routing, because a diode would be an added cell.
+
+Setup and hold are then repaired with spare cells and routing alone, in
+``func`` and ``shift``, until every scene keeps the ECO stage's 12 ps hold
+target (the flow's 10 ps margin, and 2 ps for the sign-off's lower reading)
+after the last route. After the 1.1 ECO the 20 lowest hold ends at FF lay
+between 12.08 and 12.43 ps in both outlines on the router's extraction, so a
+small change can already push an end below the target. A miss that spares
+and routing cannot mend is listed with its figure and is not chased further.
+The run record gives setup at SS on the redirect endpoints and on
+``res_error`` and ``lkp_err_event`` before and after the ECO, the 20 lowest
+hold ends at FF before and after, the spares used per unit, and the metal
+and via layers whose shapes changed.
+
+Sign-off
+~~~~~~~~
+
+The sign-off of release 1.2 (``signoff/lpm_slice_1.2.toml``) includes the
+locked limits unchanged. Its ``design`` is the 1.2 RTL and its
+``files.synth`` the resynthesized 1.2 RTL. Its ``[frozen]`` table has the
+1.1 final database as start and keeps ``ports``, ``pins``, ``pin_order``,
+``outline``, ``base_layers`` and ``clock_tree``, with no exception. The two
+1.2 routed netlists are proved equal, and their fixed edges are compared
+with each other and with the 1.1 start.
+
+The sign-off's DRC draws favour dense windows, so further draws are run on
+both 1.2 layouts until every window with a changed wire or a used spare is
+covered. A window that no draw reaches is named as unchecked in the run
+record and the release notes. No other check of the DRC results is made.
+
+.. list-table:: Footprint bounds of release 1.2, set before the first ECO run
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Derivation
+   * - cells added, removed, moved and resized
+     - 0 each
+     - A metal-only change.
+   * - nets routed again
+     - 80
+     - The mapped change touches 66 nets: 29 new nets between spare gates
+       and registers, 21 existing nets that gain a spare input, the 5
+       former data nets of the six rewired registers, and the tie nets of
+       the 11 spare groups in use. The other 14 leave room for repair by
+       routing. Every other net keeps its route.
+
+Tests
+~~~~~
+
+The cases below are added to the testbench of release 1.2 and run on the 1.2
+RTL and on both 1.2 netlists. Every result is checked against the reference
+model of release 1.2, and ``ERRLOG``, ``ERRCOUNT`` and ``STATUS`` are read
+and compared after each case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Expected
+   * - Kind 3 in a first pass
+     - A drop with ``res_error`` high, ``res_redirected`` low and a latency
+       of 10 cycles. ``ERRLOG`` holds memory id 4, the word address, the tag
+       and update bit 0, and ``ERRCOUNT`` counts one.
+   * - Kind 3 in the second pass of a redirected lookup
+     - A drop with ``res_error`` and ``res_redirected`` high after 19
+       cycles, logged with the lookup's own tag and the second pass's word
+       address.
+   * - Kind 3 in the half that the lookup does not select
+     - The selected half's result, unchanged. Nothing is logged or counted.
+   * - Kind 3 with a parity error in the same half
+     - One drop with ``res_error`` high, and one event.
+   * - Kind 3 in results back to back at full rate, among other keys
+     - One result per key. The first event is logged, ``more`` is set, and
+       ``ERRCOUNT`` counts every event.
+   * - INSERT of kind 3 into a leaf with room
+     - Code 6 and SLVERR after eight slots. The leaf and its results read
+       back unchanged, and nothing is logged.
+   * - INSERT of kind 3 into a full leaf
+     - Code 6, not 1.
+   * - INSERT of kind 3 of an endpoint that the leaf holds
+     - Code 6, not 2.
+   * - INSERT of kind 3 into a leaf with a parity error
+     - Code 4, logged as an update event.
+   * - DELETE with a ``RESULT`` of kind 3
+     - As in release 1.1, code 0 or 3.
+   * - Window write of kind 3, then a lookup of that result
+     - The write completes with OKAY, and the lookup reports the half as in
+       the first case.
+   * - Core reset during a refused INSERT
+     - Code 5 when the reset acts before the command is decided, code 6
+       after. Nothing is written in either case, and the log stays clear.
