@@ -996,14 +996,42 @@ sums of release 1.0's release run, applies the 1.1 ECO and checks those DEFs
 against the sums of release 1.1's release run, and stops before the 1.2 ECO
 on any difference.
 
-The netlist change is derived from the 1.2 RTL as in release 1.1 and then
-mapped onto the spare kinds alone: the scan flip-flop, NAND2, NOR2, the
-inverter, AO22 and AOI21. Each gate is bound to a spare instance by place
-and timing, and both outlines use the same instances, so that their
-netlists can still be proved equal. Before the first run the mapped change
-is counted per unit against that unit's groups. The result stage owns one of
-the 24 groups and the update unit seven, and a gate may take a spare of a
-neighbouring unit where timing allows.
+The netlist change is derived from the 1.2 RTL by a scripted step (``make
+eco12-change``). The 1.2 RTL is synthesized, and signature simulation from
+the registers finds the registers whose next state changes: ``res_error``
+and ``lkp_err_event`` in the result stage, ``upd_wen`` in the update unit
+and ``aack[34:32]`` (the completion code) in the maintenance sequencer. Each
+keeps its old data net, and the change joins it at the last gate, as
+``old | T`` where the register only gains ones and ``old & ~T`` where it
+only loses them. T is a product of existing nets, chosen greedily from the
+signatures so that it covers every changed state and no unchanged one, and
+only from nets that the 1.2 netlist also builds that register's data from.
+Registers changed by one event share its product where it fits (the three
+code bits of an INSERT of kind 3), since a product fitted to one register's
+few changed states can hold nets that only happen to match the patterns. The
+late paths of the 1.1 netlist so gain one or two gates instead of a copied
+cone. Only nets with the same name and function in both routed 1.1
+netlists serve, so both outlines take the same change. The patterns never
+make a DELETE find its endpoint (a 32-bit match), so the status registers
+are told that the change never acts in a DELETE, which the specification
+gives. Random patterns also missed a rare state once (an INSERT of kind 3
+into a full leaf whose results all pass parity), so 2,048 batches of
+patterns are used, and the proof below is the judge.
+
+The products are mapped by synthesis onto the spare kinds alone (NAND2,
+NOR2, the inverter, AO22 and AOI21), for the least area. Each gate is bound
+to a spare instance by place, the same instance in both outlines, so that
+their netlists can still be proved equal. The cost of a spare is the wire
+to the nearest pin of each existing net and to the other ends of each new
+net, in both outlines, with long wires and the late nets weighted more.
+The mapped change and its binding are written to ``eco/release_1.2/`` and
+make compares them with the committed copy. ``make eco12-change-eq`` proves
+the change, applied to a copy of each 1.1 database, against the 1.2 RTL
+before any layout work, and ``make eco12-change-eq-bad`` shows that a spare
+input moved to another net is not passed. The result stage owns one of the
+24 groups and the update unit seven, and a gate may take a spare of a
+neighbouring unit where timing allows. The spares used per unit are given
+in the run record.
 
 No cell is added, removed, moved or resized, and the fill stays. The inputs
 of a used spare leave its tie cell. The change as planned needs no

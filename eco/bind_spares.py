@@ -134,41 +134,72 @@ def assign(cost):
     return result
 
 
+# A wire of length d costs d + d^2 / WIRE_SCALE, so that one long wire, a
+# slow edge on a spare's small driver, costs more than two short ones.
+WIRE_SCALE = 40.0
+
+
+def wire_cost(length):
+    return length + length * length / WIRE_SCALE
+
+
+# The old data of a rewired register arrives late and passes the change's
+# last gates, so its wires, those after it and those to the registers weigh
+# more.
+LATE_WEIGHT = 4.0
+
+
 def bind(gates, inputs, outputs, outlines, spares, rounds):
-    # fixed pins of each patch net in each outline: the old net's cells, or
-    # the rewired registers
-    fixed = {}
+    # pins of the old nets, and the rewired registers of the new ones
+    old_pins = {}
     for port, net in inputs.items():
-        fixed[port] = [[outline.place(cell) for cell in outline.pins.get(net, [])] for outline in outlines]
-        if not all(fixed[port]):
+        old_pins[port] = [[outline.place(cell) for cell in outline.pins.get(net, [])] for outline in outlines]
+        if not all(old_pins[port]):
             fail(f"net {net} has no placed cell")
+    register_pins = {}
     for port, loads in outputs.items():
-        fixed[port] = [[outline.place(load.rsplit("/", 1)[0]) for load, _ in loads] for outline in outlines]
+        register_pins[port] = [[outline.place(load.rsplit("/", 1)[0]) for load, _ in loads] for outline in outlines]
     nets = defaultdict(list)
     for name, gate in gates.items():
         for pin, net in gate["pins"].items():
             nets[net].append(name)
+    old_data = {old for loads in outputs.values() for _, old in loads}
+    late = {port for port, net in inputs.items() if net in old_data} | set(outputs)
+    growing = True
+    while growing:
+        growing = False
+        for gate in gates.values():
+            output = gate["pins"]["Y"]
+            if output not in late and any(net in late for pin, net in gate["pins"].items() if pin != "Y"):
+                late.add(output)
+                growing = True
 
-    # start from the centre of each gate's fixed pins, then follow the chosen spares
+    # each gate starts at the registers that its output reaches
+    reached = {}
+
+    def registers_reached(name):
+        if name not in reached:
+            reached[name] = set()
+            output = gates[name]["pins"]["Y"]
+            if output in register_pins:
+                reached[name].add(output)
+            for other in nets[output]:
+                if other != name:
+                    reached[name] |= registers_reached(other)
+        return reached[name]
     position = {}
-    for name, gate in gates.items():
-        points = [fixed[net] for net in gate["pins"].values() if net in fixed]
-        position[name] = [centre([p for item in points for p in item[index]]) if points else None
+    for name in gates:
+        ports = registers_reached(name)
+        if not ports:
+            fail(f"{name} reaches no register")
+        position[name] = [centre([p for port in ports for p in register_pins[port][index]])
                           for index in range(len(outlines))]
+
     by_master = defaultdict(list)
     for spare, (master, _, _) in spares.items():
         by_master[master].append(spare)
     chosen = {}
     for _ in range(rounds):
-        for index in range(len(outlines)):
-            for name in gates:
-                if position[name][index] is None:
-                    points = [position[other][index] for net in gates[name]["pins"].values()
-                              for other in nets[net] if other != name and position[other][index]]
-                    if points:
-                        position[name][index] = centre(points)
-        # cost of a gate on a spare: the wire from the spare to the other pins of
-        # each of its nets, in both outlines
         for master, names in sorted(by_master.items()):
             wanted = sorted(name for name, gate in gates.items() if gate["master"] == master)
             if not wanted:
@@ -181,21 +212,21 @@ def bind(gates, inputs, outputs, outlines, spares, rounds):
                 row = []
                 for spare in candidates:
                     total = 0.0
-                    for index, outline in enumerate(outlines):
+                    for index in range(len(outlines)):
                         here = spares[spare][2][index]
-                        for net in gates[name]["pins"].values():
-                            others = list(fixed.get(net, [[]] * len(outlines))[index])
-                            others += [chosen_place(chosen, other, spares, index) or position[other][index]
-                                       for other in nets[net] if other != name]
-                            others = [p for p in others if p]
-                            if others:
-                                total += sum(distance(here, p) for p in others) / len(others)
+                        for pin, net in gates[name]["pins"].items():
+                            weight = LATE_WEIGHT if net in late else 1.0
+                            if net in old_pins:
+                                total += weight * wire_cost(min(distance(here, p) for p in old_pins[net][index]))
+                                continue
+                            others = [position[other][index] for other in nets[net] if other != name]
+                            others += register_pins.get(net, [[]] * len(outlines))[index]
+                            total += weight * sum(wire_cost(distance(here, p)) for p in others)
                     row.append(total)
                 cost.append(row)
             for name, column in zip(wanted, assign(cost)):
                 chosen[name] = candidates[column]
-        for name, spare in chosen.items():
-            position[name] = list(spares[spare][2])
+                position[name] = list(spares[candidates[column]][2])
     return chosen
 
 

@@ -71,9 +71,10 @@ def main():
     missing = [name for name in changed if name not in routed]
     if missing:
         fail(f"{len(missing)} changed nets have no entry in {arguments.routes}, e.g. {missing[0]}")
-    extra = sorted(set(routed_order) - set(changed))
-    if extra:
-        fail(f"{len(extra)} nets of {arguments.routes} are not changed nets, e.g. {extra[0]}")
+    # held nets are listed there too, with their wiring as special wires
+    rerouted = [name for name in routed_order if name not in changed and "+ ROUTED" in "".join(routed[name])]
+    if rerouted:
+        fail(f"{len(rerouted)} nets other than the changed ones were routed, e.g. {rerouted[0]}")
     for name in changed:
         if name not in entries:
             fail(f"changed net {name} is not in {arguments.patched}")

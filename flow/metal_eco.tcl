@@ -1,5 +1,7 @@
 source flow/config.tcl
+source flow/settings/place.tcl
 source flow/settings/route.tcl
+source flow/settings/cts.tcl
 source flow/settings/eco.tcl
 source flow/checks.tcl
 source flow/timing.tcl

@@ -55,9 +55,21 @@ puts "metal-only eco: $held nets held, [dict size $changed] routed"
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 global_route
-detailed_route -output_drc $build/route_drc.rpt -bottom_routing_layer $min_routing_layer \
-  -top_routing_layer $max_routing_layer -verbose 1 -no_timing
-if {[file exists $build/route_drc.rpt] && [file size $build/route_drc.rpt] > 0} {
+
+# A violation left between two changed nets at neighbouring spare pins can
+# clear in a further call with other random choices, from the wires as
+# they stand.
+set violations 1
+foreach seed {0 1 2 3} {
+  detailed_route -output_drc $build/route_drc.rpt -bottom_routing_layer $min_routing_layer \
+    -top_routing_layer $max_routing_layer -verbose 1 -no_timing -or_seed $seed
+  set violations [expr {[file exists $build/route_drc.rpt] && [file size $build/route_drc.rpt] > 0}]
+  if {!$violations} {
+    break
+  }
+  puts "metal-only eco: violations left after the route with seed $seed"
+}
+if {$violations} {
   fail "metal-only eco: router violations, see $build/route_drc.rpt"
 }
 

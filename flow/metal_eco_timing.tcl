@@ -1,5 +1,5 @@
-# both modes, the 20 lowest hold ends at FF, and the paths that the change
-# must leave alone or may slow: redirect and error ends at SS
+# both modes, the 20 lowest hold ends at FF, and the ends that the change
+# must leave alone or may slow: redirect, error and status ends
 proc report_metal_eco_timing {stage spef} {
   foreach scene {slow fast shift_slow shift_fast} {
     read_spef -corner $scene $spef
@@ -11,8 +11,9 @@ proc report_metal_eco_timing {stage spef} {
   }
   set error_ends [get_pins {u_result_stage.res_error*/D u_result_stage.lkp_err_event*/D}]
   set redirect_ends [get_pins {u_root_stage.redirect_q*/D u_result_stage.decode_redirect*/D}]
+  set status_ends [get_pins {u_update.upd_wen*/D u_maint.aack[32]*/D u_maint.aack[33]*/D u_maint.aack[34]*/D}]
   set channel [open $::build/${stage}_ends.rpt w]
-  foreach {group ends} [list error $error_ends redirect $redirect_ends] {
+  foreach {group ends} [list error $error_ends redirect $redirect_ends status $status_ends] {
     foreach pin $ends {
       set name [get_full_name $pin]
       foreach {scene side} {slow max fast min shift_fast min} {

@@ -24,7 +24,7 @@ floorplan-case:
 	grep "MISS port key_valid lies .* in the bottom quarter" build/cases/floorplan_misses.log
 	grep "MISS macro .* is turned (R90)" build/cases/floorplan_misses.log
 
-# release 1.0's function and flow, then the function of the 1.1 patch
+# release 1.0's function and flow, then the function of the 1.1 and 1.2 patches
 ci:
 	$(SIGNOFF_RUN) --only lock,design,bench,mutants,coverage --out build/ci/signoff
 	$(MAKE) ci-flow VARIANT=base
@@ -38,3 +38,5 @@ ci:
 	$(MAKE) bank-check-bad VARIANT=base
 	$(MAKE) eco-source
 	signoff run signoff/lpm_slice_eco.toml -j 4 --only lock,design,bench,mutants,coverage --out build/ci/signoff_1.1
+	$(MAKE) eco12-source
+	signoff run signoff/lpm_slice_1.2.toml -j 4 --only lock,design,bench,mutants,coverage --out build/ci/signoff_1.2

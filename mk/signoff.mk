@@ -5,13 +5,30 @@ SIGNOFF_OUTLINES := base strip
 SIGNOFF_DIR := build/signoff
 SIGNOFF_1_1_CONFIG := signoff/lpm_slice_eco.toml
 SIGNOFF_1_1_DIR := build/signoff_1.1
+SIGNOFF_1_2_CONFIG := signoff/lpm_slice_1.2.toml
+SIGNOFF_1_2_DIR := build/signoff_1.2
 
-.PHONY: signoff signoff-1.0 signoff-layouts signoff-layouts-1.1 signoff-runs signoff-runs-1.1 \
-	own-checks own-checks-both vt-check vt-case
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-layouts signoff-layouts-1.1 signoff-layouts-1.2 signoff-runs \
+	signoff-runs-1.1 signoff-runs-1.2 own-checks own-checks-both vt-check vt-case
 
-# The ECO starts only from the layouts of release 1.0, so a failed
-# rebuild or sum stops the run before it.
+# Each ECO starts only from the layouts of the release before it, so a
+# failed rebuild, sum or proof stops the run before it.
 signoff:
+	$(MAKE) signoff-layouts
+	$(MAKE) release-1.0-check
+	$(MAKE) signoff-layouts-1.1
+	$(MAKE) release-1.1-check
+	$(MAKE) eco12-change
+	$(MAKE) eco12-change-eq VARIANT=base
+	$(MAKE) eco12-change-eq VARIANT=strip
+	$(MAKE) signoff-layouts-1.2
+	status=0; \
+	$(MAKE) signoff-runs-1.2 || status=1; \
+	$(MAKE) -k own-checks-1.2 || status=1; \
+	exit $$status
+
+# release 1.1 alone, with its own configuration
+signoff-1.1:
 	$(MAKE) signoff-layouts
 	$(MAKE) release-1.0-check
 	$(MAKE) signoff-layouts-1.1
@@ -36,6 +53,10 @@ signoff-layouts-1.1:
 	$(MAKE) eco-layout VARIANT=base
 	$(MAKE) eco-layout VARIANT=strip
 
+signoff-layouts-1.2:
+	$(MAKE) eco12-layout VARIANT=base
+	$(MAKE) eco12-layout VARIANT=strip
+
 # the two outlines side by side, four cores each; SIGNOFF_FLAGS=--record
 # writes the figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
@@ -58,6 +79,9 @@ signoff-runs:
 
 signoff-runs-1.1:
 	$(MAKE) signoff-runs SIGNOFF_CONFIG=$(SIGNOFF_1_1_CONFIG) SIGNOFF_DIR=$(SIGNOFF_1_1_DIR)
+
+signoff-runs-1.2:
+	$(MAKE) signoff-runs SIGNOFF_CONFIG=$(SIGNOFF_1_2_CONFIG) SIGNOFF_DIR=$(SIGNOFF_1_2_DIR)
 
 own-checks: own-checks-base own-checks-strip own-checks-both
 
@@ -90,9 +114,9 @@ vt-case:
 
 # More draws of the DRC windows on one outline of one release, and the
 # windows that the whole sign-off's draw and these covered together. For
-# release 1.1 the count also names every window that the ECO touched and
-# no draw has covered.
-DRC_RELEASE ?= 1.1
+# releases 1.1 and 1.2 the count also names every window that the ECO
+# touched and no draw has covered.
+DRC_RELEASE ?= 1.2
 DRC_SEEDS := 1 2 3 4
 
 ifeq ($(DRC_RELEASE),1.0)
@@ -100,11 +124,17 @@ DRC_CONFIG = signoff/lpm_slice.toml
 DRC_LAYOUT = build/$(VARIANT)
 DRC_RUN_DIR = $(SIGNOFF_DIR)
 DRC_DRAWS_DIR = build/drc_draws
-else
+else ifeq ($(DRC_RELEASE),1.1)
 DRC_CONFIG = $(SIGNOFF_1_1_CONFIG)
 DRC_LAYOUT = $(RELEASE_1_1)/$(VARIANT)
 DRC_RUN_DIR = $(SIGNOFF_1_1_DIR)
 DRC_DRAWS_DIR = build/drc_draws_1.1
+DRC_NEEDED = $(DRC_LAYOUT)/eco_windows.tsv
+else
+DRC_CONFIG = $(SIGNOFF_1_2_CONFIG)
+DRC_LAYOUT = $(RELEASE_1_2)/$(VARIANT)
+DRC_RUN_DIR = $(SIGNOFF_1_2_DIR)
+DRC_DRAWS_DIR = build/drc_draws_1.2
 DRC_NEEDED = $(DRC_LAYOUT)/eco_windows.tsv
 endif
 
@@ -129,10 +159,18 @@ drc-coverage: $(DRC_NEEDED)
 # windows of the die that hold a new cell or a rerouted net of the ECO
 ECO_WINDOW_LEFS = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
-eco-windows: $(RELEASE_1_1)/$(VARIANT)/eco_windows.tsv
+eco-windows: $(DRC_NEEDED)
 
 $(RELEASE_1_1)/$(VARIANT)/eco_windows.tsv: build/$(VARIANT)/final.def $(RELEASE_1_1)/$(VARIANT)/final.def
 	python3 scripts/eco_windows.py --cells $(RELEASE_1_1)/$(VARIANT)/eco_cells.txt $^ $(ECO_WINDOW_LEFS) > $@
+
+# for 1.2, the windows of the spares that the change put to use and of the
+# nets that it routed again
+$(RELEASE_1_2)/$(VARIANT)/eco_windows.tsv: $(RELEASE_1_1)/$(VARIANT)/final.def $(RELEASE_1_2)/$(VARIANT)/final.def \
+		eco/release_1.2/spare_binding.tsv
+	awk -F '\t' '$$3 ~ /^spare_/ { print $$3 }' eco/release_1.2/spare_binding.tsv > $(RELEASE_1_2)/$(VARIANT)/used_spares.txt
+	python3 scripts/eco_windows.py --used $(RELEASE_1_2)/$(VARIANT)/used_spares.txt \
+		$(RELEASE_1_1)/$(VARIANT)/final.def $(RELEASE_1_2)/$(VARIANT)/final.def $(ECO_WINDOW_LEFS) > $@
 
 # the 1.1 layout with the cells that the ECO added highlighted
 .PHONY: eco-picture
@@ -141,3 +179,11 @@ eco-picture: $(RELEASE_1_1)/$(VARIANT)/eco_windows.tsv
 	PICTURE_DEF=$(RELEASE_1_1)/$(VARIANT)/final.def PICTURE_HIGHLIGHT=$(RELEASE_1_1)/$(VARIANT)/eco_cells.txt \
 		PICTURE_OUT=runs/$(VARIANT)_1.1_eco.png $(PICTURE_CMD) flow/picture.tcl \
 		> $(RELEASE_1_1)/$(VARIANT)/eco_picture.log 2>&1 || { tail -20 $(RELEASE_1_1)/$(VARIANT)/eco_picture.log; exit 1; }
+
+# the 1.2 layout with the spares that the change put to use highlighted
+.PHONY: eco-picture-1.2
+
+eco-picture-1.2: $(RELEASE_1_2)/$(VARIANT)/eco_windows.tsv
+	PICTURE_DEF=$(RELEASE_1_2)/$(VARIANT)/final.def PICTURE_HIGHLIGHT=$(RELEASE_1_2)/$(VARIANT)/used_spares.txt \
+		PICTURE_OUT=runs/$(VARIANT)_1.2_eco.png $(PICTURE_CMD) flow/picture.tcl \
+		> $(RELEASE_1_2)/$(VARIANT)/eco_picture.log 2>&1 || { tail -20 $(RELEASE_1_2)/$(VARIANT)/eco_picture.log; exit 1; }

@@ -1,7 +1,9 @@
 """Windows of the die that an ECO touched: those that hold a cell that the
 start layout lacks, or a wire of a net whose routing differs between the two
-layouts. Usage: eco_windows.py [--cells LIST] START_DEF FINAL_DEF LEF... > windows.tsv
-With --cells, the names of the new cells are written to LIST as well.
+layouts. Usage: eco_windows.py [--cells LIST] [--used LIST] START_DEF FINAL_DEF LEF... > windows.tsv
+With --cells, the names of the new cells are written to LIST as well. With
+--used, the cells named in LIST (spares that a metal-only change put to use)
+count as cells of the change too.
 """
 import math
 import re
@@ -76,8 +78,13 @@ def wire_runs(statement):
 def main():
     arguments = sys.argv[1:]
     cell_list = None
-    if arguments[:1] == ["--cells"]:
-        cell_list, arguments = arguments[1], arguments[2:]
+    used = set()
+    while arguments[:1] in (["--cells"], ["--used"]):
+        if arguments[0] == "--cells":
+            cell_list = arguments[1]
+        else:
+            used = set(Path(arguments[1]).read_text().split())
+        arguments = arguments[2:]
     start_units, die, start_cells, start_nets = read_def(arguments[0])
     units, final_die, final_cells, final_nets = read_def(arguments[1])
     if (start_units, die) != (units, final_die):
@@ -93,7 +100,7 @@ def main():
     reasons = {}
     new_cells = []
     for name, (master, x, y) in final_cells.items():
-        if name in start_cells or master.startswith(("FILLER", "TAPCELL")):
+        if (name in start_cells and name not in used) or master.startswith(("FILLER", "TAPCELL")):
             continue
         new_cells.append(name)
         if master not in sizes:
@@ -121,7 +128,10 @@ def main():
     for (column, row), found in sorted(reasons.items()):
         cells = sum(reason.startswith("cell ") for reason in found)
         print(f"{column}\t{row}\t{cells}\t{len(found) - cells}")
-    print(f"{len(reasons)} of {columns * rows} windows hold {len(new_cells)} new cells (fill aside) "
+    missing = sorted(used - set(final_cells))
+    if missing:
+        sys.exit(f"used cells not in the final layout: {', '.join(missing[:5])}")
+    print(f"{len(reasons)} of {columns * rows} windows hold {len(new_cells)} new or used cells (fill aside) "
           f"or wires of {len(changed)} rerouted nets", file=sys.stderr)
 
 
