@@ -148,7 +148,6 @@ def wire_cost(length):
 # more.
 LATE_WEIGHT = 4.0
 
-
 def bind(gates, inputs, outputs, outlines, spares, rounds):
     # pins of the old nets, and the rewired registers of the new ones
     old_pins = {}

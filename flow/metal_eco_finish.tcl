@@ -59,15 +59,25 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/fi
 
 # Setup must be met, and hold must keep the flow's margin. Spares and
 # routing are all that a metal-only change may use, so a miss is reported
-# with its figure rather than mended by the placer.
+# with its figure rather than mended by the placer. A scene under the ECO
+# stages' aim, 2 ps above the margin, is reported alone.
 set misses {}
+set notes {}
 foreach scene {slow fast shift_slow shift_fast} {
-  foreach {check side aim} [list setup -max 0 hold -min $eco_hold_margin] {
+  foreach {check side aim} [list setup -max 0 hold -min $hold_margin] {
     set slack [worst_slack $side -scene $scene]
     if {$slack < $aim} {
       lappend misses [format "%s %s %.1f ps under %.1f ps" $check $scene $slack $aim]
+    } elseif {$check eq "hold" && $slack < $eco_hold_margin} {
+      lappend notes [format "hold %s %.1f ps, under the ECO aim of %.1f ps" $scene $slack $eco_hold_margin]
     }
   }
+}
+set channel [open $build/timing_notes.rpt w]
+puts $channel [join $notes \n]
+close $channel
+foreach note $notes {
+  puts "metal-only eco: $note"
 }
 set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] +
   [sta::max_fanout_violation_count]}]
@@ -80,11 +90,12 @@ close $channel
 foreach miss $misses {
   puts "metal-only eco: $miss"
 }
+
+# the layout is written also when it misses, so that the misses can be read
+write_def $build/final.def
+write_verilog -remove_cells {TAPCELL* FILLER*} $build/final.v
 if {[llength $misses] > 0} {
   fail "metal-only eco: [llength $misses] timing misses, see $build/timing_misses.rpt"
 }
 end_checks "metal-only eco"
-
 write_db $build/final.odb
-write_def $build/final.def
-write_verilog -remove_cells {TAPCELL* FILLER*} $build/final.v
