@@ -193,6 +193,17 @@ staged data are ignored.
 - Errors: read ``ERRLOG`` and ``ERRCOUNT``, and write ``ERRCLEAR`` to clear
   both.
 
+From release 1.2 the register map is that of release 1.1 with two
+meanings added. An INSERT whose ``RESULT`` bits 17:16 are 3 (the reserved
+kind) writes nothing and ends with SLVERR and code 6 in ``STATUS`` bits
+10:8, after its eight slots; a parity error still gives code 4 ahead of it.
+A lookup that selects a result half of kind 3 returns a drop with
+``res_error`` high and is logged in ``ERRLOG`` and ``ERRCOUNT`` as a parity
+error of that result word (memory 4). No register, field or port is added.
+Software must therefore write result kinds 0 to 2 only, through ``RESULT``
+and through the window alike. Releases 1.0 and 1.1 take kind 3 as a plain
+drop and write it.
+
 Each window write changes one whole word in one slot, and lookups see the
 old or the new word by their slot. To bring in a new subtree without a mixed
 state, write its results and leaves first, then its middle and top nodes,
@@ -492,8 +503,88 @@ Between 26 and 90 of the AXI target's flip-flops also lie within 20 um of
 flip-flops are clocked by ``clk`` as well.
 
 The leaf names are those of the final layouts of release 1.1, whose clock
-trees release 1.2 keeps. The spares that release 1.2 uses are given in the
-release 1.2 section of the specification.
+trees release 1.2 keeps.
+
+Release 1.2 uses 20 spare gates and no spare flip-flop. Its change and the
+spare that each gate takes, with its place in both outlines, are in
+``eco/release_1.2/spare_binding.tsv``, and run r15 gives the reasons. The
+spares left for a later metal-only fix are:
+
+.. list-table:: Spares left after release 1.2, by unit
+   :header-rows: 1
+
+   * - Unit
+     - Groups
+     - Flip-flops
+     - NAND2
+     - NOR2
+     - Inverters
+     - AO22
+     - AOI21
+   * - AXI4-Lite target
+     - 1
+     - 1
+     - 1
+     - 0
+     - 0
+     - 1
+     - 1
+   * - Root stage
+     - 1
+     - 1
+     - 1
+     - 1
+     - 1
+     - 1
+     - 1
+   * - Top stage
+     - 6
+     - 6
+     - 6
+     - 6
+     - 6
+     - 6
+     - 6
+   * - Middle stage
+     - 4
+     - 4
+     - 4
+     - 3
+     - 3
+     - 4
+     - 4
+   * - Leaf stage
+     - 3
+     - 3
+     - 2
+     - 2
+     - 2
+     - 3
+     - 3
+   * - Result stage
+     - 1
+     - 1
+     - 0
+     - 0
+     - 0
+     - 1
+     - 0
+   * - Update unit
+     - 7
+     - 7
+     - 6
+     - 5
+     - 4
+     - 7
+     - 6
+   * - Maintenance sequencer
+     - 1
+     - 1
+     - 1
+     - 0
+     - 0
+     - 1
+     - 1
 
 Hand-off views
 --------------
