@@ -175,7 +175,7 @@ $(ECO12_BUILD)/final.odb: $(ECO12_BUILD)/metal_eco.sum
 		|| { tail -40 $(ECO12_BUILD)/metal_eco_finish.log; exit 1; }
 	cp $(RELEASE_1_1)/$(VARIANT)/scan_chains.tsv $(ECO12_BUILD)/scan_chains.tsv
 	@cat $(ECO12_BUILD)/changed_layers.rpt $(ECO12_BUILD)/start_timing.rpt $(ECO12_BUILD)/final_timing.rpt \
-		$(ECO12_BUILD)/final_shift_timing.rpt
+		$(ECO12_BUILD)/final_shift_timing.rpt $(ECO12_BUILD)/timing_misses.rpt $(ECO12_BUILD)/timing_notes.rpt
 
 $(ECO12_BUILD)/gds.sum: $(ECO12_BUILD)/final.odb FORCE
 	$(call content_sum,$(ECO12_BUILD)/final.def flow/stream_gds.py,$(GDS_VERSION))
