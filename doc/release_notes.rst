@@ -1,6 +1,80 @@
 Release notes
 =============
 
+Release 1.2, not yet released
+-----------------------------
+
+Release 1.2 refuses result kind 3. A lookup whose pass selects a result
+half of kind 3 returns a drop with ``res_error`` high, and the error log
+takes it as a parity error of that result word (memory 4, its address, the
+lookup's tag). An INSERT whose ``RESULT`` bits 17:16 are 3 writes nothing
+and ends with SLVERR and status code 6, after its eight slots; a parity
+error still gives code 4 ahead of it, and code 6 comes before codes 1 and 2.
+DELETE and the window are unchanged (``interface.rst``). Releases 1.0 and
+1.1 take kind 3 as a plain drop.
+
+The change is a metal-only ECO on the routed 1.1 layouts of both outlines.
+It takes 20 spare gates (eight inverters, seven NOR2, three NAND2 and two
+AOI21), the same instances in both outlines, and no spare flip-flop, and it
+adds, removes, moves and resizes no cell. The 44 changed nets were routed
+alone, every other net kept its route, and their shapes changed on M1 to M7
+and VIA12 to VIA67. The spares used and left are given in run r15 and the
+integration notes.
+
+The release run has not been made. Run r15 built both 1.2 layouts from the
+working checkout on the 1.1 layouts of run r13 (commit b760f52 and later)
+and ran the sign-off on each; run r16 holds the DRC draws. Figures and
+verdicts are those of those runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check or figure
+     - ``base``
+     - ``strip``
+   * - 1.1 start against the sums of run r13
+     - same MD5
+     - same MD5
+   * - change proved against the 1.2 RTL
+     - EQUIVALENT
+     - EQUIVALENT
+   * - whole sign-off, development (r15)
+     - 29 passed, ``record`` failed for want of a 1.2 row
+     - 29 passed, ``record`` failed for want of a 1.2 row
+   * - whole sign-off with ``--record`` (r15)
+     - see run r15
+     - see run r15
+   * - setup at SS, hold at FF (sign-off)
+     - +52.0 ps, +10.7 ps
+     - +74.0 ps, +10.3 ps
+   * - cells added, removed, moved, resized; nets rerouted
+     - 0, 0, 0, 0; 44
+     - 0, 0, 0, 0; 44
+   * - IR drop, power, utilization, SLVT share
+     - 1.07%, 77.9 mW, 44.1%, 1.3%
+     - 0.88%, 77.7 mW, 49.2%, 1.1%
+
+Open, skipped or not met:
+
+- The strip's 1.2 layout is over the 320 ps slew limit on three pins, by
+  3.1 ps at most (``spare_update_5_nor/A``, ``rebuffer1699/A``,
+  ``_48975_/A``, all on net ``_12290_``, an OR3x1's, which the shared
+  binding reaches with a 64 um branch in the strip). The ECO stage fails on
+  it. A repeater on a spare inverter near the driver, or per-outline nets of
+  equal function with a stronger driver, is the fix to make.
+- Four hold ends of the strip fell from 12.1 to between 11.43 and 11.98 ps
+  at FF, under the ECO stages' 12 ps aim and over the flow's 10 ps margin,
+  on nets the change did not touch; the cause was not traced.
+- ``aack[32]`` is now the worst setup end of both outlines at SS (+38.9 ps
+  base, +57.3 ps strip, router's extraction), down from +161.7 and +179.9.
+- The proof of the change against the 1.2 RTL passed on both starts. The
+  checker ends a wrong change undecided rather than with a counterexample,
+  so the bad case shows only that such a change does not pass.
+- No fresh clone has rebuilt releases 1.0, 1.1 and 1.2 in one run, and the
+  1.2 hand-off views and the own checks of the 1.2 layouts have not run.
+- DRC: see run r16 for the windows with a changed wire or a used spare
+  that the draws reached and those they did not.
+
 Release 1.1
 -----------
 

@@ -219,3 +219,30 @@ netlist once routed. A record of each run is linked in the first column.
      - n/a
      - n/a
      - n/a
+   * - ``r15_metal_eco.rst``, base
+     - b760f52
+     - 1.2 metal-only ECO, sign-off in development: all but ``record`` passed
+     - +52.0
+     - 0
+     - +10.7
+     - none
+     - 0
+     - 5,217.1
+   * - ``r15_metal_eco.rst``, strip
+     - b760f52
+     - 1.2 metal-only ECO, sign-off in development: all but ``record`` passed
+     - +74.0
+     - 0
+     - +10.3
+     - none
+     - 0
+     - 5,145.7
+   * - ``r16_drc_draws_1_2.rst``
+     - b760f52
+     - DRC draws of both 1.2 layouts
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a

@@ -20,6 +20,50 @@ the two leaf banks and the two result macros, with the maintenance units
 north of the middle stage. The routed layout of release 1.0 is in
 [runs/base_routed.png](runs/base_routed.png), and the strip's are beside it.
 
+## Release 1.2, in progress
+
+Release 1.2 refuses result kind 3, which is reserved: a lookup that selects
+a half of kind 3 returns a drop with `res_error` high and logs it as a
+parity error of that result word, and an INSERT of kind 3 writes nothing
+and ends with SLVERR and the new status code 6 (doc/interface.rst). It is
+made as a metal-only ECO on the routed 1.1 layouts of both outlines, with
+20 of the 144 spare cells that release 1.1 put in, and with no cell added,
+removed, moved or resized. The RTL and testbench change is a second pair
+of patches in `eco/release_1.2/`, the change is derived, mapped onto the
+spare kinds and bound to spares by `make eco12-change`, proved against the
+1.2 RTL by `make eco12-change-eq`, and laid out by `make eco12-layout`
+(`flow/metal_eco*.tcl`), which routes the 44 changed nets alone and keeps
+every other net's route.
+
+Release 1.2 is not released. Its development run r15
+([runs/r15_metal_eco.rst](runs/r15_metal_eco.rst)) and DRC draws r16
+([runs/r16_drc_draws_1_2.rst](runs/r16_drc_draws_1_2.rst)) are from the
+working checkout on commits b760f52 and later, on the 1.1 layouts of run
+r13; no fresh clone has built all three releases yet. Closed so far: the
+function (testbench 15/15, coverage 100/100, mutants as in 1.1, in CI),
+the proof of the change against the 1.2 RTL on both starts, and a whole sign-off run of each 1.2 layout in development, in which every
+check passed but `record`, which wanted a 1.2 row in `runs/signoff.csv`.
+Open:
+
+- The strip's 1.2 layout misses the slew limit of 320 ps on three pins by
+  at most 3.1 ps, on a net of an OR3x1 that the change's binding reaches
+  with a 64 um branch; the ECO stage fails on it. The base meets every
+  limit with the same spares.
+- The release run from a fresh clone (`make signoff SIGNOFF_FLAGS=--record`,
+  then `--release` on each outline) and the 1.2 views.
+- DR-19 (DRC of the changed geometry) and DR-15, as run r16 gives.
+
+| 1.2 figure, run r15 | base 1.1 (r13) | base 1.2 | strip 1.1 (r13) | strip 1.2 |
+|---|---|---|---|---|
+| Setup at SS, router's extraction | +81.4 ps | +38.9 ps (`aack[32]`) | +85.5 ps | +57.3 ps (`aack[32]`) |
+| Hold at FF, both modes, router's extraction | +12.1 ps | +12.1 ps | +12.1 ps | +11.4 ps |
+| Redirect ends at SS | +232.1 ps | +230.8 ps | +261.5 ps | +261.5 ps |
+| `res_error` at SS | +305.8 ps | +175.8 ps | +330.2 ps | +173.7 ps |
+| Cells added, removed, moved, resized | | 0, 0, 0, 0 | | 0, 0, 0, 0 |
+| Nets routed again (bound 80) | | 44 | | 44 |
+| Slew, load and fanout limits | met | met | met | 3 pins over slew, by 3.1 ps at most |
+| Sign-off (development run) | SIGNOFF PASS | 29 checks passed, `record` failed (no 1.2 row yet) | SIGNOFF PASS | 29 checks passed, `record` failed (no 1.2 row yet) |
+
 ## Release 1.1
 
 Release 1.1 is commit f2d057a. It adds the tag of the lookup (bits 27:20)
@@ -107,9 +151,9 @@ signoff-1.0` runs its sign-off and own checks again.
 |---|---|
 | `rtl/` | SystemVerilog RTL of release 1.0, one module per file |
 | `tb/`, `model/` | self-checking testbench, reference model, SRAM simulation models, scan and unknown-output benches |
-| `eco/` | release 1.1: the RTL and testbench patches, the derivation of the netlist change, the sums of release 1.0 |
+| `eco/` | releases 1.1 and 1.2: the RTL and testbench patches, the derivation of the netlist change, the spare binding of 1.2, the sums of releases 1.0 and 1.1 |
 | `constraints/` | SDC of the `func` and `shift` modes |
-| `flow/` | place-and-route scripts, one per stage, the 1.1 ECO stage among them, and their settings by stage and outline |
+| `flow/` | place-and-route scripts, one per stage, the 1.1 and 1.2 ECO stages among them, and their settings by stage and outline |
 | `tools/` | everything that names a particular tool: commands, synthesis script, equivalence jobs ([tools/README.rst](tools/README.rst)) |
 | `signoff/` | sign-off configurations of both releases, the locked limits and the open items |
 | `doc/` | specification, interface, design review, integration notes, release notes |
@@ -129,7 +173,7 @@ The test command is
 
 It runs the sign-off checks of the lock, the design description, the
 testbench, its mutants and coverage, for release 1.0 and for the patched
-1.1 sources, the flow through global placement, the equivalence proof of
+1.1 and 1.2 sources, the flow through global placement, the equivalence proof of
 that netlist against the RTL, the early sign-off check on the placed
 design, the floorplan and scan check with its bad input, the scan shift
 simulation, the unknown-output check and the bank clock-gate check with its
@@ -139,8 +183,10 @@ bad input.
 |---|---|
 | `make all VARIANT=base` (or `strip`) | one outline of release 1.0 from synthesis to GDS, with pictures, in `build/<outline>/` |
 | `make eco-layout VARIANT=...` | the release 1.1 layout of one outline, from its 1.0 database, in `build/release_1.1/<outline>/` |
-| `make signoff` | both outlines of both releases to GDS, the check of the rebuilt 1.0 layouts, a whole sign-off run of each 1.1 outline side by side, then the own checks and views of both 1.1 outlines; `SIGNOFF_FLAGS=--record` records the figures |
+| `make signoff` | both outlines of all three releases to GDS, the checks of the rebuilt 1.0 and 1.1 layouts against their sums, the proof of the 1.2 change, a whole sign-off run of each 1.2 outline side by side, then the own checks and views of both 1.2 outlines; `SIGNOFF_FLAGS=--record` records the figures |
+| `make signoff-1.1` | the same for release 1.1, with its own configuration |
+| `make eco12-change`, `make eco12-layout VARIANT=...` | the 1.2 change on the spares, compared with `eco/release_1.2/`, and the 1.2 layout of one outline in `build/release_1.2/<outline>/` |
 | `make signoff-1.0` | the same for release 1.0 alone, with its own configuration |
 | `make views-1.1` | hand-off views of both 1.1 outlines: GDS, LEF, Liberty at three corners, netlist, SPEF, SDC of both modes, with their checks (`make views VARIANT=...` for 1.0) |
-| `make drc-draws VARIANT=... DRC_SEEDS=...` | more draws of the sign-off's DRC windows on a 1.1 layout (`DRC_RELEASE=1.0` for 1.0), and the ECO's windows covered |
+| `make drc-draws VARIANT=... DRC_SEEDS=...` | more draws of the sign-off's DRC windows on a 1.2 layout (`DRC_RELEASE=1.0` or `1.1` for the others), and the ECO's windows covered |
 | `make eco-netlist-eq VARIANT=...` | the netlist change applied to a copy of the 1.0 database and proved against the 1.1 RTL and its synthesized netlist |
