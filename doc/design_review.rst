@@ -221,8 +221,10 @@ records are in ``runs/``.
      - Further draws run on both 1.1 layouts until every window with a new
        cell or a rerouted net is covered, and any that remain are named in
        the release notes.
-     - DRC draws of both 1.1 layouts, with the windows covered (run r12)
-     - open, the draws left part of the windows unchecked
+     - DRC draws of both 1.1 layouts, with the windows covered (run r12),
+       and the draws of the 1.2 layouts, which keep that geometry (run r16)
+     - open: 85 base and 80 strip windows unchecked after r12; the 1.2
+       draws of seeds 0 to 2 reached none of them (r16)
    * - DR-16
      - Nothing compares the rebuilt start with release 1.0. After a tool
        update the rebuild is another layout, the ECO patches it, and the
@@ -303,7 +305,8 @@ release 1.2.
        the run record and the release notes.
      - DRC draws on both 1.2 layouts, with the ECO's windows covered (run
        r16)
-     - open
+     - open: 27 of 36 base and 24 of 26 strip windows reached, no marker
+       judged; the other 11 are named in r16 and the release notes
    * - DR-20
      - After release 1.1 the 20 lowest hold ends at FF lay between 12.08
        and 12.43 ps, just above the ECO stage's 12 ps target, and a

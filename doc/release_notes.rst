@@ -72,8 +72,12 @@ Open, skipped or not met:
   so the bad case shows only that such a change does not pass.
 - No fresh clone has rebuilt releases 1.0, 1.1 and 1.2 in one run, and the
   1.2 hand-off views and the own checks of the 1.2 layouts have not run.
-- DRC: see run r16 for the windows with a changed wire or a used spare
-  that the draws reached and those they did not.
+- DRC: the sign-off's draw and draws of seeds 1 and 2 (run r16) reached
+  27 of the base's 36 windows with a changed wire or a used spare and 24 of
+  the strip's 26, with no marker judged. Unchecked: base row 11 columns 21,
+  23, 24 and 25, row 12 columns 20, 22 and 25, rows 15 and 16 column 20;
+  strip row 11 columns 23 and 24. None of the 1.1 windows that run r12 left
+  unchecked was reached.
 
 Release 1.1
 -----------

@@ -51,7 +51,11 @@ Open:
   limit with the same spares.
 - The release run from a fresh clone (`make signoff SIGNOFF_FLAGS=--record`,
   then `--release` on each outline) and the 1.2 views.
-- DR-19 (DRC of the changed geometry) and DR-15, as run r16 gives.
+- DRC of the changed geometry (DR-19): draws of seeds 0 to 2 reached 27 of
+  the base's 36 windows with a changed wire or a used spare and 24 of the
+  strip's 26, with no marker judged; the other 9 and 2 are named in run
+  r16 and unchecked. They reached none of the 1.1 windows that run r12 left
+  unchecked, so DR-15 stays open.
 
 | 1.2 figure, run r15 | base 1.1 (r13) | base 1.2 | strip 1.1 (r13) | strip 1.2 |
 |---|---|---|---|---|
