@@ -229,7 +229,9 @@ kept, with no exception), ``equiv`` against the resynthesized 1.2 RTL,
 ``rtl``, ``electrical``, ``slack``, ``drc`` (seed 0) and ``goals`` passed
 on both. The sign-off reads the strip's three pins within the slew limit
 that the router read 3.1 ps over. A second run of each outline with
-``--record`` was started to write those rows; its outcome is given below.
+``--record`` was started to write those rows and had not ended when this
+record was written, so ``runs/signoff.csv`` has no 1.2 row yet and no 1.2
+outline has a SIGNOFF PASS.
 
 .. list-table:: Sign-off figures, release 1.1 (run r13) and 1.2 (this run)
    :header-rows: 1

@@ -26,8 +26,8 @@ The draws counted here are seed 0 (the whole run of r15) and seeds 1 and
 2. A draw of seed 3 was started and stopped, because the seeds of run r12 (1 to 7 and
 13) draw nearly the same windows on these layouts as on 1.1, so they reach
 none of the 1.1 windows that r12 left unchecked. A draw of seed 8, which had
-not finished in r12 either, was running when this record was written and
-is not counted. No draw judged any marker. The other markers lie in the rules that
+not finished in r12 either, ended (no marker judged) too late for its
+windows to be counted here, so it adds nothing to the figures below. No draw judged any marker. The other markers lie in the rules that
 stock blocks break too, which the sign-off counts and does not judge.
 
 .. list-table:: Windows of each draw (new: not reached by an earlier draw of the list)
