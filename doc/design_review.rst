@@ -247,7 +247,8 @@ for a frozen layout. The function held up against the interface: the
 selected half, both passes, the log fields, the order of the status codes
 and the behaviour of the window agree. The faults lay where the change meets
 the layout. Each row stays open until the runs that cover it have passed on
-release 1.2.
+release 1.2; DR-17, DR-18 and DR-20 are closed, DR-19 stays open because
+the DRC draws did not reach every window of the change (runs r16 and r18).
 
 .. list-table::
    :header-rows: 1
@@ -271,9 +272,9 @@ release 1.2.
        the decode stage, from the selected half that the stage already
        forms.
      - The sign-off's ``equiv`` and ``frozen`` checks on both 1.2 layouts
-       (run r15, development; the release run is to come)
-     - open: both checks pass on both development layouts (r15); closes
-       with the release run
+       (run r15, development, and the release run r17)
+     - closed in r17: both checks pass on both layouts in the whole run
+       and under the release bars, with no exception in ``frozen``
    * - DR-18
      - The plan took the raw kind of cycle 8, which drives the leak
        decision and its flop beside the root stage over the longest wires

@@ -246,3 +246,21 @@ netlist once routed. A record of each run is linked in the first column.
      - n/a
      - 0
      - n/a
+   * - ``r17_release_1_2.rst``, base
+     - c8e67cc
+     - signed off, release 1.2
+     - +52.0
+     - 0
+     - +10.7
+     - none
+     - 0
+     - 5,217.1
+   * - ``r17_release_1_2.rst``, strip
+     - c8e67cc
+     - signed off, release 1.2
+     - +74.0
+     - 0
+     - +10.3
+     - none
+     - 0
+     - 5,145.7

@@ -35,6 +35,42 @@ lpm_slice-1.1-strip,setup_slack_ns,0.10924
 lpm_slice-1.1-strip,synth_cells,25028
 lpm_slice-1.1-strip,timed_endpoints,27428
 lpm_slice-1.1-strip,wire_length_um,445528
+lpm_slice-1.2-base,bench_latency,10
+lpm_slice-1.2-base,bench_lost_slots,0
+lpm_slice-1.2-base,bench_redirect_latency,19
+lpm_slice-1.2-base,bench_window_end_ns,20898
+lpm_slice-1.2-base,bench_window_start_ns,14781
+lpm_slice-1.2-base,cell_area_um2,5217.07
+lpm_slice-1.2-base,core_area_um2,81408.6
+lpm_slice-1.2-base,die_area_um2,84016
+lpm_slice-1.2-base,excepted_endpoints,8
+lpm_slice-1.2-base,exceptions,8
+lpm_slice-1.2-base,hold_slack_ns,0.010696
+lpm_slice-1.2-base,max_delays_ns,1
+lpm_slice-1.2-base,period_ns,1
+lpm_slice-1.2-base,power_mw,77.8848
+lpm_slice-1.2-base,setup_slack_ns,0.051981
+lpm_slice-1.2-base,synth_cells,25080
+lpm_slice-1.2-base,timed_endpoints,27428
+lpm_slice-1.2-base,wire_length_um,453885
+lpm_slice-1.2-strip,bench_latency,10
+lpm_slice-1.2-strip,bench_lost_slots,0
+lpm_slice-1.2-strip,bench_redirect_latency,19
+lpm_slice-1.2-strip,bench_window_end_ns,20898
+lpm_slice-1.2-strip,bench_window_start_ns,14781
+lpm_slice-1.2-strip,cell_area_um2,5145.7
+lpm_slice-1.2-strip,core_area_um2,72856
+lpm_slice-1.2-strip,die_area_um2,75368.9
+lpm_slice-1.2-strip,excepted_endpoints,8
+lpm_slice-1.2-strip,exceptions,8
+lpm_slice-1.2-strip,hold_slack_ns,0.010285
+lpm_slice-1.2-strip,max_delays_ns,1
+lpm_slice-1.2-strip,period_ns,1
+lpm_slice-1.2-strip,power_mw,77.6906
+lpm_slice-1.2-strip,setup_slack_ns,0.074012
+lpm_slice-1.2-strip,synth_cells,25080
+lpm_slice-1.2-strip,timed_endpoints,27428
+lpm_slice-1.2-strip,wire_length_um,446129
 lpm_slice-base,bench_latency,10
 lpm_slice-base,bench_lost_slots,0
 lpm_slice-base,bench_redirect_latency,19
