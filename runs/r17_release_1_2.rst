@@ -133,11 +133,19 @@ The cause of the four ends under 12 ps was traced by timing them on the
 FF, ``func``): all four capture through the clock net ``clknet_3_1_0_clk``,
 whose capacitance rises from 22.75 to 24.87 fF, so its buffer's output
 slew rises from 17.1 to 18.1 ps and the capture clocks arrive 1.25 ps
-later. The clock net itself was not routed again, and only the 44 changed
-nets were, so the added capacitance is coupling to a new wire of one of
-them; which one was not traced. All four ends keep the flow's 10 ps
-margin; the sign-off reads the strip's hold at FF as +10.3 ps (1.1:
-+10.5 ps).
+later. The clock net itself was not routed again. A search of the final
+DEF for changed-net wires beside the clock tree's wires found the cause:
+``_01460_`` (``u_maint.mbus_wdata[16]``, the DELETE flag, which the change
+takes to a result-stage spare) runs 34.4 um on M6 on the next track to
+``clknet_3_1_0_clk``, 64 nm from centre to centre, so 32 nm apart, where
+the clock tree's non-default rule asks for 64 nm. The ECO's router sees
+every other net as special wiring, which carries no non-default rule, and
+so kept only the layer's own spacing from the clock wires. The base has the
+same on 5.2 um of M6 beside ``clknet_leaf_1_clk`` (changed net
+``_12148_``), with no hold end under 12 ps from it. All four strip ends
+keep the flow's 10 ps margin; the sign-off reads the strip's hold at FF as
++10.3 ps (1.1: +10.5 ps). The sign-off's routing check holds nets with a
+non-default rule to the layer's spacing, so it does not see this.
 
 Sign-off
 --------
@@ -328,8 +336,15 @@ Not checked, and open
   ``_12290_`` (an OR3x1's), by 3.1 ps at most, on the router's extraction;
   the sign-off's ``electrical`` check passes them. Two spare inverters as a
   repeater near the driver would mend it; that was not made in 1.2.
-- The four strip hold ends under the ECO stages' 12 ps aim, traced above,
-  keep the flow's 10 ps margin and were not mended.
+- The metal-only ECO's routing does not keep the clock tree's non-default
+  spacing (64 nm on M6 and M7, twice the layer's) from the changed nets:
+  34.4 um of ``_01460_`` beside ``clknet_3_1_0_clk`` in the strip and 5.2 um
+  of ``_12148_`` beside ``clknet_leaf_1_clk`` in the base run at the
+  layer's 32 nm. It costs the strip's four lowest hold ends up to 1.25 ps
+  (traced above); they keep the flow's 10 ps margin and were not mended.
+  The fix for a later metal-only ECO is to widen the clock nets' special
+  wires by the rule's extra spacing in the routing copy, which is not
+  spliced back.
 - The DRC deck ran on 176 of the base's 880 windows and 160 of the strip's
   800 in these runs. Runs r16 and r18 give the windows of the change that
   further draws reached and name those that none did.
