@@ -222,9 +222,11 @@ records are in ``runs/``.
        cell or a rerouted net is covered, and any that remain are named in
        the release notes.
      - DRC draws of both 1.1 layouts, with the windows covered (run r12),
-       and the draws of the 1.2 layouts, which keep that geometry (run r16)
+       and the draws of the 1.2 layouts, which keep that geometry (runs
+       r16 and r18)
      - open: 85 base and 80 strip windows unchecked after r12; the 1.2
-       draws of seeds 0 to 2 reached none of them (r16)
+       draws of seeds 8 to 20 reached 51 and 50 of them with no marker
+       judged (r18), and 34 and 30 stay unchecked
    * - DR-16
      - Nothing compares the rebuilt start with release 1.0. After a tool
        update the rebuild is another layout, the ECO patches it, and the
@@ -304,10 +306,11 @@ the DRC draws did not reach every window of the change (runs r16 and r18).
      - Only the sign-off's own draws are used. Each window with a changed
        wire or a used spare that no draw reaches is named as unchecked in
        the run record and the release notes.
-     - DRC draws on both 1.2 layouts, with the ECO's windows covered (run
-       r16)
-     - open: 27 of 36 base and 24 of 26 strip windows reached, no marker
-       judged; the other 11 are named in r16 and the release notes
+     - DRC draws on both 1.2 layouts, with the ECO's windows covered (runs
+       r16 and r18)
+     - open: 14 draws of each layout reached 34 of 36 base and all 26 strip
+       windows, no marker judged; base row 11 columns 23 and 25 are named
+       as unchecked in r18 and the release notes
    * - DR-20
      - After release 1.1 the 20 lowest hold ends at FF lay between 12.08
        and 12.43 ps, just above the ECO stage's 12 ps target, and a

@@ -264,3 +264,12 @@ netlist once routed. A record of each run is linked in the first column.
      - none
      - 0
      - 5,145.7
+   * - ``r18_drc_draws_1_2_more.rst``
+     - c8e67cc
+     - further DRC draws of both 1.2 layouts
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
