@@ -329,6 +329,10 @@ against the 1.2 RTL was run on the base's 1.1 final netlist in the working
 checkout after this run (``make eq-final-1.2-bad``) and ended
 NOT-EQUIVALENT with the difference at ``res_error``, as it must.
 
+CI (``.ci/run``, which calls ``make ci``) passed in a fresh clone of commit
+8131d95, with ``build/`` at an empty folder and an empty ``HOME``, in 949 s,
+with the function checks of releases 1.0, 1.1 and 1.2.
+
 Not checked, and open
 ---------------------
 
