@@ -1,13 +1,23 @@
 VARIANT ?= base
 TOP := lpm_slice
-BUILD := build/$(VARIANT)
 MACROS := fakeram_256x64 fakeram7_64x256 fakeram7_256x256 fakeram7_2048x39
 
+# speed grade: empty for the 1.0 GHz line, 1250 for the 1.25 GHz grade, which
+# has its own design description, functional constraints and build folder
+GRADE ?=
+ifeq ($(GRADE),)
+BUILD := build/$(VARIANT)
+DESIGN := design.json
 FUNC_SDC ?= constraints/func.sdc
+else
+BUILD := build/$(GRADE)/$(VARIANT)
+DESIGN := design_$(GRADE).json
+FUNC_SDC ?= constraints/func_$(GRADE).sdc
+endif
 SHIFT_SDC ?= constraints/shift.sdc
 
 # sources: the design description's list, else packages first
-RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))' 2>/dev/null)
 ifeq ($(strip $(RTL)),)
 PACKAGES := $(wildcard rtl/*_pkg.sv)
 RTL := $(filter rtl/lpm_pkg.sv,$(PACKAGES)) $(filter-out rtl/lpm_pkg.sv,$(PACKAGES)) \

@@ -1,6 +1,8 @@
 set design lpm_slice
 set build $::env(BUILD)
 set variant $::env(VARIANT)
+# speed grade, empty for the 1.0 GHz line
+set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : ""}]
 set platform $::env(FLOW_HOME)/platforms/asap7
 
 set thresholds {R L SL}

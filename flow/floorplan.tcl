@@ -79,9 +79,26 @@ set core_width [expr {($cell_area + $macro_area) / ($core_utilization / 100.0 * 
 set tap_count [expr {$rows * ($core_width / (2.0 * $tap_distance) + 3)}]
 set core_width [snap [expr {($cell_area + $macro_area + $tap_count * $tap_area) / ($core_utilization / 100.0 * $core_height)}] $site_width]
 
+# A grade takes the width and the strip from the released die instead. Its
+# core height comes from the leaf stack as before and must meet that die.
+if {[info exists released_layout]} {
+  set channel [open $released_layout]
+  set found [regexp -line {^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} [read $channel] -> x0 y0 x1 y1]
+  close $channel
+  if {!$found || $x0 != 0} {
+    error "floorplan: no die at the origin in $released_layout"
+  }
+  set core_width [expr {$x1 / double($dbu) - 2 * $core_margin}]
+  if {$y1 != round(($core_height + 2 * $core_margin) * $dbu)} {
+    error "floorplan: the die of $released_layout is not [expr {$core_height + 2 * $core_margin}] um high"
+  }
+  set strip_depth [expr {$y0 / double($dbu)}]
+  puts [format "outline: die and pins from %s, core width %.3f um, strip %.3f um" $released_layout $core_width $strip_depth]
+}
+
 # the strip depth is the least whole number of rows that brings the netlist
 # to the strip's utilization, with taps counted as for the core width
-if {$variant eq "strip"} {
+if {$variant eq "strip" && ![info exists released_layout]} {
   set strip_rows 0
   while {1} {
     set taps [expr {($rows - $strip_rows) * ($core_width / (2.0 * $tap_distance) + 3)}]
@@ -299,18 +316,19 @@ proc read_def_pins {file} {
   return [list $die $pins]
 }
 
-if {$variant eq "strip"} {
-  lassign [read_def_pins $base_floorplan] base_die base_pins
+if {$variant eq "strip" || [info exists released_layout]} {
+  set pin_source [expr {[info exists released_layout] ? $released_layout : $base_floorplan}]
+  lassign [read_def_pins $pin_source] base_die base_pins
   set die [$block getDieArea]
   if {[lindex $base_die 0] != [$die xMin] || [lindex $base_die 2] != [$die xMax] || [lindex $base_die 3] != [$die yMax]} {
-    error "floorplan: the die of $base_floorplan ($base_die) is not the full outline of this netlist"
+    error "floorplan: the die of $pin_source ($base_die) is not the full outline of this netlist"
   }
   set rise [expr {[$die yMin] - [lindex $base_die 1]}]
   set tech [ord::get_db_tech]
   dict for {name shapes} $base_pins {
     set bterm [$block findBTerm $name]
     if {$bterm eq "NULL"} {
-      error "floorplan: port $name of $base_floorplan is not in the netlist"
+      error "floorplan: port $name of $pin_source is not in the netlist"
     }
     set bpin [odb::dbBPin_create $bterm]
     foreach shape $shapes {
@@ -327,7 +345,7 @@ if {$variant eq "strip"} {
   }
   foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] ni {POWER GROUND} && ![llength [$bterm getBPins]]} {
-      error "floorplan: port [$bterm getName] has no pin in $base_floorplan"
+      error "floorplan: port [$bterm getName] has no pin in $pin_source"
     }
   }
 } else {
@@ -410,7 +428,7 @@ lappend record [format "taps      %8d  %10.1f um2" $tap_count $tap_area]
 lappend record [format "macros    %8d  %10.1f um2" 13 $macro_area]
 lappend record [format "utilization %.1f %% of %.1f um2" \
   [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}] $core_area]
-if {$variant eq "strip"} {
+if {$variant eq "strip" && ![info exists released_layout]} {
   lappend record [format "strip     %8.3f um  (%d rows) derived from the netlist, committed %s" \
     $derived_depth $strip_rows $committed_depth]
 }

@@ -4,7 +4,7 @@ STRIP_BASE_FLOORPLAN := build/base/floorplan.def
 
 # the strip floorplan takes its pins from the base floorplan, so it is made
 # again whenever that changes
-ifeq ($(VARIANT),strip)
+ifeq ($(VARIANT)$(GRADE),strip)
 $(BUILD)/floorplan.sum: private FLOORPLAN_INPUTS += $(STRIP_BASE_FLOORPLAN)
 $(BUILD)/floorplan.sum: $(STRIP_BASE_FLOORPLAN)
 

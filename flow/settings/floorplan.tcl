@@ -59,3 +59,10 @@ if {$variant eq "strip"} {
   dict set grid_m8 offset [expr {fmod(fmod([dict get $grid_m8 offset] - $strip_depth, $pitch) + $pitch, $pitch)}]
 }
 set grid_m9 {width 1.6 spacing 1.6 pitch 21.6 offset 4.0}
+
+# The 1.25 GHz grade is a drop-in for release 1.2: it takes the die, the
+# core and every pin from the released layout of its outline, never from
+# its own cell area.
+if {$grade ne ""} {
+  set released_layout build/release_1.2/$variant/final.def
+}
