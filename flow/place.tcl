@@ -1,6 +1,7 @@
 source flow/config.tcl
 source flow/settings/floorplan.tcl
 source flow/settings/place.tcl
+source flow/settings/spares.tcl
 source flow/checks.tcl
 
 read_db $build/floorplan.odb
@@ -13,6 +14,9 @@ set_dont_use $dont_use_cells
 set_max_fanout $max_fanout [current_design]
 
 global_placement -timing_driven -density $place_density
+if {$spares_at_placement} {
+  source flow/place_spares.tcl
+}
 source flow/scan_stitch.tcl
 
 write_db $build/global.odb

@@ -131,6 +131,36 @@ proc nearest_point {points centre} {
 }
 
 # groups: the cells side by side, every input on the tie cell
+proc spare_group {prefix place} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set width 0
+  dict for {kind master} $::spare_masters {
+    incr width [$master getWidth]
+  }
+  set x [expr {round([lindex $place 0] * $dbu) - $width / 2}]
+  set y [expr {round([lindex $place 1] * $dbu)}]
+  set tie_net [odb::dbNet_create $block ${prefix}_low]
+  dict for {kind master} $::spare_masters {
+    set inst [odb::dbInst_create $block $master ${prefix}_$kind]
+    dict set ::spare_targets [$inst getName] [list $x $y]
+    incr x [$master getWidth]
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {[$iterm getSigType] in {POWER GROUND} || $pin in {CLK SE SI}} {
+        continue
+      }
+      if {[$iterm isInputSignal] || ($kind eq "tie" && [$iterm isOutputSignal])} {
+        $iterm connect $tie_net
+      }
+    }
+    if {$kind eq "flop"} {
+      lappend ::spare_flops $inst
+    }
+  }
+  puts [format "spares: %s near (%.1f, %.1f)" $prefix {*}$place]
+}
+
 set spare_flops {}
 set spare_targets [dict create]
 foreach unit [lsort [dict keys $unit_groups]] {
@@ -142,32 +172,50 @@ foreach unit [lsort [dict keys $unit_groups]] {
   set places [lmap centre [cluster_centres $points $count] {nearest_point $points $centre}]
   set index 0
   foreach place [lsort -real -index 0 $places] {
-    set prefix spare_${unit}_$index
-    set width 0
-    dict for {kind master} $spare_masters {
-      incr width [$master getWidth]
-    }
-    set x [expr {round([lindex $place 0] * $dbu) - $width / 2}]
-    set y [expr {round([lindex $place 1] * $dbu)}]
-    set tie_net [odb::dbNet_create $block ${prefix}_low]
-    dict for {kind master} $spare_masters {
-      set inst [odb::dbInst_create $block $master ${prefix}_$kind]
-      dict set spare_targets [$inst getName] [list $x $y]
-      incr x [$master getWidth]
-      foreach iterm [$inst getITerms] {
-        set pin [[$iterm getMTerm] getName]
-        if {[$iterm getSigType] in {POWER GROUND} || $pin in {CLK SE SI}} {
-          continue
-        }
-        if {[$iterm isInputSignal] || ($kind eq "tie" && [$iterm isOutputSignal])} {
-          $iterm connect $tie_net
-        }
-      }
-      if {$kind eq "flop"} {
-        lappend spare_flops $inst
-      }
-    }
-    puts [format "spares: %s near (%.1f, %.1f)" $prefix {*}$place]
+    spare_group spare_${unit}_$index $place
     incr index
   }
+}
+
+# A second group of the result stage goes beside the registers that drive
+# the east ports, found through the port buffers and inverters.
+proc port_register {bterm} {
+  set net [$bterm getNet]
+  for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match SDFH* $master]} {
+      return $driver
+    }
+    if {![regexp {^(BUF|INV|HB)} $master]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+if {$spare_east_group} {
+  set points {}
+  foreach bterm [$block getBTerms] {
+    if {[string match res_* [$bterm getName]]} {
+      set flop [port_register $bterm]
+      if {$flop eq ""} {
+        error "spares: no register drives [$bterm getName]"
+      }
+      lassign [$flop getLocation] x y
+      lappend points [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    }
+  }
+  set centre [list [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}] \
+    [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]]
+  spare_group spare_result_stage_east [nearest_point $points $centre]
 }

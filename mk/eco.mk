@@ -28,7 +28,7 @@ ECO_BUILD := $(RELEASE_1_1)/$(VARIANT)
 ECO_THREADS := 4
 FUNCTIONAL_ECO_INPUTS := $(ECO_BUILD)/netlist_change.tcl flow/functional_eco.tcl flow/spares.tcl flow/extract.tcl \
 	flow/timing.tcl flow/checks.tcl flow/settings/place.tcl flow/settings/route.tcl flow/settings/cts.tcl \
-	flow/settings/eco.tcl flow/settings/functional_eco.tcl flow/variant/strip.tcl tools/pnr_hooks.tcl $(SHIFT_SDC) \
+	flow/settings/eco.tcl flow/settings/functional_eco.tcl flow/settings/spares.tcl flow/variant/strip.tcl tools/pnr_hooks.tcl $(SHIFT_SDC) \
 	mk/eco.mk
 
 .PHONY: eco-layout

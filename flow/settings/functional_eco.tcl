@@ -1,19 +1,4 @@
-# spare cells
-# One group stands for each 40 x 40 um of the strip's rows, and both
-# outlines get that count, so that their netlists keep the same names.
-set spare_pitch 40.0
-
-# Each kind takes the design's most common cell of its pattern, which gives
-# its usual size and threshold. The kit has no 2:1 mux, so AO22 serves.
-set spare_kinds {
-  flop     SDFHx*
-  nand     NAND2x*
-  nor      NOR2x*
-  inverter INVx*
-  mux      AO22x*
-  aoi      AOI21x*
-  tie      TIELOx*
-}
+source flow/settings/spares.tcl
 
 # rounds of repair after the change, each routed and extracted again
 set functional_eco_rounds 4
