@@ -292,3 +292,4 @@ report_stage final
 report_stage final_shift {shift_slow shift_fast}
 report_hold_ends final
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/final_limits.rpt
+report_groups final slow

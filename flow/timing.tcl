@@ -78,3 +78,40 @@ proc report_stage {stage {scenes {slow fast}}} {
   report_checks -path_delay max -scene $slow -group_path_count 3 -fields {fanout capacitance slew} \
     > $::build/${stage}_paths.rpt
 }
+
+# worst setup path of each group of the plan's budgets
+proc report_groups {stage {scene {}}} {
+  set macros [get_cells -hierarchical -filter {ref_name =~ fakeram*}]
+  set leaf_parity [get_pins -hierarchical {u_leaf_stage.error_q*/D u_leaf_stage.ge_q*/D}]
+  set status [get_pins -hierarchical {u_update.upd_wen*/D u_maint.aack*/D}]
+  set redirect [get_pins -hierarchical {u_root_stage.redirect_q*/D u_root_stage.key_ready_q*/D}]
+  set root_table [get_cells -hierarchical {u_root_stage.u_table.u_macro}]
+  set groups [list \
+    "sram read"         [list -from $macros] \
+    "leaf parity"       [list -from $macros -to $leaf_parity] \
+    "into sram"         [list -to $macros] \
+    "update status"     [list -to $status] \
+    "redirect"          [list -to $redirect] \
+    "key to root table" [list -from [get_ports {key_*}] -to $root_table] \
+    "key_ready"         [list -to [get_ports key_ready]] \
+    "result ports"      [list -to [get_ports {res_*}]] \
+    "axi inputs"        [list -from [get_ports {s_axi_*}]] \
+    "axi outputs"       [list -to [get_ports {s_axi_*}]] \
+    "all"               {}]
+  set lines [list [format "%-18s %9s  %-44s %s" group slack startpoint endpoint]]
+  foreach {group selection} $groups {
+    set scene_option [expr {$scene eq "" ? {} : [list -scene $scene]}]
+    set paths [find_timing_paths -path_delay max -sort_by_slack -group_path_count 20 {*}$scene_option {*}$selection]
+    if {![llength $paths]} {
+      lappend lines [format "%-18s %9s" $group none]
+      continue
+    }
+    set path [lindex $paths 0]
+    lappend lines [format "%-18s %9.1f  %-44s %s" $group [get_property $path slack] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
+  set file [open $::build/${stage}_groups.rpt w]
+  puts $file [join $lines \n]
+  close $file
+  puts [join $lines \n]
+}
