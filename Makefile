@@ -32,7 +32,8 @@ GDS_VERSION = klayout -v
 
 FLOW_COMMON := flow/config.tcl flow/variant/$(VARIANT).tcl $(FUNC_SDC) tools/tools.mk Makefile
 FLOORPLAN_INPUTS := flow/floorplan.tcl flow/scan_swap.tcl flow/power_grid.tcl flow/checks.tcl flow/settings/floorplan.tcl
-PLACE_INPUTS := flow/place.tcl flow/scan_stitch.tcl flow/checks.tcl flow/settings/floorplan.tcl flow/settings/place.tcl \
+PLACE_INPUTS := flow/place.tcl flow/scan_stitch.tcl flow/clock_source.tcl flow/place_spares.tcl flow/spares.tcl \
+	flow/settings/spares.tcl flow/variant/strip.tcl flow/checks.tcl flow/settings/floorplan.tcl flow/settings/place.tcl \
 	flow/settings/route.tcl
 CTS_INPUTS := flow/cts.tcl flow/timing.tcl flow/checks.tcl flow/settings/place.tcl flow/settings/cts.tcl \
 	flow/settings/route.tcl tools/pnr_hooks.tcl $(SHIFT_SDC)

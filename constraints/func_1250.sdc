@@ -69,13 +69,13 @@ set_output_delay {*}$axi_outside -min 0 $axi_outputs
 # clock with half a period outside, to leave no port unconstrained. chain 7 holds the aclk flops.
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay {*}$core_outside -max 500 $core_scan_inputs
+set_input_delay {*}$core_outside -max 400 $core_scan_inputs
 set_input_delay {*}$core_outside -min 0 $core_scan_inputs
-set_output_delay {*}$core_outside -max 500 $core_scan_outputs
+set_output_delay {*}$core_outside -max 400 $core_scan_outputs
 set_output_delay {*}$core_outside -min 0 $core_scan_outputs
-set_input_delay {*}$axi_outside -max 1000 [get_ports {scan_in[7]}]
+set_input_delay {*}$axi_outside -max 800 [get_ports {scan_in[7]}]
 set_input_delay {*}$axi_outside -min 0 [get_ports {scan_in[7]}]
-set_output_delay {*}$axi_outside -max 1000 [get_ports {scan_out[7]}]
+set_output_delay {*}$axi_outside -max 800 [get_ports {scan_out[7]}]
 set_output_delay {*}$axi_outside -min 0 [get_ports {scan_out[7]}]
 
 # resets, north

@@ -64,5 +64,5 @@ set grid_m9 {width 1.6 spacing 1.6 pitch 21.6 offset 4.0}
 # core and every pin from the released layout of its outline, never from
 # its own cell area.
 if {$grade ne ""} {
-  set released_layout build/release_1.2/$variant/final.def
+  set released_layout flow/outline/$variant.def
 }
