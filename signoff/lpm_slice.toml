@@ -3,6 +3,11 @@ name = "lpm_slice-$variant"
 design = "design.json"
 related_clocks = [["clk", "aclk"]]
 
+# the 1.0 GHz line's functional constraints
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
 [vars]
 variant = "base"
 

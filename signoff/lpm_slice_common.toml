@@ -16,10 +16,6 @@ name = "fakeram7_2048x39"
 model = ["tb/sram/fakeram7_2048x39.v"]
 
 [[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 

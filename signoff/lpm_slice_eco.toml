@@ -3,6 +3,11 @@ name = "lpm_slice-1.1-$variant"
 design = "build/release_1.1/source/design.json"
 related_clocks = [["clk", "aclk"]]
 
+# the 1.0 GHz line's functional constraints
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
 [vars]
 variant = "base"
 
