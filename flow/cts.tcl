@@ -35,6 +35,19 @@ foreach bterm [$block getBTerms] {
 }
 detailed_placement
 
+# clock gates in the tree's threshold, where the settings ask for it
+if {[info exists clock_gate_master]} {
+  set gate_master [[ord::get_db] findMaster $clock_gate_master]
+  set swapped 0
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && [$inst getMaster] ne $gate_master} {
+      $inst swapMaster $gate_master
+      incr swapped
+    }
+  }
+  puts "clock tree: $swapped clock gates made $clock_gate_master"
+}
+
 # the tree's buffer, barred from repair elsewhere
 unset_dont_use [concat $clock_root_buffer $clock_buffers]
 
