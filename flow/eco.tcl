@@ -91,12 +91,12 @@ proc report_offset {name offset} {
     $name [dict get $::port_registers $name] $slow $fast $clock]
 }
 
-# Setup must be met. Hold must keep the flow's margin, which routing erodes
-# after the repair on global routes.
+# Setup must keep the repair's margin. Hold must keep the flow's margin,
+# which routing erodes after the repair on global routes.
 proc failing_checks {} {
   set failing {}
   foreach scene $::scenes {
-    foreach {check side aim} [list setup -max 0 hold -min $::eco_hold_margin] {
+    foreach {check side aim} [list setup -max $::setup_margin hold -min $::eco_hold_margin] {
       set slack [worst_slack $side -scene $scene]
       if {$slack < $aim} {
         puts [format "eco: %s slack %.1f ps at %s, under %.1f ps" $check $slack $scene $aim]
@@ -105,6 +105,55 @@ proc failing_checks {} {
     }
   }
   return [lsort -unique $failing]
+}
+
+# worst slack of an endpoint, and worst hold through a pin in both fast scenes
+proc endpoint_setup {pin} {
+  set paths [find_timing_paths -path_delay max -scene slow -to $pin]
+  return [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : Inf}]
+}
+proc hold_through {pin} {
+  set worst Inf
+  foreach scene {fast shift_fast} {
+    set paths [find_timing_paths -path_delay min -scene $scene -through $pin]
+    if {[llength $paths]} {
+      set worst [expr {min($worst, [get_property [lindex $paths 0] slack])}]
+    }
+  }
+  return $worst
+}
+
+# Along each path short of the setup margin, hold buffers take the next
+# faster threshold one at a time; a swap stands if the hold through the
+# buffer keeps the margin and the endpoint gains.
+proc trade_hold_buffers {} {
+  set swapped 0
+  foreach path [find_timing_paths -path_delay max -scene slow -slack_max $::setup_margin -group_path_count 1000 \
+      -endpoint_path_count 1] {
+    set end [get_property $path endpoint]
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      set master [get_property $cell ref_name]
+      if {![string match hold* [get_full_name $cell]] || ![regexp {^(BUF\S+_ASAP7_75t_)(R|L)$} $master -> stem vt]} {
+        continue
+      }
+      set before [endpoint_setup $end]
+      replace_cell $cell $stem[expr {$vt eq "R" ? "L" : "SL"}]
+      if {[hold_through $pin] < $::eco_hold_margin || [endpoint_setup $end] <= $before} {
+        replace_cell $cell $master
+        continue
+      }
+      incr swapped
+      if {[endpoint_setup $end] >= $::setup_margin} {
+        break
+      }
+    }
+  }
+  return $swapped
 }
 
 # pins of every signal net, with the master and place of their cells
@@ -228,6 +277,9 @@ while {1} {
   }
   if {"setup" in $failing} {
     repair_timing -setup -setup_margin $setup_margin {*}[tool_options eco_repair_setup]
+  }
+  if {"setup" in $failing && $eco_hold_trade} {
+    puts "eco: round $round gives [trade_hold_buffers] hold buffers a faster threshold"
   }
   if {"hold" in $failing} {
     repair_timing -hold -hold_margin $eco_hold_margin {*}[tool_options repair_hold] {*}[tool_options eco_repair_hold]

@@ -16,3 +16,9 @@ set eco_rounds 3
 # margin, and 2 ps because the sign-off's extraction read FF hold 1.4 ps
 # lower on the base layout of run r08.
 set eco_hold_margin [expr {$hold_margin + 2}]
+
+# The grade's paths from the key port into the root table have a window of
+# 20 to 40 ps between setup at SS and hold at FF, narrower than one hold
+# buffer, so the ECO gives single hold buffers on late paths a faster
+# threshold while the hold margin allows it.
+set eco_hold_trade [expr {$grade ne ""}]
