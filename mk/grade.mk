@@ -66,3 +66,121 @@ grade-outline-check-bad:
 	! $(MAKE) grade-outline-check GRADE_REBUILT=build/cases/outline GRADE_OUTLINES=base \
 	  GRADE_OUTLINE_DIR=build/cases/outline/check > build/cases/outline/check.log 2>&1
 	grep "^MISS the die or pins of the rebuilt 1.2 base layout" build/cases/outline/check.log
+
+# Sign-off of the grade: both outlines side by side, four cores each
+SIGNOFF_1250_CONFIG := signoff/lpm_slice_1250.toml
+SIGNOFF_1250_DIR := build/signoff_1250
+
+.PHONY: signoff-layouts-1250 signoff-runs-1250
+
+signoff-layouts-1250:
+	$(MAKE) gds GRADE=1250 VARIANT=base
+	$(MAKE) gds GRADE=1250 VARIANT=strip
+
+signoff-runs-1250:
+	$(MAKE) signoff-runs SIGNOFF_CONFIG=$(SIGNOFF_1250_CONFIG) SIGNOFF_DIR=$(SIGNOFF_1250_DIR)
+
+# Own checks of the grade's layouts and sources, through the rules of the
+# releases before it with the grade's folders, sources and constraints
+GRADE_LAYOUTS := build/1250
+GRADE_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design_1250.json"))["files"]))')
+BENCH_1250 = SRAM_MODELS="$(addprefix $(GRADE_SOURCE)/,$(SRAM_MODELS))" ICG_MODEL=$(GRADE_SOURCE)/$(ICG_MODEL) \
+	XCHECK_TB=$(GRADE_SOURCE)/$(XCHECK_TB) SCAN_SOURCES="$(addprefix $(GRADE_SOURCE)/,$(SCAN_SOURCES))"
+
+.PHONY: own-checks-1250 own-checks-1250-both eq-final-1250 views-1250 lef-kept-1250 lef-kept-1250-bad bank-check-1250
+
+own-checks-1250: own-checks-1250-base own-checks-1250-strip own-checks-1250-both
+
+own-checks-1250-%:
+	status=0; \
+	$(MAKE) scan-shift GRADE=1250 VARIANT=$* SCAN_DEF=$(GRADE_LAYOUTS)/$*/final.def \
+	  SCAN_TABLE=$(GRADE_LAYOUTS)/$*/scan_chains.tsv SIM_DIR=$(GRADE_LAYOUTS)/$*/sim $(BENCH_1250) || status=1; \
+	$(MAKE) check-floorplan GRADE=1250 VARIANT=$* PLACED_DEF=$(GRADE_LAYOUTS)/$*/final.def || status=1; \
+	$(MAKE) clock-report-1.1 GRADE=1250 VARIANT=$* LAYOUT_1_1=$(GRADE_LAYOUTS)/$* || status=1; \
+	$(MAKE) vt-check VARIANT=$* VT_NETLIST=$(GRADE_LAYOUTS)/$*/final.v || status=1; \
+	$(MAKE) clock-cells-1.1 GRADE=1250 VARIANT=$* LAYOUT_1_1=$(GRADE_LAYOUTS)/$* || status=1; \
+	$(MAKE) pins-kept-1.1 VARIANT=$* PINS_1_0=$(RELEASE_1_2)/$*/final.def PINS_1_1=$(GRADE_LAYOUTS)/$*/final.def \
+	  PINS_DIR=$(GRADE_LAYOUTS)/$*/checks || status=1; \
+	$(MAKE) eq-final-1250 VARIANT=$* || status=1; \
+	exit $$status
+
+own-checks-1250-both:
+	status=0; \
+	$(MAKE) xcheck GRADE=1250 VARIANT=base SYNTH_NETLIST=$(GRADE_LAYOUTS)/base/synth.v \
+	  SCAN_DEF=$(GRADE_LAYOUTS)/base/final.def SCAN_TABLE=$(GRADE_LAYOUTS)/base/scan_chains.tsv \
+	  SIM_DIR=$(GRADE_LAYOUTS)/base/sim $(BENCH_1250) || status=1; \
+	$(MAKE) compare-pins STRIP_LAYOUTS=$(GRADE_LAYOUTS) STRIP_STAGE=final || status=1; \
+	$(MAKE) eq-strip STRIP_LAYOUTS=$(GRADE_LAYOUTS) STRIP_STAGE=final || status=1; \
+	$(MAKE) views-1250 || status=1; \
+	$(MAKE) bank-check-1250 || status=1; \
+	exit $$status
+
+# the final netlist against the grade's sources, with the grade's synthesis
+# as hints; no stage before the final DEF is brought up to date
+eq-final-1250:
+	$(MAKE) eq GRADE=1250 VARIANT=$(VARIANT) -o $(GRADE_LAYOUTS)/$(VARIANT)/global.odb \
+	  -o $(GRADE_LAYOUTS)/$(VARIANT)/synth.v EQ_DEF=$(GRADE_LAYOUTS)/$(VARIANT)/final.def \
+	  EQ_DIR=$(GRADE_LAYOUTS)/$(VARIANT)/eq_final
+
+# the bank clock-gate check on the grade's sources, at the grade's period
+bank-check-1250:
+	$(MAKE) bank-check GRADE=1250 BANK_DESIGN=design_1250.json BANK_PERIOD_NS=0.8 \
+	  SRAM_MODELS="$(addprefix $(GRADE_SOURCE)/,$(SRAM_MODELS))" ICG_MODEL=$(GRADE_SOURCE)/$(ICG_MODEL) \
+	  BANK_BENCH="$(GRADE_SOURCE)/model/lpm_model_pkg.sv $(GRADE_SOURCE)/tb/lpm_slice_tb.sv" \
+	  BANK_DIR=$(GRADE_LAYOUTS)/bank
+
+# hand-off views of both outlines, each checked, the abstracts' fixed edges,
+# and each abstract's outline and pins against release 1.2's
+views-1250:
+	$(MAKE) -o $(GRADE_LAYOUTS)/base/final.gds views views-check GRADE=1250 VARIANT=base \
+	  VIEW_BUILD=$(GRADE_LAYOUTS)/base
+	$(MAKE) -o $(GRADE_LAYOUTS)/strip/final.gds views views-check GRADE=1250 VARIANT=strip \
+	  VIEW_BUILD=$(GRADE_LAYOUTS)/strip
+	$(PIN_COMPARE) $(GRADE_LAYOUTS)/base/views/$(TOP).lef $(GRADE_LAYOUTS)/strip/views/$(TOP).lef 0 $(STRIP_DEPTH) \
+		> $(GRADE_LAYOUTS)/strip/views/compare_pins.rpt 2>&1 || { cat $(GRADE_LAYOUTS)/strip/views/compare_pins.rpt; exit 1; }
+	@cat $(GRADE_LAYOUTS)/strip/views/compare_pins.rpt
+	$(MAKE) lef-kept-1250 VARIANT=base
+	$(MAKE) lef-kept-1250 VARIANT=strip
+
+# An abstract's header, size and pins, everything ahead of its obstructions,
+# must equal those of the released abstract.
+LEF_HEAD = sed '/^  OBS/,$$d'
+LEF_KEPT_OLD = $(RELEASE_1_2)/$(VARIANT)/views/$(TOP).lef
+LEF_KEPT_NEW = $(GRADE_LAYOUTS)/$(VARIANT)/views/$(TOP).lef
+LEF_KEPT_DIR = $(GRADE_LAYOUTS)/$(VARIANT)/checks
+
+lef-kept-1250:
+	@mkdir -p $(LEF_KEPT_DIR)
+	$(LEF_HEAD) $(LEF_KEPT_OLD) > $(LEF_KEPT_DIR)/lef_1.2.head
+	$(LEF_HEAD) $(LEF_KEPT_NEW) > $(LEF_KEPT_DIR)/lef_1250.head
+	@grep -q "^  SIZE " $(LEF_KEPT_DIR)/lef_1.2.head && grep -q "^  PIN " $(LEF_KEPT_DIR)/lef_1.2.head \
+		|| { echo "MISS no size or pins in $(LEF_KEPT_OLD)"; exit 1; }
+	@diff $(LEF_KEPT_DIR)/lef_1.2.head $(LEF_KEPT_DIR)/lef_1250.head > $(LEF_KEPT_DIR)/lef_kept.diff \
+		|| { head -20 $(LEF_KEPT_DIR)/lef_kept.diff; echo "MISS size or pins of $(LEF_KEPT_NEW) differ from $(LEF_KEPT_OLD)"; exit 1; }
+	@echo "lef kept: size and $$(grep -c '^  PIN ' $(LEF_KEPT_DIR)/lef_1.2.head) pins of $(LEF_KEPT_OLD) unchanged in $(LEF_KEPT_NEW)"
+
+# the check must refuse an abstract with a moved pin and a pin on another layer
+lef-kept-1250-bad:
+	@mkdir -p build/cases/lef_kept
+	awk -f tests/cases/views_lef_moved.awk $(LEF_KEPT_NEW) > build/cases/lef_kept/$(TOP).lef
+	! $(MAKE) lef-kept-1250 LEF_KEPT_NEW=build/cases/lef_kept/$(TOP).lef LEF_KEPT_DIR=build/cases/lef_kept \
+	  > build/cases/lef_kept/check.log 2>&1
+	grep "^MISS size or pins of build/cases/lef_kept/$(TOP).lef differ" build/cases/lef_kept/check.log
+
+# The grade's frozen start is the released 1.2 layout, which make rebuilds
+# through releases 1.0 and 1.1. The sums are those of the final DEFs of
+# release 1.2's release run.
+RELEASE_1_2_SUMS := eco/release_1.2.md5
+
+.PHONY: release-1.2-check release-1.2-check-bad
+
+release-1.2-check:
+	md5sum --check --strict $(RELEASE_1_2_SUMS)
+
+# the check must refuse a base layout with one cell moved by one unit
+release-1.2-check-bad:
+	@mkdir -p build/cases
+	awk -f tests/cases/start_moved.awk $(RELEASE_1_2)/base/final.def > build/cases/start_moved_1.2.def
+	! cmp -s $(RELEASE_1_2)/base/final.def build/cases/start_moved_1.2.def
+	sed 's|$(RELEASE_1_2)/base/final.def|build/cases/start_moved_1.2.def|' $(RELEASE_1_2_SUMS) > build/cases/start_moved_1.2.md5
+	! md5sum --check --strict build/cases/start_moved_1.2.md5

@@ -102,6 +102,7 @@ xcheck-bad: tests/cases/xcheck_key_valid_unknown.args
 # binds into the stage modules.
 BANK_DIR ?= $(SIM_DIR)/bank
 BANK_DESIGN ?= design.json
+BANK_PERIOD_NS ?= 1
 BANK_BENCH ?= model/lpm_model_pkg.sv tb/lpm_slice_tb.sv
 BANK_SOURCES = $(SRAM_MODELS) $(ICG_MODEL) $(BANK_BENCH) tb/bank/bank_check.sv
 
@@ -115,7 +116,7 @@ bank-check:
 		> $(BANK_DIR)/runs.txt
 	while read -r args; do \
 		log=$(BANK_DIR)/$$(echo $$args | tr -d + | tr ' ' ,).log; \
-		$(call sim_bench_run,lpm_slice_tb,$(RTL) $(BANK_SOURCES),$$args +period_ns=1) > $$log 2>&1 \
+		$(call sim_bench_run,lpm_slice_tb,$(RTL) $(BANK_SOURCES),$$args +period_ns=$(BANK_PERIOD_NS)) > $$log 2>&1 \
 			|| { tail -20 $$log; exit 1; }; \
 		grep -q "^BENCH PASS$$" $$log || { tail -20 $$log; exit 1; }; \
 		test $$(grep -c "^bank check: .*: [0-9]* loads, 0 outside a pass$$" $$log) -eq 4 || { grep "bank" $$log; exit 1; }; \
