@@ -24,7 +24,8 @@ floorplan-case:
 	grep "MISS port key_valid lies .* in the bottom quarter" build/cases/floorplan_misses.log
 	grep "MISS macro .* is turned (R90)" build/cases/floorplan_misses.log
 
-# release 1.0's function and flow, then the function of the 1.1 and 1.2 patches
+# release 1.0's function and flow, the function of the 1.1 and 1.2 patches,
+# then the 1.25 GHz grade's function and flow on both outlines
 ci:
 	$(SIGNOFF_RUN) --only lock,design,bench,mutants,coverage --out build/ci/signoff
 	$(MAKE) ci-flow VARIANT=base
@@ -40,3 +41,18 @@ ci:
 	signoff run signoff/lpm_slice_eco.toml -j 4 --only lock,design,bench,mutants,coverage --out build/ci/signoff_1.1
 	$(MAKE) eco12-source
 	signoff run signoff/lpm_slice_1.2.toml -j 4 --only lock,design,bench,mutants,coverage --out build/ci/signoff_1.2
+	$(MAKE) ci-1250
+
+GRADE_SIGNOFF_RUN := signoff run signoff/lpm_slice_1250.toml -j 4
+
+.PHONY: ci-1250
+
+ci-1250:
+	$(GRADE_SIGNOFF_RUN) --only lock,design,bench,mutants,coverage --out build/ci/signoff_1250
+	$(MAKE) ci-flow GRADE=1250 VARIANT=base
+	$(MAKE) ci-flow GRADE=1250 VARIANT=strip
+	$(MAKE) eq GRADE=1250 VARIANT=strip
+	$(GRADE_SIGNOFF_RUN) -D variant=base --early build/1250/base/global.def --out build/ci/early_1250_base
+	$(GRADE_SIGNOFF_RUN) -D variant=strip --early build/1250/strip/global.def --out build/ci/early_1250_strip
+	$(MAKE) check-floorplan GRADE=1250 VARIANT=base PLACED_DEF=build/1250/base/global.def
+	$(MAKE) check-floorplan GRADE=1250 VARIANT=strip PLACED_DEF=build/1250/strip/global.def
