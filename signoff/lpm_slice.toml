@@ -1,12 +1,7 @@
-include = ["signoff/lpm_slice.limits.toml", "signoff/lpm_slice_common.toml"]
+include = ["signoff/lpm_slice.limits.toml", "signoff/lpm_slice_modes.toml", "signoff/lpm_slice_common.toml"]
 name = "lpm_slice-$variant"
 design = "design.json"
 related_clocks = [["clk", "aclk"]]
-
-# the 1.0 GHz line's functional constraints
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
 
 [vars]
 variant = "base"

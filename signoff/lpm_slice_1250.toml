@@ -1,12 +1,7 @@
-include = ["signoff/lpm_slice_1250.limits.toml", "signoff/lpm_slice_common.toml"]
+include = ["signoff/lpm_slice_1250.limits.toml", "signoff/lpm_slice_1250_modes.toml", "signoff/lpm_slice_common.toml"]
 name = "lpm_slice_1250-$variant"
 design = "design_1250.json"
 related_clocks = [["clk", "aclk"]]
-
-# the grade's functional constraints; shift is the 1.0 GHz line's
-[[mode]]
-name = "func"
-sdc = ["constraints/func_1250.sdc"]
 
 [vars]
 variant = "base"

@@ -15,10 +15,6 @@ model = ["tb/sram/fakeram7_256x256.v"]
 name = "fakeram7_2048x39"
 model = ["tb/sram/fakeram7_2048x39.v"]
 
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
 # scan chain ends in functional mode, timed against their own clock with half a period outside
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]

@@ -1,12 +1,7 @@
-include = ["signoff/lpm_slice.limits.toml", "signoff/lpm_slice_common.toml", "signoff/lpm_slice_eco_$variant.toml"]
+include = ["signoff/lpm_slice.limits.toml", "signoff/lpm_slice_modes.toml", "signoff/lpm_slice_common.toml", "signoff/lpm_slice_eco_$variant.toml"]
 name = "lpm_slice-1.1-$variant"
 design = "build/release_1.1/source/design.json"
 related_clocks = [["clk", "aclk"]]
-
-# the 1.0 GHz line's functional constraints
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
 
 [vars]
 variant = "base"

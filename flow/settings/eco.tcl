@@ -17,6 +17,12 @@ set eco_rounds 3
 # lower on the base layout of run r08.
 set eco_hold_margin [expr {$hold_margin + 2}]
 
+# On the grade's first base layout the sign-off read FF hold 2.4 ps lower
+# than the router, at the root table's address pins, so its ECO keeps 4 ps.
+if {$grade ne ""} {
+  set eco_hold_margin [expr {$hold_margin + 4}]
+}
+
 # The grade's paths from the key port into the root table have a window of
 # 20 to 40 ps between setup at SS and hold at FF, narrower than one hold
 # buffer, so the ECO gives single hold buffers on late paths a faster
