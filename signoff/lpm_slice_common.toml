@@ -56,3 +56,4 @@ reason = "only aligned 32-bit words are decoded, so address bits 1:0 are ignored
 workload = "test=workload"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
+mode = "func"
