@@ -9,10 +9,12 @@ ifeq ($(GRADE),)
 BUILD := build/$(VARIANT)
 DESIGN := design.json
 FUNC_SDC ?= constraints/func.sdc
+PICTURE := runs/$(VARIANT)
 else
 BUILD := build/$(GRADE)/$(VARIANT)
 DESIGN := design_$(GRADE).json
 FUNC_SDC ?= constraints/func_$(GRADE).sdc
+PICTURE := runs/$(VARIANT)_$(GRADE)
 endif
 SHIFT_SDC ?= constraints/shift.sdc
 
@@ -42,7 +44,7 @@ ROUTE_INPUTS := flow/route.tcl flow/timing.tcl flow/checks.tcl flow/settings/pla
 ECO_INPUTS := flow/eco.tcl flow/extract.tcl flow/timing.tcl flow/checks.tcl flow/settings/place.tcl flow/settings/cts.tcl \
 	flow/settings/route.tcl flow/settings/eco.tcl tools/pnr_hooks.tcl $(SHIFT_SDC)
 
-.PHONY: all synth floorplan ci-flow place picture cts route eco gds routed-picture clock-report clean FORCE
+.PHONY: all synth floorplan ci-flow place picture cts route eco gds routed-picture spares-picture clock-report clean FORCE
 .DELETE_ON_ERROR:
 
 all: gds picture routed-picture
@@ -51,12 +53,12 @@ synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
 ci-flow: $(BUILD)/global.odb
 place: $(BUILD)/placed.odb
-picture: runs/$(VARIANT)_placed.png
+picture: $(PICTURE)_placed.png
 cts: $(BUILD)/cts.odb
 route: $(BUILD)/routed.odb
 eco: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
-routed-picture: runs/$(VARIANT)_routed.png
+routed-picture: $(PICTURE)_routed.png
 
 # a stage runs again when the content of its inputs changes, not their dates,
 # since every checkout lays the files anew: each sum file holds the hash of the
@@ -101,7 +103,7 @@ $(BUILD)/placed.odb: $(BUILD)/placed.sum
 $(BUILD)/picture.sum: $(BUILD)/placed.odb FORCE
 	$(call content_sum,$(BUILD)/placed.def flow/picture.tcl flow/config.tcl tools/tools.mk,$(PNR_VERSION))
 
-runs/$(VARIANT)_placed.png: $(BUILD)/picture.sum
+$(PICTURE)_placed.png: $(BUILD)/picture.sum
 	PICTURE_DEF=$(BUILD)/placed.def PICTURE_OUT=$@ $(PICTURE_CMD) flow/picture.tcl > $(BUILD)/picture.log 2>&1 \
 		|| { tail -20 $(BUILD)/picture.log; exit 1; }
 
@@ -138,9 +140,18 @@ $(BUILD)/final.gds: $(BUILD)/gds.sum
 $(BUILD)/routed_picture.sum: $(BUILD)/final.odb FORCE
 	$(call content_sum,$(BUILD)/final.def flow/picture.tcl flow/config.tcl tools/tools.mk,$(PNR_VERSION))
 
-runs/$(VARIANT)_routed.png: $(BUILD)/routed_picture.sum
+$(PICTURE)_routed.png: $(BUILD)/routed_picture.sum
 	PICTURE_DEF=$(BUILD)/final.def PICTURE_OUT=$@ PICTURE_ROUTING=1 $(PICTURE_CMD) flow/picture.tcl \
 		> $(BUILD)/routed_picture.log 2>&1 || { tail -20 $(BUILD)/routed_picture.log; exit 1; }
+
+# the final layout's cells, with the spare cells in the highlight colour
+spares-picture: $(PICTURE)_spares.png
+
+$(PICTURE)_spares.png: $(BUILD)/routed_picture.sum
+	awk '/^COMPONENTS / { cells = 1 } /^END COMPONENTS/ { cells = 0 } cells && $$1 == "-" && $$2 ~ /^spare_/ { print $$2 }' \
+		$(BUILD)/final.def > $(BUILD)/picture_spares.txt
+	PICTURE_DEF=$(BUILD)/final.def PICTURE_OUT=$@ PICTURE_HIGHLIGHT=$(BUILD)/picture_spares.txt $(PICTURE_CMD) flow/picture.tcl \
+		> $(BUILD)/spares_picture.log 2>&1 || { tail -20 $(BUILD)/spares_picture.log; exit 1; }
 
 # skew and insertion delay of each clock on the routed layout, and port
 # registers against the mean arrival
