@@ -143,16 +143,20 @@ views-1250:
 	$(MAKE) lef-kept-1250 VARIANT=strip
 
 # An abstract's header, size and pins, everything ahead of its obstructions,
-# must equal those of the released abstract.
-LEF_HEAD = sed '/^  OBS/,$$d'
+# must equal those of the released abstract. The writer lists the supply pins
+# first or last by the order of the layout's ports, so each pin is one line
+# and the pins are compared by name.
+lef_head = { sed -n '/^  PIN /q;p' $(1); \
+	awk '/^  OBS/ { exit } /^  PIN / { pin = 1 } pin { block = block $$0 "|" } /^  END / && pin { print block; block = ""; pin = 0 }' \
+	$(1) | sort; }
 LEF_KEPT_OLD = $(RELEASE_1_2)/$(VARIANT)/views/$(TOP).lef
 LEF_KEPT_NEW = $(GRADE_LAYOUTS)/$(VARIANT)/views/$(TOP).lef
 LEF_KEPT_DIR = $(GRADE_LAYOUTS)/$(VARIANT)/checks
 
 lef-kept-1250:
 	@mkdir -p $(LEF_KEPT_DIR)
-	$(LEF_HEAD) $(LEF_KEPT_OLD) > $(LEF_KEPT_DIR)/lef_1.2.head
-	$(LEF_HEAD) $(LEF_KEPT_NEW) > $(LEF_KEPT_DIR)/lef_1250.head
+	$(call lef_head,$(LEF_KEPT_OLD)) > $(LEF_KEPT_DIR)/lef_1.2.head
+	$(call lef_head,$(LEF_KEPT_NEW)) > $(LEF_KEPT_DIR)/lef_1250.head
 	@grep -q "^  SIZE " $(LEF_KEPT_DIR)/lef_1.2.head && grep -q "^  PIN " $(LEF_KEPT_DIR)/lef_1.2.head \
 		|| { echo "MISS no size or pins in $(LEF_KEPT_OLD)"; exit 1; }
 	@diff $(LEF_KEPT_DIR)/lef_1.2.head $(LEF_KEPT_DIR)/lef_1250.head > $(LEF_KEPT_DIR)/lef_kept.diff \
