@@ -1135,3 +1135,212 @@ and compared after each case.
    * - Core reset during a refused INSERT
      - Code 5 when the reset acts before the command is decided, code 6
        after. Nothing is written in either case, and the log stays clear.
+
+Release 1.3: the 1.25 GHz grade
+-------------------------------
+
+The router ASIC gains a grade whose core clock runs at 1.25 GHz. The slice
+is built for it from the sources of release 1.2 and replaces the 1.0 GHz
+slice in either outline with no change outside the block, so its function,
+its ports and its latencies in cycles are those of release 1.2. The
+neighbouring blocks keep their port timing, so the block keeps its port
+budgets in picoseconds and the time inside it shrinks. Only the
+implementation changes. Releases 1.0 to 1.2 stay as they are and stay
+buildable, and ``make signoff`` builds and signs off release 1.2 and the
+grade.
+
+Clocks
+~~~~~~
+
+``clk`` has a period of 0.8 ns and ``aclk`` of 1.6 ns in ``func``.
+``aclk`` is still divided by two from the core source outside the block and
+rises with ``clk``. Timing is at SS, 0.63 V, 100 C, with 30 ps of setup and
+8 ps of hold uncertainty, 5% derates and 10% on the SRAMs' typical-only
+views, as in the 1.0 GHz line. Scan shift runs both clocks at 10 ns, with
+the constraints of the 1.0 GHz line (``constraints/shift.sdc``). The
+grade's functional constraints are ``constraints/func_1250.sdc``. They
+differ from the 1.0 GHz line's in the two periods, the bound on the reset
+pins (one core period, 800 ps) and the scan chain ends, which are timed
+with half of their own clock's period outside (400 and 800 ps).
+
+Port budgets
+~~~~~~~~~~~~
+
+Port delays count from the mean clock arrival at the registers. The time
+inside the block is the period less the delay outside and the 30 ps of
+uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 17 17
+
+   * - Port
+     - Outside (ps)
+     - Inside at 1.0 GHz (ps)
+     - Inside at 1.25 GHz (ps)
+     - Period (ns)
+   * - keys in
+     - 400
+     - 570
+     - 370
+     - 0.8
+   * - ``key_ready`` out
+     - 350
+     - 620
+     - 420
+     - 0.8
+   * - results out
+     - 500
+     - 470
+     - 270
+     - 0.8
+   * - AXI4-Lite in and out
+     - 1,000
+     - 970
+     - 570
+     - 1.6
+
+The port registers keep their places at their edges and lie within 30 ps
+of the mean arrival, as before.
+
+Path budgets
+~~~~~~~~~~~~
+
+Every path loses 200 ps against its 1.0 GHz slack. An SRAM read leaves 800 -
+30 - 240 - 25 = 505 ps for logic and wire before a register's setup, where
+the worst 1.0 GHz path used about 620 ps, so the SRAM read paths need about
+18% less delay. In the kit's SS tables a NAND2 is about 20% faster in LVT
+and 33% faster in SLVT, and a change of threshold keeps the footprint. The
+table gives the worst path of each group at SS on the router's extraction:
+the 1.0 GHz slack less 200 ps, and the grade's first layouts (run r19,
+the 1.0 GHz flow unchanged) and its final ones (run r20).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 12 12 12 12
+
+   * - Group
+     - 1.0 GHz less 200 ps
+     - r19 base
+     - r19 strip
+     - r20 base
+     - r20 strip
+   * - leaf SRAM read to leaf parity register
+     - -108.7
+     - +28.1
+     - +47.5
+     - +46.7
+     - +28.5
+   * - update status (``upd_wen``, ``aack[32]``)
+     - -63.8, -38.3
+     - +54.5
+     - +50.2
+     - +60.4
+     - +45.4
+   * - key port to root table address
+     - (370 ps inside)
+     - +3.0
+     - +2.3
+     - +16.7
+     - +13.2
+   * - redirect
+     - +30.8, +61.5
+     - +135.1
+     - +123.4
+     - +118.2
+     - +117.3
+   * - result ports
+     -
+     - +46.3
+     - +53.7
+     - +76.8
+     - +44.7
+
+Synthesis at 0.8 ns moved the leaf parity tree and the redirect decode
+into LVT, so neither path came close. The path that decides the grade is
+the key port into the root table. The root table's address pins need 50 ps
+of hold, and the key port's minimum delay is 0 ps from the mean arrival,
+so the data path needs about 86 ps at FF for hold and gets at most 267 ps
+at SS for setup, with the root table's clock pin 53 ps before the mean at
+SS and 28 ps after it at FF in run r19. One BUFx2 takes about 28 ps at SS
+and gives 11.5 ps at FF, and the window between the two checks on each
+address bit is 20 to 40 ps, so hold buffers alone close it in steps that
+are too coarse.
+
+Implementation
+~~~~~~~~~~~~~~
+
+The levers used, in the order in which the flow applies them:
+
+- Synthesis runs at the grade's periods with LVT and SLVT free. Repair
+  changes threshold before size. SLVT stays under 32% of the cells
+  (4.2% in the base and 5.2% in the strip, run r20).
+- The clock-tree stage gives the 101 clock gates the LVT master of the same
+  footprint before the tree is built. The RVT gates are 2.3 times slower at
+  SS than at FF against 1.8 times for the LVT tree, so a tree balanced at
+  SS left the gated registers, most of the design, about 28 ps early at FF
+  against the SRAMs. With the swap the root table's clock pin lies within 5
+  ps of the mean at both corners.
+- Repair keeps 10 ps of setup in hand, and the ECO stage takes a setup slack
+  under that margin as a miss.
+- On a path under the setup margin, the ECO stage gives single hold buffers
+  the next faster threshold while the hold through the buffer keeps its aim
+  at FF in both modes.
+- The ECO stage aims at 14 ps of hold at FF, 4 ps over the flow's margin,
+  because the sign-off read 2.4 ps less than the router at the root table's
+  pins on the first layout.
+
+No macro was moved and no RTL was changed. No clock skew is built on
+purpose: the tree is balanced under its 30 ps bound, and the ECO stage's
+delays for port registers that lie too early were needed in neither
+outline.
+
+Outline and area
+~~~~~~~~~~~~~~~~
+
+Each outline keeps release 1.2's die, core and every pin exactly, in
+position, layer and order. The die and the pins of both released layouts
+are committed as ``flow/outline/base.def`` and ``flow/outline/strip.def``
+(``make grade-outline`` writes them from the released DEFs), and the
+floorplan takes its core width, its strip and its pins from them, never
+from the cell area. ``make grade-outline-check`` compares them with the
+rebuilt 1.2 layouts in every ``make signoff``. The macros keep the places
+that the floorplan script gives them in this die, which are those of the
+1.0 GHz line.
+
+The floorplan check allows 2 points over the utilization target, so the
+cells and taps may take up to 45% of the base's core (6,175 um2) and 50% of
+the strip's (5,969 um2). Release 1.2 routes at 44.1% and 49.2%, which left
+about 730 and 580 um2 for growth. The grade routes at 44.1% (5,481.9 um2
+with taps) and 49.5% (5,622.2 um2), which leaves 693 and 347 um2.
+
+Spare cells
+~~~~~~~~~~~
+
+The grade is a new layout, so its spares are designed in at placement,
+before the scan chains are stitched and before detailed placement
+(``flow/place_spares.tcl``). The 24 groups of release 1.1 are shared out
+by unit in the same way, by the units' register counts, and each is placed
+beside the register nearest the centre of a cluster of its unit's
+registers. A 25th group of the result stage stands beside the registers
+that drive the east ports. A group holds a scan flip-flop, NAND2, NOR2,
+inverter, AO22, AOI21 and a tie cell, each the design's most common cell
+of its kind. Every input is tied low. Each group's flip-flop is clocked by
+the clock of most of its unit's registers at the port, ahead of any clock
+gate, so the AXI target's flop is on ``aclk`` and its chain, and every flop
+is stitched into a chain of its clock.
+
+Sign-off
+~~~~~~~~
+
+The grade's configuration (``signoff/lpm_slice_1250.toml``, names
+``lpm_slice_1250-base`` and ``lpm_slice_1250-strip``) includes its locked
+limits unchanged. Its ``design`` is the grade's design description
+(``design_1250.json``), which names the 1.2 sources (the frozen sources
+with the two 1.1 and the two 1.2 patches, copied by ``make grade-source``)
+with the grade's clocks. Its ``[frozen]`` table has the released 1.2
+layout of the same outline as start and keeps ``ports``, ``pins``,
+``pin_order`` and ``outline``. Its timing exceptions are those of the 1.0
+GHz line, with the same written reasons. The testbench of releases 1.0 to
+1.2 passes unchanged at 0.8 ns, which shows that the grade behaves as
+release 1.2 at every port.
