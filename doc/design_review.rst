@@ -326,3 +326,94 @@ the DRC draws did not reach every window of the change (runs r16 and r18).
      - closed in r15: 44 nets routed again, no other; base ends unchanged,
        four strip ends at 11.43 to 11.98 ps, over the 10 ps margin and
        listed
+
+Release 1.3 plan
+----------------
+
+Rows DR-21 to DR-25 come from a review of the plan for release 1.3 (a
+1.25 GHz grade of both outlines, from the 1.2 sources), read against the
+requirements, the released design's budgets and run records, the grade's
+proposed limits and the sign-off's rules for ports and open items. Its
+arithmetic held (505, 450, 490 and 370 ps, the scaling of the SRAM powers).
+The faults lay in what the grade keeps from the 1.0 GHz line and in which
+paths it aimed at. Each row stays open until the runs that cover it have
+passed on the grade's release run (r21).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 27 20 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - DR-21
+     - The plan scaled the port budgets with the period, to 320, 280 and
+       400 ps and 0.8 ns on AXI4-Lite. The header parser still drives keys
+       400 ps after the edge, so a key path closed to 450 ps inside has
+       800 - 30 - 400 - 450 = -80 ps in the chip, and ``key_ready``, the
+       results and AXI4-Lite lose 70, 100 and 200 ps in the same way.
+     - high
+     - The grade keeps 400, 350 and 500 ps and 1.0 ns outside, which leaves
+       370, 420, 270 and 570 ps inside. The locked limits were corrected
+       before the work began.
+     - The sign-off's ``sdc`` and ``slack`` checks of both outlines, and
+       the key port to root table path in runs r19 and r20
+     - open until r21
+   * - DR-22
+     - The plan named the redirect as the tightest path and aimed its one
+       path-specific lever at it. With 200 ps taken from each 1.0 GHz
+       slack, the leaf SRAM read to the leaf parity register goes to
+       -108.7 ps, ``upd_wen`` to -63.8 ps and ``aack[32]`` to -38.3 ps,
+       while the redirect keeps +30.8 ps (base) and +61.5 ps (strip).
+     - medium
+     - The paths are ranked by their 1.0 GHz slack less 200 ps, the leaf
+       parity, update status and key port paths are named as those to
+       close, and no fix may take the redirect's slack.
+     - The worst path of each group at placement and after routing (runs
+       r19 and r20). In the event the key port into the root table was
+       the only path that needed work, and the redirect kept +117 ps or
+       more.
+     - open until r21
+   * - DR-23
+     - The plan kept the die but let the netlist grow and the floorplan be
+       derived again. The floorplan script derives the core width from the
+       cell area at 43%, so any growth widens the core and moves the east
+       pins, and the strip, routed at 49.2%, has 0.8 points (about 580
+       um2) left within the floorplan check's 2 points.
+     - medium
+     - Utilization stays a target of the grade, threshold swaps come
+       before upsizing, and the floorplan takes the die, the core and the
+       pins from the released layouts (``flow/outline/``), never from the
+       cell area.
+     - The floorplan check and the pin comparison with the released
+       layouts on both outlines, and the abstracts' comparison with
+       release 1.2's (run r20: 44.1% and 49.5%, every pin kept)
+     - open until r21
+   * - DR-24
+     - The plan set the grade's ``design`` at the 1.2 sources while
+       allowing an RTL patch as its last lever. A patch that adds
+       registers would then never be simulated, covered or mutated, and
+       the proof against 1.2 would fail.
+     - medium
+     - The grade has its own design description (``design_1250.json``),
+       which names the 1.2 sources and would name any patch, and every
+       bench run, coverage, mutant run and proof is against it. No patch
+       was needed.
+     - The sign-off's ``bench``, ``gatesim``, ``coverage``, ``mutants``,
+       ``rtl`` and ``equiv`` checks of the grade, and the proofs of both
+       final netlists against its sources
+     - open until r21
+   * - DR-25
+     - The locked pending list holds one row ``*``, so a bench failure of
+       the grade could be listed and land with CI ending SIGNOFF OPEN.
+     - medium
+     - The row stays, because a target that three attempts miss must stay
+       listable. The testbench files are locked, and a bench, gate-level,
+       coverage or mutant miss of the grade is never listed but stops the
+       change that caused it. A release under ``--release`` holds no open
+       item.
+     - The grade's ``--release`` runs of both outlines
+     - open until r21
