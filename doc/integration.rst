@@ -677,3 +677,140 @@ routed netlists are made by ``make`` and delivered with the views:
    * - ``make eq-strip STRIP_STAGE=final``
      - ``build/strip/eq_base/run.log``, functional mode with the scan
        outputs taken off both netlists
+
+The 1.25 GHz grade
+------------------
+
+Release 1.3 is a grade of the slice whose core clock runs at 1.25 GHz. It
+replaces the 1.0 GHz slice in either outline with no change outside the
+block: the die, every pin (position, layer and order), the supply pins and
+the function at the ports are those of release 1.2. ``make
+views-1250`` builds its views into ``build/1250/<outline>/views`` and
+checks them as above, compares the two abstracts' fixed edges, and
+compares each abstract's size and pins with release 1.2's (``make
+lef-kept-1250``).
+
+Port timing
+~~~~~~~~~~~
+
+The delays outside the block are those of the 1.0 GHz line. Only the
+periods, the scan chain ends and the reset pins' bound change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 16 16 16
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+     - Mode
+   * - ``key_valid``, ``key_vrf``, ``key_addr``, ``key_tag``
+     - clk, 0.8 ns
+     - 400 ps
+     -
+     - ``func``
+   * - ``key_ready``
+     - clk, 0.8 ns
+     -
+     - 350 ps
+     - ``func``
+   * - ``res_*``
+     - clk, 0.8 ns
+     -
+     - 500 ps
+     - ``func``
+   * - ``s_axi_*``
+     - aclk, 1.6 ns
+     - 1.0 ns
+     - 1.0 ns
+     - ``func``
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - clk, 0.8 ns
+     - 400 ps
+     - 400 ps
+     - ``func``
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - aclk, 1.6 ns
+     - 800 ps
+     - 800 ps
+     - ``func``
+   * - every port but the clocks, resets and test pins
+     - both, 10 ns
+     - 5.0 ns
+     - 5.0 ns
+     - ``shift``
+
+``aclk`` is divided by two from the core clock's source and rises with
+``clk``. In ``func`` a path from ``rst_n`` or ``aresetn`` to the first
+flip-flop of its synchronizer may take at most 800 ps inside the block.
+
+Liberty views
+~~~~~~~~~~~~~
+
+The views are written as for the 1.0 GHz line, one corner a session, from
+``constraints/func_1250.sdc`` without the driving cell, and carry the same
+estimate note for their SRAM arcs. They are libraries ``lpm_slice_ss``,
+``lpm_slice_tt`` and ``lpm_slice_ff`` in the files ``lpm_slice_ss.lib``,
+``lpm_slice_tt.lib`` and ``lpm_slice_ff.lib``, so a chip that takes the
+grade reads them in place of release 1.2's. The block's clock gates are
+the kit's LVT gate in the grade's netlists, where release 1.2 has the RVT
+gate. Supplies, power pins and the GDS's cell names are unchanged.
+
+Spare cells by clock domain and unit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's spare cells are placed with the design, 25 groups of a scan
+flip-flop, NAND2, NOR2, inverter, AO22, AOI21 and a tie cell (the design's
+most common cell of each kind: ``SDFHx1``, ``NAND2x1``, ``NOR2x1``,
+``INVx1``, ``AO22x1`` and ``AOI21x1`` in RVT, ``TIELOx1`` in LVT). Every
+input is tied low, most of them to a tie cell of their own that repair put
+beside them. The same groups, with the same names, stand in both
+outlines.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 22 34
+
+   * - Unit
+     - Groups
+     - Flip-flop's clock
+     - Names
+   * - AXI4-Lite target
+     - 1
+     - ``aclk``, chain 7
+     - ``spare_axi_0_*``
+   * - Root stage
+     - 1
+     - ``clk``
+     - ``spare_root_stage_0_*``
+   * - Top stage
+     - 6
+     - ``clk``
+     - ``spare_top_stage_0_*`` to ``_5_*``
+   * - Middle stage
+     - 4
+     - ``clk``
+     - ``spare_middle_stage_0_*`` to ``_3_*``
+   * - Leaf stage
+     - 3
+     - ``clk``
+     - ``spare_leaf_stage_0_*`` to ``_2_*``
+   * - Result stage
+     - 2
+     - ``clk``
+     - ``spare_result_stage_0_*``, and ``spare_result_stage_east_*``
+       beside the east port registers
+   * - Maintenance sequencer
+     - 1
+     - ``clk``
+     - ``spare_maint_0_*``
+   * - Update unit
+     - 7
+     - ``clk``
+     - ``spare_update_0_*`` to ``_6_*``
+
+Each spare flip-flop is clocked ahead of its unit's clock gates, so a spare
+that takes the place of a gated register holds no value while that gate is
+shut. Every spare flip-flop is on a scan chain of its clock, and the
+grade's chain tables are ``build/1250/<outline>/scan_chains.tsv``.
