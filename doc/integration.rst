@@ -810,7 +810,7 @@ outlines.
      - ``clk``
      - ``spare_update_0_*`` to ``_6_*``
 
-Each spare flip-flop is clocked ahead of its unit's clock gates, so a spare
-that takes the place of a gated register holds no value while that gate is
-shut. Every spare flip-flop is on a scan chain of its clock, and the
+Each spare flip-flop is clocked ahead of its unit's clock gates and loads
+in every cycle, so a change that uses it in place of a gated register must
+hold its data through a feedback mux. Every spare flip-flop is on a scan chain of its clock, and the
 grade's chain tables are ``build/1250/<outline>/scan_chains.tsv``.
