@@ -24,8 +24,12 @@ floorplan-case:
 	grep "MISS port key_valid lies .* in the bottom quarter" build/cases/floorplan_misses.log
 	grep "MISS macro .* is turned (R90)" build/cases/floorplan_misses.log
 
-# release 1.0's function and flow, the function of the 1.1 and 1.2 patches,
-# then the 1.25 GHz grade's function and flow on both outlines
+# Release 1.0's function and flow, then the 1.25 GHz grade's function and
+# flow on both outlines. The grade's sources are release 1.2's, so its
+# function checks run the 1.2 RTL at 0.8 ns with the locked testbench. The
+# checks of the 1.1 and 1.2 RTL at 1.0 ns left CI for ci-releases to keep it
+# near 20 minutes; the sign-off runs of make signoff, signoff-1.1 and
+# signoff-1.2 hold them too.
 ci:
 	$(SIGNOFF_RUN) --only lock,design,bench,mutants,coverage --out build/ci/signoff
 	$(MAKE) ci-flow VARIANT=base
@@ -37,11 +41,15 @@ ci:
 	$(MAKE) xcheck SCAN_DEF=build/base/global.def
 	$(MAKE) bank-check VARIANT=base
 	$(MAKE) bank-check-bad VARIANT=base
+	$(MAKE) ci-1250
+
+.PHONY: ci-releases
+
+ci-releases:
 	$(MAKE) eco-source
 	signoff run signoff/lpm_slice_eco.toml -j 4 --only lock,design,bench,mutants,coverage --out build/ci/signoff_1.1
 	$(MAKE) eco12-source
 	signoff run signoff/lpm_slice_1.2.toml -j 4 --only lock,design,bench,mutants,coverage --out build/ci/signoff_1.2
-	$(MAKE) ci-1250
 
 GRADE_SIGNOFF_RUN := signoff run signoff/lpm_slice_1250.toml -j 4
 
