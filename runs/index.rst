@@ -273,3 +273,39 @@ netlist once routed. A record of each run is linked in the first column.
      - n/a
      - 0
      - n/a
+   * - ``r19_grade_start.rst``, base
+     - 67095aa
+     - 1.25 GHz grade with the 1.0 GHz flow, routed, ECO stage; whole sign-off as a check of the flow (stopped before ``drc`` and ``mutants``)
+     - +6.7
+     - 0
+     - +9.8
+     - none
+     - not run
+     - 5,428.4
+   * - ``r19_grade_start.rst``, strip
+     - 67095aa
+     - 1.25 GHz grade with the 1.0 GHz flow, routed, ECO stage (router's extraction)
+     - +2.3
+     - 0
+     - +4.8
+     - none
+     - not run
+     - 5,219.8
+   * - ``r20_grade_closure.rst``, base
+     - 2354b6f
+     - 1.25 GHz grade, clock gates in LVT, setup margin and hold buffer swaps; whole sign-off in development
+     - +20.2
+     - 0
+     - +11.6
+     - none
+     - see r21
+     - 5,237.7
+   * - ``r20_grade_closure.rst``, strip
+     - 2354b6f
+     - 1.25 GHz grade, clock gates in LVT, setup margin and hold buffer swaps; whole sign-off in development
+     - +16.5
+     - 0
+     - +11.8
+     - none
+     - see r21
+     - 5,400.5

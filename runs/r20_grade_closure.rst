@@ -180,3 +180,27 @@ Left as it is
 Repair gives every tied input of a spare cell a tie cell of its own, so
 the 25 groups hold 250 tie cells beside their own. They sit next to the
 inputs that they tie and serve a later change in the same way.
+
+Sign-off in development
+-----------------------
+
+``make signoff-runs-1250`` ran a whole sign-off of each outline's layout
+of this run, side by side, with ``signoff/lpm_slice_1250.toml``. Each passed
+29 checks; ``record`` failed, as it must before the first run with
+``--record`` writes the grade's rows, and antenna, rebuilt, levels and
+faults were not applicable.
+
+::
+
+  lpm_slice_1250-base   setup_slack_ns=0.0202 hold_slack_ns=0.0116 power_mw=96.557
+                        ir_drop_pct=1.0736 clock_slew_ps=29.242 port_skew_ns=0.0122
+  lpm_slice_1250-strip  setup_slack_ns=0.0165 hold_slack_ns=0.0118 power_mw=97.051
+                        ir_drop_pct=1.071 clock_slew_ps=26.604 port_skew_ns=0.0138
+  PASS  drc   the deck ran on 176 of the die's 880 windows (base), 160 of 800 (strip)
+  PASS  mutants   survivor 95 (control): u_top_stage.active stuck at 1
+
+The sign-off read FF hold 2.5 ps (base) and 2.3 ps (strip) lower than the
+router, and SS setup 3.5 and 3.3 ps higher. Every own check of the grade
+(``make own-checks-1250``) passed on both layouts, the abstracts' check
+against release 1.2 once it compared the pins by name (the writer lists
+the supply pins last in the grade's abstract and first in release 1.2's).
