@@ -1,6 +1,133 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 is a grade of release 1.2 whose core clock runs at 1.25 GHz
+(``clk`` 0.8 ns, ``aclk`` 1.6 ns). It is built from the sources of release
+1.2 and drops into either outline in its place: each outline keeps the die,
+the core and every pin of its release 1.2 layout, and the function, the
+ports and the latencies in cycles are release 1.2's. The delays outside the
+block are unchanged in picoseconds, so keys, ``key_ready``, results and
+AXI4-Lite have 370, 420, 270 and 570 ps inside. Releases 1.0 to 1.2 stay as
+they are and stay buildable.
+
+The grade was developed in runs r19 (the 1.0 GHz flow at the new period)
+and r20 (the changes below), and both outlines passed every check of a
+whole sign-off run but ``record`` there, with every own check.
+
+What changed
+~~~~~~~~~~~~
+
+No RTL changed. The grade has its own design description
+(``design_1250.json``), which names the 1.2 sources with the grade's
+clocks, its own functional constraints (``constraints/func_1250.sdc``: the
+two periods, scan ends at half of them, the reset pins' bound at 800 ps)
+and its own sign-off configuration with the grade's locked limits and a
+``[frozen]`` table whose start is the released 1.2 layout of the same
+outline. The layout is new, made by the flow of the 1.0 GHz line with these
+settings for the grade:
+
+- The floorplan takes its die, core width, strip and pins from
+  ``flow/outline/`` (the die and pins of both released 1.2 layouts,
+  checked against the rebuilt ones in every ``make signoff``), never from
+  the cell area.
+- Spare groups go in at placement (``flow/place_spares.tcl``): the 24
+  groups of release 1.1 by unit and a second result-stage group beside the
+  east port registers, each flip-flop on its unit's clock and stitched into
+  a chain of that clock.
+- The 101 clock gates take the LVT master before the tree is built.
+- Repair keeps 10 ps of setup in hand; the ECO stage trades hold buffers on
+  late paths for a faster threshold and aims at 14 ps of hold at FF.
+
+How the paths were closed
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis at 0.8 ns grew the netlist by 127 um2 and put 1,700 more cells in
+LVT, which took the leaf parity tree, the update status and the redirect
+decode well clear of the period: after routing they keep +28 ps or more,
++45 ps or more and +117 ps or more. The path that decided the grade was
+the key port into the root table. Its address pins need 50 ps of hold and
+the key's minimum delay outside is 0 ps from the mean clock arrival, so
+with the 1.0 GHz flow hold repair filled those paths with four or five
+buffers and left them +2 to +3 ps of setup, and the strip 4.8 ps of hold
+at FF (run r19). The RVT clock gates made the tree's balance differ
+between SS and FF by about 28 ps at the root table; in the tree's
+threshold they brought it within 5 ps. The window left between setup and
+hold on each address bit, 20 to 40 ps, is narrower than a hold buffer's
+step, so the ECO stage now swaps single hold buffers to a faster threshold
+where the hold allows it (run r20).
+
+Threshold mix
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - RVT
+     - LVT
+     - SLVT
+     - Cells
+   * - release 1.2, base, final
+     - 93.9%
+     - 4.8%
+     - 1.3%
+     - 34,467
+   * - grade, synthesized at 0.8 ns
+     - 89.1%
+     - 8.9%
+     - 2.0%
+     - 26,594
+   * - grade, base, final
+     - 87.0%
+     - 8.8%
+     - 4.2%
+     - 35,159
+   * - grade, strip, final
+     - 86.7%
+     - 8.1%
+     - 5.2%
+     - 37,146
+
+The leakage at TT on the workload is 1.70 mW (base) and 1.71 mW (strip),
+of which 0.029 and 0.032 mW are in standard cells, against 0.015 and 0.014
+mW in release 1.2; the rest is the SRAMs' Liberty leakage. Power on the
+workload is 96.6 and 97.1 mW, against 77.9 and 77.7 mW at 1.0 GHz, with the
+SRAM powers of the IR-drop analysis scaled to 3.75 and 1.875 mW.
+
+Skipped, waived and open in release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Everything listed for release 1.2 below still holds for release 1.2. For
+the grade:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Reason
+   * - DRC beyond the sign-off's own draw
+     - The deck runs on a fifth of the die's 10 um windows (176 of 880 in
+       the base, 160 of 800 in the strip). No further draws were made on
+       the grade's layouts, so the other windows are unchecked.
+   * - 250 tie cells beside the spare groups
+     - Repair gave each tied input of a spare cell a tie cell of its own.
+       They tie as the group's own tie cell does, and a later change
+       disconnects the input from its tie in the same way.
+   * - FF hold 2.3 to 2.5 ps lower in the sign-off than on the router's
+       extraction
+     - At the root table's address pins. The grade's ECO stage aims at 14
+       ps, and the sign-off reads +11.6 and +11.8 ps.
+   * - 44 to 49 of about 18,970 compare points of the sign-off's ``rtl``
+       check rest on 20,000 random cycles
+     - As in release 1.2. The proofs of both final netlists against the
+       grade's sources (``make eq-final-1250``) cover them.
+   * - SRAM timing and power are estimates
+     - The kit's SRAM views are typical only, as before.
+
 Release 1.2
 -----------
 

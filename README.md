@@ -5,89 +5,103 @@ ASIC. It maps a key (10-bit VRF, 32-bit address, 8-bit tag) through a root
 table and a three-level multiway search tree of address intervals to a next
 hop, a drop or a leak into a peer VRF, at one lookup per cycle, with a
 fixed latency of 10 cycles (19 when redirected). An AXI4-Lite target loads
-the tables, updates leaves in place and reads the parity error log, which
-since release 1.1 names the tag of the failing lookup. The block is built
-flat in ASAP7 at 1.0 GHz, with 13 SRAM macros, in two outlines: `base`, and
-`strip`, which gives a strip along the south edge to a neighbouring block.
+the tables, updates leaves in place and reads the parity error log. The
+block is built flat in ASAP7 with 13 SRAM macros, in two outlines: `base`,
+and `strip`, which gives a strip along the south edge to a neighbouring
+block. Releases 1.0 to 1.2 run at 1.0 GHz; release 1.3 is a 1.25 GHz grade
+of release 1.2 that drops into either outline in its place.
 
-![Base outline of release 1.2](runs/base_1.2_eco.png)
+![Base outline of the 1.25 GHz grade](runs/base_1250_spares.png)
 
-The picture shows the base outline of release 1.2 (drawn in run r15 from the
-final DEF that the release run r17 rebuilt with the same MD5 sum), with the
-20 spare cells that the 1.2 change put to use in green. From west to east
-lie the root table, the four top-level columns, the two middle-level
-macros, the two leaf banks and the two result macros, with the maintenance
-units north of the middle stage. The 1.1 layout with its ECO cells is in
-[runs/base_1.1_eco.png](runs/base_1.1_eco.png), the routed layout of
-release 1.0 in [runs/base_routed.png](runs/base_routed.png), and the
-strip's are beside them.
+The picture shows the base outline of the 1.25 GHz grade (release 1.3),
+drawn from the final DEF of run r20 (`make spares-picture GRADE=1250`),
+with its 25 spare groups in green. From west to east lie the root table,
+the four top-level columns, the two middle-level macros, the two leaf banks
+and the two result macros, with the maintenance units north of the middle
+stage. The strip's is [runs/strip_1250_spares.png](runs/strip_1250_spares.png),
+the routed layouts are `runs/<outline>_1250_routed.png`, and the pictures
+of releases 1.0 to 1.2 are beside them.
 
-## Release 1.2
+## Release 1.3: the 1.25 GHz grade
 
-Release 1.2 is commit c8e67cc. It refuses result kind 3, which is
-reserved: a lookup that selects a half of kind 3 returns a drop with
-`res_error` high and logs it as a parity error of that result word, and an
-INSERT of kind 3 writes nothing and ends with SLVERR and the new status
-code 6 ([doc/interface.rst](doc/interface.rst)). It is made as a
-metal-only ECO on the routed 1.1 layouts of both outlines, with 20 of the
-144 spare cells that release 1.1 put in (8 inverters, 7 NOR2, 3 NAND2, 2
-AOI21, the same instances in both outlines, no flip-flop), and with no cell
-added, removed, moved or resized. The RTL and testbench change is a second
-pair of patches in `eco/release_1.2/`; `make eco12-change` derives the
-change, maps it onto the spare kinds, binds it to spares and compares it
-with the committed `eco/release_1.2/spare_change.tcl`; `make
-eco12-change-eq` proves it against the 1.2 RTL; and `make eco12-layout`
-(`flow/metal_eco*.tcl`) routes the 44 changed nets alone and keeps every
-other net's route; its shapes changed on M1 (pin accesses) to M7.
+Release 1.3 builds the sources of release 1.2 for a core clock of 1.25 GHz
+(`clk` 0.8 ns, `aclk` 1.6 ns), as a drop-in for both released outlines:
+the die, the core and every pin of each release 1.2 layout are kept, and
+the function, the ports and the latencies in cycles are release 1.2's. The
+neighbouring blocks keep their port delays in picoseconds, so the block
+keeps 370, 420, 270 and 570 ps inside for keys, `key_ready`, results and
+AXI4-Lite. The grade has its own design description (`design_1250.json`),
+constraints (`constraints/func_1250.sdc`), sign-off configuration
+(`signoff/lpm_slice_1250.toml`, with the locked limits of the grade) and
+build folder (`build/1250/<outline>`); `make gds GRADE=1250 VARIANT=base`
+builds one outline. The specification's section on the grade derives its
+budgets, and the integration notes give its port timing, views and spares.
 
-A fresh clone of the release commit, with `build/` at an empty folder,
-rebuilt both 1.0 layouts and both 1.1 layouts, found their final DEFs equal
-to those of releases 1.0 and 1.1, derived, proved and laid out the 1.2
-change and signed off both 1.2 outlines with `make signoff
-SIGNOFF_FLAGS=--record`, with every own check and the hand-off views, and
-then ran `signoff run signoff/lpm_slice_1.2.toml --release` on each outline
-(run r17, [runs/r17_release_1_2.rst](runs/r17_release_1_2.rst)). The ECO's
-development is run r15 and the DRC draws of the changed geometry runs r16
-and r18. The release notes, with the spares used and left, the layers
-changed, the DRC coverage and every item skipped, waived or left open, are
-in [doc/release_notes.rst](doc/release_notes.rst).
+The path that decides the grade is the key port into the root table,
+whose address pins need 50 ps of hold, not the leaf parity and update
+paths that the plan named. The flow gives the clock gates the tree's
+threshold, keeps 10 ps of setup in hand in repair, trades hold buffers on
+late paths for a faster threshold in the ECO stage, and aims at 14 ps of
+hold (runs r19 and r20). No macro moved and no RTL changed. The spares are
+designed in at placement: the 24 groups of release 1.1 by unit and a second
+result-stage group beside the east port registers, each flip-flop on its
+unit's clock.
 
-Every 1.2 figure below is from run r17 and every 1.1 figure from run r13,
-unless a row names another run. The 1.0 figures are in the release notes.
+Every figure below is from the sign-off runs of run r20 (development, on
+the layouts of commit 2354b6f), and every release 1.2 figure from run r17.
 
-| Target | Specification | base 1.1 | base 1.2 | strip 1.1 | strip 1.2 |
+| Target | Specification | base 1.2 | base 1.3 | strip 1.2 | strip 1.3 |
 |---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS under the release bars | PASS | PASS | PASS | PASS |
-| Core clock, setup | 1.0 GHz at SS, 0.63 V, 100 C; 30 ps uncertainty | +91.2 ps | +52.0 ps (`aack[32]`) | +109.2 ps | +74.0 ps (`aack[32]`) |
-| Hold | 8 ps uncertainty, every corner; the flow keeps 10 ps | +10.7 ps at FF | +10.7 ps | +10.5 ps at FF | +10.3 ps |
-| AXI4-Lite clock | 500 MHz, in phase with the core clock | met | met | met | met |
-| Scan shift | 10 ns on both clocks | setup +4.53 ns, hold +10.7 ps | +4.53 ns, +10.7 ps | +4.54 ns, +10.5 ps | +4.54 ns, +10.3 ps |
-| Port budgets | keys 400 ps in; ready 350 ps, results 500 ps out; AXI 1.0 ns | met, port registers within 21.0 ps of the mean | met, 21.0 ps | met, 13.1 ps | met, 13.4 ps |
-| Vt mix | SLVT at most 32% of cells | 1.3% | 1.3% | 1.1% | 1.1% |
-| Utilization | 43% base, 48% strip | 44.1% | 44.1% | 49.2% | 49.2% |
-| Die area | at most 84,100 um2 | 84,016 um2 | 84,016 um2 | 75,369 um2 | 75,369 um2 |
-| Routing layers | signals on M1 to M7 | M2 to M7 | M2 to M7, M1 shapes only at pin accesses | M2 to M7 | M2 to M7, M1 shapes only at pin accesses |
-| Static IR drop | 3% per rail | 1.06% | 1.07% | 0.88% | 0.88% |
-| Power on the workload | reported, no bound | 77.9 mW | 77.9 mW | 77.7 mW | 77.7 mW |
-| Clock slew at TT | 60 ps | 30.4 ps | 30.4 ps | 49.7 ps | 49.7 ps |
+| Sign-off | SIGNOFF PASS under the release bars | PASS | 29 checks pass, `record` not yet written | PASS | 29 checks pass, `record` not yet written |
+| Core clock, setup | 1.0 GHz (1.2), 1.25 GHz (1.3) at SS, 0.63 V, 100 C; 30 ps uncertainty | +52.0 ps | +20.2 ps (key port to root table) | +74.0 ps | +16.5 ps (key port to root table) |
+| Hold | 8 ps uncertainty, every corner; the flow keeps 10 ps | +10.7 ps at FF | +11.6 ps | +10.3 ps | +11.8 ps |
+| AXI4-Lite clock | half the core clock, in phase | met | met, 1.6 ns | met | met, 1.6 ns |
+| Scan shift | 10 ns on both clocks | setup +4.53 ns | +4.62 ns | +4.54 ns | +4.62 ns |
+| Port budgets | keys 400 ps in; ready 350 ps, results 500 ps out; AXI 1.0 ns | met, port registers within 21.0 ps of the mean | met, 12.2 ps | met, 13.4 ps | met, 13.8 ps |
+| Vt mix | SLVT at most 32% of cells | 1.3% | 4.2% (RVT 87.0%, LVT 8.8%) | 1.1% | 5.2% (RVT 86.7%, LVT 8.1%) |
+| Utilization | 43% base, 48% strip, within 2 points | 44.1% | 44.1% | 49.2% | 49.5% |
+| Die area | at most 84,100 um2; the grade keeps release 1.2's die | 84,016 um2 | 84,016 um2 | 75,369 um2 | 75,369 um2 |
+| Routing layers | signals on M1 to M7 | M2 to M7, M1 at pin accesses | M2 to M7 | M2 to M7, M1 at pin accesses | M2 to M7 |
+| Static IR drop | 3% per rail; SRAMs at 3.0 and 1.5 mW (1.2), 3.75 and 1.875 mW (1.3) | 1.07% | 1.07% (VDD), 0.94% (VSS) | 0.88% | 1.07%, 0.94% |
+| Power on the workload | reported, no bound | 77.9 mW | 96.6 mW | 77.7 mW | 97.1 mW |
+| Leakage at TT | reported | 1.69 mW, of it 0.015 mW in cells | 1.70 mW, 0.029 mW in cells | 1.69 mW, 0.014 mW | 1.71 mW, 0.032 mW |
+| Clock slew at TT | 60 ps | 30.4 ps | 29.2 ps | 49.7 ps | 26.6 ps |
 | Latency | at most 14 cycles, 25 redirected | 10 and 19 | 10 and 19 | 10 and 19 | 10 and 19 |
 | Throughput | one lookup per cycle, less redirect and update slots | 0 lost slots | 0 lost slots | 0 lost slots | 0 lost slots |
-| Fixed pins | west, north and east pins unchanged, south order kept | every pin as in 1.0 | every pin as in 1.1 | kept, and every pin as in 1.0 | kept, and every pin as in 1.1 |
-| Equivalence | strip logic equal to base; final netlist equal to RTL | proved | proved | proved | proved |
-| Size | about 25,000 cells (estimated 48,000), at most 50,000 | 1.0 netlist, 54 cells in, 26 out, 168 spares (25,028 resynthesized) | 1.1 netlist, 20 spares used (25,080 resynthesized) | same as base | same as base |
+| Fixed pins | release 1.2's die, core and every pin (1.3) | every pin as in 1.1 | every pin as in 1.2 | every pin as in 1.1 | every pin as in 1.2 |
+| Equivalence | strip equal to base; final netlist equal to its sources | proved | proved | proved | proved |
+| Size | about 25,000 cells (estimated 48,000), at most 50,000 | 25,080 synthesized | 26,594 synthesized, 35,159 placed | same as base | 26,594, 37,146 placed |
 | Clock-tree cells | none on data nets | 0 | 0 | 0 | 0 |
-| ECO footprint | 1.1: no start cell moved, at most 450 added, 60 removed, 1,000 nets; 1.2: no cell added, removed, moved or resized, at most 80 nets | 0 moved, 244 added, 60 removed, 552 nets | 0, 0, 0, 0; 44 nets | 0 moved, 257 added, 55 removed, 565 nets | 0, 0, 0, 0; 44 nets |
+
+The leakage is the sum of the sign-off's power table at TT, SRAMs included
+(1.68 mW of it in their Liberty views). The 1.2 footprint goals and the
+1.0 and 1.1 figures are in [doc/release_notes.rst](doc/release_notes.rst).
 
 ## Status
 
-Closed: the sign-off of release 1.2 in both outlines under its own
-configuration, with the locked limits, the frozen 1.1 layout and the ECO's
-footprint goals; the rebuild checks of releases 1.0 and 1.1; the own checks
-of both 1.2 layouts; the review rows DR-17, DR-18 and DR-20. Releases 1.0
-and 1.1 stay buildable (`make signoff-1.0`, `make signoff-1.1`).
+Closed in development: both outlines of the grade pass every check of the
+sign-off but `record`, and every own check (scan shift through every chain
+and the scan table, floorplan and scan targets, clock report, threshold
+mix, clock-tree cells, unknown outputs after reset, the bank clock-gate
+check, pins and abstracts against release 1.2, strip against base, proofs
+of both final netlists against the grade's sources and of strip against
+base, views). The grade's release run from a fresh clone is open, and with
+it the review rows DR-21 to DR-25.
 
-Open, and not met by a check of this release:
+Closed for release 1.2: its sign-off in both outlines under its own
+configuration, the rebuild checks of releases 1.0, 1.1 and 1.2, its own
+checks, and the review rows DR-17, DR-18 and DR-20. Releases 1.0 to 1.2
+stay buildable (`make signoff-1.0`, `make signoff-1.1`, `make signoff-1.2`).
 
+Open, and not met by a check:
+
+- The grade's DRC: the sign-off's deck runs on a fifth of the die's 10 um
+  windows (176 of 880 in the base, 160 of 800 in the strip), and no further
+  draws were made on the grade's layouts. The rest is unchecked.
+- Repair gave each tied input of a spare cell a tie cell of its own, so the
+  grade's 25 groups hold 250 tie cells beside their own.
+- The sign-off reads hold at FF 2.3 to 2.5 ps lower than the router at the
+  root table's address pins; the grade's ECO stage keeps 4 ps for it.
 - The strip's 1.2 layout is over the 320 ps slew limit on three pins of
   one net by 3.1 ps at most, on the router's extraction: an OR3x1 that the
   shared binding reaches with a 64 um branch. The sign-off's `electrical`
@@ -102,35 +116,52 @@ Open, and not met by a check of this release:
   FF, router's extraction); they keep the flow's 10 ps margin. The
   sign-off's routing check holds such nets to the layer's spacing and does
   not see it (run r17).
-- DRC of the changed geometry (DR-19) and of the 1.1 ECO's (DR-15): the
-  deck runs on a fifth of the die's 10 um windows in each draw, and the
-  draws favour dense windows. Fourteen draws of each 1.2 layout (runs r16
-  and r18) reached 34 of the base's 36 windows of the change and all 26 of
-  the strip's, and 51 and 50 of the 85 and 80 windows of the 1.1 ECO that
-  run r12 left, with no marker judged. The 2 base windows of the change
-  and the 34 and 30 windows of the 1.1 ECO that no draw reached are named
-  in run r18 and are unchecked.
+- DRC of the 1.2 change's geometry (DR-19) and of the 1.1 ECO's (DR-15):
+  fourteen draws of each 1.2 layout (runs r16 and r18) reached 34 of the
+  base's 36 windows of the change and all 26 of the strip's, and 51 and 50
+  of the 85 and 80 windows of the 1.1 ECO that run r12 left, with no marker
+  judged. The 2 base windows of the change and the 34 and 30 windows of the
+  1.1 ECO that no draw reached are named in run r18 and are unchecked.
 - SRAM timing and power rest on the kit's typical-only views and are
   estimates, in the sign-off and in the block's Liberty views.
 - The kit has no SRAM layout: the SRAMs are empty cells in the GDS and
   black boxes in DRC and LVS.
-- The sign-off's `rtl` check leaves 44 (base) and 49 (strip) of about
-  18,970 compare points (the address pins of one middle-level SRAM and
-  others) to 20,000 random cycles. The equivalence checker's proof of each
-  final netlist against the 1.2 RTL (`make eq-final-1.2`, macros compared
-  at their pins, functional mode) covers them.
+- The sign-off's `rtl` check leaves 44 to 49 of about 18,970 compare
+  points (the address pins of one middle-level SRAM and others) to 20,000
+  random cycles, in release 1.2 and in the grade. The equivalence checker's
+  proofs of each final netlist against its sources (`make eq-final-1.2`,
+  `make eq-final-1250`, macros compared at their pins, functional mode)
+  cover them.
 - Mutant 95 of the sign-off's draw (the top stage's bank enable held at 1)
   changes no port and survives the sign-off's mutant check, whose bar is
-  met. `make bank-check` and `make bank-check-1.2` kill it on the RTL, not
-  on the netlists.
+  met. `make bank-check`, `make bank-check-1.2` and `make bank-check-1250`
+  kill it on the RTL, not on the netlists.
 - A lookup event and an update event cannot reach the error log in one
   cycle, so the rule that the lookup's wins is not tested at the ports.
-- The equivalence checker ends a wrong spare change undecided (exit 2)
-  rather than with a counterexample, so the bad case of the change's proof
-  shows only that such a change does not pass.
+- The equivalence checker ends a wrong spare change of release 1.2
+  undecided (exit 2) rather than with a counterexample, so the bad case of
+  the change's proof shows only that such a change does not pass.
 
 Runs and their records are in [runs/](runs/index.rst), the sign-off figures
 in `runs/signoff.csv`.
+
+## Release 1.2
+
+Release 1.2 is commit c8e67cc (run r17,
+[runs/r17_release_1_2.rst](runs/r17_release_1_2.rst)). It refuses result
+kind 3, which is reserved: a lookup that selects a half of kind 3 returns a
+drop with `res_error` high and logs it as a parity error of that result
+word, and an INSERT of kind 3 writes nothing and ends with SLVERR and the
+new status code 6 ([doc/interface.rst](doc/interface.rst)). It is made as
+a metal-only ECO on the routed 1.1 layouts of both outlines, with 20 of the
+144 spare cells that release 1.1 put in, and with no cell added, removed,
+moved or resized (`eco/release_1.2/`, `make eco12-change`, `make
+eco12-layout`, `flow/metal_eco*.tcl`). `make signoff-1.2` rebuilds it and
+runs its sign-off and own checks again, and `make release-1.2-check`
+compares its final DEFs with the MD5 sums of its release run
+(`eco/release_1.2.md5`). Its 1.1 figures, spares and DRC coverage are in
+the release notes. The picture of its base layout, with the 20 spares
+that it uses in green, is [runs/base_1.2_eco.png](runs/base_1.2_eco.png).
 
 ## Release 1.1
 
