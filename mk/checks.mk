@@ -56,6 +56,7 @@ GRADE_SIGNOFF_RUN := signoff run signoff/lpm_slice_1250.toml -j 4
 .PHONY: ci-1250
 
 ci-1250:
+	$(MAKE) grade-source
 	$(GRADE_SIGNOFF_RUN) --only lock,design,bench,mutants,coverage --out build/ci/signoff_1250
 	$(MAKE) ci-flow GRADE=1250 VARIANT=base
 	$(MAKE) ci-flow GRADE=1250 VARIANT=strip
