@@ -152,6 +152,11 @@ DRC_LAYOUT = $(RELEASE_1_1)/$(VARIANT)
 DRC_RUN_DIR = $(SIGNOFF_1_1_DIR)
 DRC_DRAWS_DIR = build/drc_draws_1.1
 DRC_NEEDED = $(DRC_LAYOUT)/eco_windows.tsv
+else ifeq ($(DRC_RELEASE),1250)
+DRC_CONFIG = signoff/lpm_slice_1250.toml
+DRC_LAYOUT = build/1250/$(VARIANT)
+DRC_RUN_DIR = build/signoff_1250
+DRC_DRAWS_DIR = build/drc_draws_1250
 else
 DRC_CONFIG = $(SIGNOFF_1_2_CONFIG)
 DRC_LAYOUT = $(RELEASE_1_2)/$(VARIANT)

@@ -191,11 +191,12 @@ signoff-1.0` runs its sign-off and own checks again.
 |---|---|
 | `rtl/` | SystemVerilog RTL of release 1.0, one module per file |
 | `tb/`, `model/` | self-checking testbench, reference model, SRAM simulation models, scan and unknown-output benches |
-| `eco/` | releases 1.1 and 1.2: the RTL and testbench patches, the derivation of the netlist change, the spare binding of 1.2, the sums of releases 1.0 and 1.1 |
-| `constraints/` | SDC of the `func` and `shift` modes |
-| `flow/` | place-and-route scripts, one per stage, the 1.1 and 1.2 ECO stages among them, and their settings by stage and outline |
+| `eco/` | releases 1.1 and 1.2: the RTL and testbench patches, the derivation of the netlist change, the spare binding of 1.2, the sums of releases 1.0, 1.1 and 1.2 |
+| `design.json`, `design_1250.json` | design descriptions of the 1.0 GHz line and of the 1.25 GHz grade (the 1.2 sources at 0.8 ns) |
+| `constraints/` | SDC of the `func` mode of each line and of the `shift` mode |
+| `flow/` | place-and-route scripts, one per stage, the 1.1 and 1.2 ECO stages among them, their settings by stage and outline, and the grade's outlines (`flow/outline/`) |
 | `tools/` | everything that names a particular tool: commands, synthesis script, equivalence jobs ([tools/README.rst](tools/README.rst)) |
-| `signoff/` | sign-off configurations of both releases, the locked limits and the open items |
+| `signoff/` | sign-off configurations of every release and of the grade, the locked limits and the open items |
 | `doc/` | specification, interface, design review, integration notes, release notes |
 | `scripts/`, `mk/`, `tests/cases/` | the project's own checks, their make targets and their bad inputs |
 | `runs/` | run table, run records, sign-off figures and layout pictures |
@@ -211,22 +212,31 @@ The test command is
 
     make ci
 
-It runs the sign-off checks of the lock, the design description, the
-testbench, its mutants and coverage, for release 1.0 and for the patched
-1.1 and 1.2 sources, the flow through global placement, the equivalence proof of
-that netlist against the RTL, the early sign-off check on the placed
-design, the floorplan and scan check with its bad input, the scan shift
-simulation, the unknown-output check and the bank clock-gate check with its
-bad input.
+It runs, for release 1.0, the sign-off checks of the lock, the design
+description, the testbench, its mutants and coverage, the flow through
+global placement, the equivalence proof of that netlist against the RTL,
+the early sign-off check on the placed design, the floorplan and scan check
+with its bad input, the scan shift simulation, the unknown-output check and
+the bank clock-gate check with its bad input; then, for the 1.25 GHz grade,
+the same function checks on its design description (the testbench at 0.8
+ns), the flow through global placement on both outlines, the proof of the
+strip's netlist against the grade's sources, the early sign-off check of
+both placed outlines and their floorplan and scan check. The function
+checks of the 1.1 and 1.2 RTL at 1.0 ns moved out of CI to `make
+ci-releases`, so that CI stays near 20 minutes: the grade's checks run the
+1.2 RTL with the same locked testbench, and the whole sign-off runs of
+`make signoff`, `make signoff-1.1` and `make signoff-1.2` hold them too.
 
 | Target | What it makes |
 |---|---|
 | `make all VARIANT=base` (or `strip`) | one outline of release 1.0 from synthesis to GDS, with pictures, in `build/<outline>/` |
+| `make gds GRADE=1250 VARIANT=...` | one outline of the 1.25 GHz grade to GDS in `build/1250/<outline>/`; `spares-picture` and `routed-picture` draw it |
 | `make eco-layout VARIANT=...` | the release 1.1 layout of one outline, from its 1.0 database, in `build/release_1.1/<outline>/` |
-| `make signoff` | both outlines of all three releases to GDS, the checks of the rebuilt 1.0 and 1.1 layouts against their sums, the proof of the 1.2 change, a whole sign-off run of each 1.2 outline side by side, then the own checks and views of both 1.2 outlines; `SIGNOFF_FLAGS=--record` records the figures |
-| `make signoff-1.1` | the same for release 1.1, with its own configuration |
 | `make eco12-change`, `make eco12-layout VARIANT=...` | the 1.2 change on the spares, compared with `eco/release_1.2/`, and the 1.2 layout of one outline in `build/release_1.2/<outline>/` |
-| `make signoff-1.0` | the same for release 1.0 alone, with its own configuration |
-| `make views-1.1` | hand-off views of both 1.1 outlines: GDS, LEF, Liberty at three corners, netlist, SPEF, SDC of both modes, with their checks (`make views VARIANT=...` for 1.0) |
-| `make drc-draws VARIANT=... DRC_SEEDS=...` | more draws of the sign-off's DRC windows on a 1.2 layout (`DRC_RELEASE=1.0` or `1.1` for the others), and the ECO's windows covered |
+| `make signoff` | both outlines of releases 1.0 to 1.2 and of the grade to GDS, the checks of the rebuilt 1.0, 1.1 and 1.2 layouts against their sums and of the grade's outline against the rebuilt 1.2 layouts, the proof of the 1.2 change, a whole sign-off run of each 1.2 outline and then of each outline of the grade, side by side, and the own checks and views of both; `SIGNOFF_FLAGS=--record` records the figures |
+| `make signoff-1.2`, `make signoff-1.1`, `make signoff-1.0` | the same for one earlier release alone, with its own configuration |
+| `make own-checks-1250`, `make views-1250` | the grade's own checks of both outlines, and its hand-off views with their checks |
+| `make views-1.1`, `make views-1.2` | hand-off views of both outlines of those releases: GDS, LEF, Liberty at three corners, netlist, SPEF, SDC of both modes, with their checks (`make views VARIANT=...` for 1.0) |
+| `make drc-draws VARIANT=... DRC_SEEDS=...` | more draws of the sign-off's DRC windows on a 1.2 layout (`DRC_RELEASE=1.0`, `1.1` or `1250` for the others), and the windows covered |
 | `make eco-netlist-eq VARIANT=...` | the netlist change applied to a copy of the 1.0 database and proved against the 1.1 RTL and its synthesized netlist |
+| `make ci-releases` | the function checks of the 1.1 and 1.2 RTL that left CI |
