@@ -8,22 +8,14 @@ SIGNOFF_1_1_DIR := build/signoff_1.1
 SIGNOFF_1_2_CONFIG := signoff/lpm_slice_1.2.toml
 SIGNOFF_1_2_DIR := build/signoff_1.2
 
-.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-layouts signoff-layouts-1.1 signoff-layouts-1.2 signoff-runs \
+.PHONY: signoff signoff-rebuild-1.2 signoff-1.0 signoff-1.1 signoff-1.2 signoff-layouts signoff-layouts-1.1 signoff-layouts-1.2 signoff-runs \
 	signoff-runs-1.1 signoff-runs-1.2 own-checks own-checks-both vt-check vt-case
 
 # Each ECO starts only from the layouts of the release before it, so a
 # failed rebuild, sum or proof stops the run before it. The 1.25 GHz grade
 # follows once release 1.2 is rebuilt with its sums and its outline.
 signoff:
-	$(MAKE) signoff-layouts
-	$(MAKE) release-1.0-check
-	$(MAKE) signoff-layouts-1.1
-	$(MAKE) release-1.1-check
-	$(MAKE) eco12-change
-	$(MAKE) eco12-change-eq VARIANT=base
-	$(MAKE) eco12-change-eq VARIANT=strip
-	$(MAKE) signoff-layouts-1.2
-	$(MAKE) release-1.2-check
+	$(MAKE) signoff-rebuild-1.2
 	$(MAKE) grade-outline-check
 	$(MAKE) signoff-layouts-1250
 	status=0; \
@@ -33,8 +25,8 @@ signoff:
 	$(MAKE) -k own-checks-1250 || status=1; \
 	exit $$status
 
-# release 1.2 alone, with its own configuration
-signoff-1.2:
+# releases 1.0 to 1.2 rebuilt, each checked against its sums
+signoff-rebuild-1.2:
 	$(MAKE) signoff-layouts
 	$(MAKE) release-1.0-check
 	$(MAKE) signoff-layouts-1.1
@@ -44,6 +36,10 @@ signoff-1.2:
 	$(MAKE) eco12-change-eq VARIANT=strip
 	$(MAKE) signoff-layouts-1.2
 	$(MAKE) release-1.2-check
+
+# release 1.2 alone, with its own configuration
+signoff-1.2:
+	$(MAKE) signoff-rebuild-1.2
 	status=0; \
 	$(MAKE) signoff-runs-1.2 || status=1; \
 	$(MAKE) -k own-checks-1.2 || status=1; \
