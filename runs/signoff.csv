@@ -107,3 +107,39 @@ lpm_slice-strip,setup_slack_ns,0.107598
 lpm_slice-strip,synth_cells,25071
 lpm_slice-strip,timed_endpoints,27312
 lpm_slice-strip,wire_length_um,442288
+lpm_slice_1250-base,bench_latency,10
+lpm_slice_1250-base,bench_lost_slots,0
+lpm_slice_1250-base,bench_redirect_latency,19
+lpm_slice_1250-base,bench_window_end_ns,16718
+lpm_slice_1250-base,bench_window_start_ns,11824
+lpm_slice_1250-base,cell_area_um2,5237.79
+lpm_slice_1250-base,core_area_um2,81408.6
+lpm_slice_1250-base,die_area_um2,84016
+lpm_slice_1250-base,excepted_endpoints,8
+lpm_slice_1250-base,exceptions,8
+lpm_slice_1250-base,hold_slack_ns,0.011622
+lpm_slice_1250-base,max_delays_ns,0.8
+lpm_slice_1250-base,period_ns,0.8
+lpm_slice_1250-base,power_mw,96.557
+lpm_slice_1250-base,setup_slack_ns,0.020158
+lpm_slice_1250-base,synth_cells,26594
+lpm_slice_1250-base,timed_endpoints,27430
+lpm_slice_1250-base,wire_length_um,456066
+lpm_slice_1250-strip,bench_latency,10
+lpm_slice_1250-strip,bench_lost_slots,0
+lpm_slice_1250-strip,bench_redirect_latency,19
+lpm_slice_1250-strip,bench_window_end_ns,16718
+lpm_slice_1250-strip,bench_window_start_ns,11824
+lpm_slice_1250-strip,cell_area_um2,5400.52
+lpm_slice_1250-strip,core_area_um2,72856
+lpm_slice_1250-strip,die_area_um2,75368.9
+lpm_slice_1250-strip,excepted_endpoints,8
+lpm_slice_1250-strip,exceptions,8
+lpm_slice_1250-strip,hold_slack_ns,0.011803
+lpm_slice_1250-strip,max_delays_ns,0.8
+lpm_slice_1250-strip,period_ns,0.8
+lpm_slice_1250-strip,power_mw,97.0514
+lpm_slice_1250-strip,setup_slack_ns,0.01651
+lpm_slice_1250-strip,synth_cells,26594
+lpm_slice_1250-strip,timed_endpoints,27430
+lpm_slice_1250-strip,wire_length_um,463798
