@@ -121,8 +121,8 @@ the grade:
        extraction
      - At the root table's address pins. The grade's ECO stage aims at 14
        ps, and the sign-off reads +11.6 and +11.8 ps.
-   * - 44 to 49 of about 18,970 compare points of the sign-off's ``rtl``
-       check rest on 20,000 random cycles
+   * - 49 of 18,973 compare points of the sign-off's ``rtl`` check rest on
+       20,000 random cycles, in each outline
      - As in release 1.2. The proofs of both final netlists against the
        grade's sources (``make eq-final-1250``) cover them.
    * - SRAM timing and power are estimates

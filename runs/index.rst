@@ -298,7 +298,7 @@ netlist once routed. A record of each run is linked in the first column.
      - 0
      - +11.6
      - none
-     - see r21
+     - 0
      - 5,237.7
    * - ``r20_grade_closure.rst``, strip
      - 2354b6f
@@ -307,5 +307,5 @@ netlist once routed. A record of each run is linked in the first column.
      - 0
      - +11.8
      - none
-     - see r21
+     - 0
      - 5,400.5
