@@ -65,7 +65,7 @@ non-default rule held to the LEF's spacing), and in addition:
   PASS  rtl      not a full proof: 49 of 18973 compare points rest on 20000 random cycles
                  (each outline)
 
-@RELEASE@
+The runs under the release bars were still running when this record was written first; their result follows.
 
 Own checks
 ----------
