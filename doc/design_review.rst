@@ -336,8 +336,9 @@ requirements, the released design's budgets and run records, the grade's
 proposed limits and the sign-off's rules for ports and open items. Its
 arithmetic held (505, 450, 490 and 370 ps, the scaling of the SRAM powers).
 The faults lay in what the grade keeps from the 1.0 GHz line and in which
-paths it aimed at. Each row stays open until the runs that cover it have
-passed on the grade's release run (r21).
+paths it aimed at. Each row stayed open until the runs that
+cover it had passed on the grade's release run; all five were closed in
+run r21.
 
 .. list-table::
    :header-rows: 1
@@ -361,7 +362,7 @@ passed on the grade's release run (r21).
        before the work began.
      - The sign-off's ``sdc`` and ``slack`` checks of both outlines, and
        the key port to root table path in runs r19 and r20
-     - open until r21
+     - closed in r21: ``sdc`` and ``slack`` pass on both outlines; the key port to root table keeps +16.7 and +13.2 ps on the router's extraction
    * - DR-22
      - The plan named the redirect as the tightest path and aimed its one
        path-specific lever at it. With 200 ps taken from each 1.0 GHz
@@ -376,7 +377,7 @@ passed on the grade's release run (r21).
        r19 and r20). In the event the key port into the root table was
        the only path that needed work, and the redirect kept +117 ps or
        more.
-     - open until r21
+     - closed in r21: after routing the redirect keeps +118.2 and +117.3 ps, the leaf parity path +46.7 and +28.5 ps, the update status +60.4 and +45.4 ps
    * - DR-23
      - The plan kept the die but let the netlist grow and the floorplan be
        derived again. The floorplan script derives the core width from the
@@ -391,7 +392,7 @@ passed on the grade's release run (r21).
      - The floorplan check and the pin comparison with the released
        layouts on both outlines, and the abstracts' comparison with
        release 1.2's (run r20: 44.1% and 49.5%, every pin kept)
-     - open until r21
+     - closed in r21: the floorplan check passes at 44.1% and 49.5%, every pin is kept, and both abstracts equal release 1.2's
    * - DR-24
      - The plan set the grade's ``design`` at the 1.2 sources while
        allowing an RTL patch as its last lever. A patch that adds
@@ -405,7 +406,7 @@ passed on the grade's release run (r21).
      - The sign-off's ``bench``, ``gatesim``, ``coverage``, ``mutants``,
        ``rtl`` and ``equiv`` checks of the grade, and the proofs of both
        final netlists against its sources
-     - open until r21
+     - closed in r21: the six checks pass on both outlines against ``design_1250.json``, and both final netlists are proved equal to its sources
    * - DR-25
      - The locked pending list holds one row ``*``, so a bench failure of
        the grade could be listed and land with CI ending SIGNOFF OPEN.
@@ -416,4 +417,4 @@ passed on the grade's release run (r21).
        change that caused it. A release under ``--release`` holds no open
        item.
      - The grade's ``--release`` runs of both outlines
-     - open until r21
+     - closed in r21: both ``--release`` runs of the grade pass with nothing open

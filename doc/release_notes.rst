@@ -13,9 +13,43 @@ block are unchanged in picoseconds, so keys, ``key_ready``, results and
 AXI4-Lite have 370, 420, 270 and 570 ps inside. Releases 1.0 to 1.2 stay as
 they are and stay buildable.
 
-The grade was developed in runs r19 (the 1.0 GHz flow at the new period)
-and r20 (the changes below), and both outlines passed every check of a
-whole sign-off run but ``record`` there, with every own check.
+The release commit is 99d844e. A fresh clone of it, with ``build/`` at an
+empty folder, ran ``make signoff SIGNOFF_FLAGS=--record``: releases 1.0,
+1.1 and 1.2 of both outlines rebuilt and checked against the MD5 sums of
+their release runs, the grade's outline checked against the rebuilt 1.2
+layouts, both outlines of the grade from synthesis to GDS, a whole sign-off
+run of each 1.2 outline and of each outline of the grade, and the own
+checks and hand-off views of both. Then ``signoff run --release`` ran on
+each outline of the grade and of release 1.2. The run is recorded in run
+r21, the grade's development in runs r19 and r20.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``base``
+     - ``strip``
+   * - rebuilt 1.0, 1.1 and 1.2 final DEFs against their releases' sums
+     - same MD5
+     - same MD5
+   * - die and pins of the rebuilt 1.2 layout against ``flow/outline/``
+     - equal
+     - equal
+   * - whole sign-off of the grade, with the figures recorded
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 29 checks
+   * - the grade's sign-off under the release bars
+     - SIGNOFF PASS, 30 checks, figures as recorded
+     - SIGNOFF PASS, 30 checks, figures as recorded
+   * - setup at SS, hold at FF, worst of ``func`` and ``shift``
+     - +20.2 ps, +11.6 ps
+     - +16.5 ps, +11.8 ps
+   * - IR drop, power, utilization, SLVT share, clock slew at TT
+     - 1.07%, 96.6 mW, 44.1%, 4.2%, 29.2 ps
+     - 1.07%, 97.1 mW, 49.5%, 5.2%, 26.6 ps
+   * - the project's own checks
+     - all pass
+     - all pass
 
 What changed
 ~~~~~~~~~~~~
@@ -110,9 +144,10 @@ the grade:
    * - Item
      - Reason
    * - DRC beyond the sign-off's own draw
-     - The deck runs on a fifth of the die's 10 um windows (176 of 880 in
-       the base, 160 of 800 in the strip). No further draws were made on
-       the grade's layouts, so the other windows are unchecked.
+     - The deck runs on a fifth of the die's 10 um windows in each draw.
+       With one further draw of each outline it covered 240 of the base's
+       880 windows and 223 of the strip's 800, with no marker judged (run
+       r21). The other windows are unchecked.
    * - 250 tie cells beside the spare groups
      - Repair gave each tied input of a spare cell a tie cell of its own.
        They tie as the group's own tie cell does, and a later change

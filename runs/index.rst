@@ -309,3 +309,21 @@ netlist once routed. A record of each run is linked in the first column.
      - none
      - 0
      - 5,400.5
+   * - ``r21_release_1_3.rst``, base
+     - 99d844e
+     - signed off, release 1.3 (1.25 GHz grade)
+     - +20.2
+     - 0
+     - +11.6
+     - none
+     - 0
+     - 5,237.8
+   * - ``r21_release_1_3.rst``, strip
+     - 99d844e
+     - signed off, release 1.3 (1.25 GHz grade)
+     - +16.5
+     - 0
+     - +11.8
+     - none
+     - 0
+     - 5,400.5

@@ -65,7 +65,19 @@ non-default rule held to the LEF's spacing), and in addition:
   PASS  rtl      not a full proof: 49 of 18973 compare points rest on 20000 random cycles
                  (each outline)
 
-The runs under the release bars were still running when this record was written first; their result follows.
+The runs under the release bars, which compare the figures with the record
+and fail on any open item, began when ``make signoff`` had ended. The
+grade's two ran side by side, and both ended in SIGNOFF PASS:
+
+::
+
+  PASS  frozen       4 of 4 items passed        (ports, pins, pin_order, outline of release 1.2)
+  PASS  goals        4 of 4 items passed
+  PASS  record       20 of 20 items passed
+  SIGNOFF PASS lpm_slice_1250-base: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS lpm_slice_1250-strip: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Release 1.2's two runs under the release bars followed them.
 
 Own checks
 ----------

@@ -14,7 +14,8 @@ of release 1.2 that drops into either outline in its place.
 ![Base outline of the 1.25 GHz grade](runs/base_1250_spares.png)
 
 The picture shows the base outline of the 1.25 GHz grade (release 1.3),
-drawn from the final DEF of run r20 (`make spares-picture GRADE=1250`),
+drawn from the final DEF of run r20, which the release run r21 rebuilt
+with the same MD5 sum (`make spares-picture GRADE=1250`),
 with its 25 spare groups in green. From west to east lie the root table,
 the four top-level columns, the two middle-level macros, the two leaf banks
 and the two result macros, with the maintenance units north of the middle
@@ -24,7 +25,8 @@ of releases 1.0 to 1.2 are beside them.
 
 ## Release 1.3: the 1.25 GHz grade
 
-Release 1.3 builds the sources of release 1.2 for a core clock of 1.25 GHz
+Release 1.3 is commit 99d844e (run r21,
+[runs/r21_release_1_3.rst](runs/r21_release_1_3.rst)). It builds the sources of release 1.2 for a core clock of 1.25 GHz
 (`clk` 0.8 ns, `aclk` 1.6 ns), as a drop-in for both released outlines:
 the die, the core and every pin of each release 1.2 layout are kept, and
 the function, the ports and the latencies in cycles are release 1.2's. The
@@ -47,12 +49,17 @@ designed in at placement: the 24 groups of release 1.1 by unit and a second
 result-stage group beside the east port registers, each flip-flop on its
 unit's clock.
 
-Every figure below is from the sign-off runs of run r20 (development, on
-the layouts of commit 2354b6f), and every release 1.2 figure from run r17.
+A fresh clone of the release commit, with `build/` at an empty folder,
+rebuilt releases 1.0 to 1.2 with the sums of their release runs, built both
+outlines of the grade and signed off release 1.2 and the grade with `make
+signoff SIGNOFF_FLAGS=--record`, with every own check and the hand-off
+views, and then ran `signoff run --release` on each outline of both (run
+r21). Every 1.3 figure below is from run r21, and every release 1.2 figure
+from run r17.
 
 | Target | Specification | base 1.2 | base 1.3 | strip 1.2 | strip 1.3 |
 |---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS under the release bars | PASS | 29 checks pass, `record` not yet written | PASS | 29 checks pass, `record` not yet written |
+| Sign-off | SIGNOFF PASS under the release bars | PASS | PASS | PASS | PASS |
 | Core clock, setup | 1.0 GHz (1.2), 1.25 GHz (1.3) at SS, 0.63 V, 100 C; 30 ps uncertainty | +52.0 ps | +20.2 ps (key port to root table) | +74.0 ps | +16.5 ps (key port to root table) |
 | Hold | 8 ps uncertainty, every corner; the flow keeps 10 ps | +10.7 ps at FF | +11.6 ps | +10.3 ps | +11.8 ps |
 | AXI4-Lite clock | half the core clock, in phase | met | met, 1.6 ns | met | met, 1.6 ns |
@@ -79,14 +86,14 @@ The leakage is the sum of the sign-off's power table at TT, SRAMs included
 
 ## Status
 
-Closed in development: both outlines of the grade pass every check of the
-sign-off but `record`, and every own check (scan shift through every chain
-and the scan table, floorplan and scan targets, clock report, threshold
-mix, clock-tree cells, unknown outputs after reset, the bank clock-gate
-check, pins and abstracts against release 1.2, strip against base, proofs
-of both final netlists against the grade's sources and of strip against
-base, views). The grade's release run from a fresh clone is open, and with
-it the review rows DR-21 to DR-25.
+Closed: the sign-off of the grade in both outlines under its own
+configuration and the release bars, with its locked limits and the
+released 1.2 layout as frozen start; every own check of both outlines
+(scan shift through every chain and the scan table, floorplan and scan
+targets, clock report, threshold mix, clock-tree cells, unknown outputs
+after reset, the bank clock-gate check, pins and abstracts against release
+1.2, strip against base, proofs of both final netlists against the grade's
+sources and of strip against base, views); the review rows DR-21 to DR-25.
 
 Closed for release 1.2: its sign-off in both outlines under its own
 configuration, the rebuild checks of releases 1.0, 1.1 and 1.2, its own
@@ -96,8 +103,9 @@ stay buildable (`make signoff-1.0`, `make signoff-1.1`, `make signoff-1.2`).
 Open, and not met by a check:
 
 - The grade's DRC: the sign-off's deck runs on a fifth of the die's 10 um
-  windows (176 of 880 in the base, 160 of 800 in the strip), and no further
-  draws were made on the grade's layouts. The rest is unchecked.
+  windows in each draw. With one further draw of each outline it covered
+  240 of the base's 880 windows and 223 of the strip's 800, with no marker
+  judged (run r21); the rest is unchecked.
 - Repair gave each tied input of a spare cell a tie cell of its own, so the
   grade's 25 groups hold 250 tie cells beside their own.
 - The sign-off reads hold at FF 2.3 to 2.5 ps lower than the router at the
