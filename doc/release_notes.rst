@@ -75,6 +75,13 @@ settings for the grade:
 - Repair keeps 10 ps of setup in hand; the ECO stage trades hold buffers on
   late paths for a faster threshold and aims at 14 ps of hold at FF.
 
+The sign-off configurations of releases 1.0 to 1.2 now take their two modes
+from ``signoff/lpm_slice_modes.toml``, and the grade's from
+``signoff/lpm_slice_1250_modes.toml``, with the functional mode first, and
+the shared part names that mode for the power analysis. The checks and
+figures of release 1.2 are unchanged by it: its whole sign-off in run r21
+recorded the figures of run r17 again.
+
 How the paths were closed
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
