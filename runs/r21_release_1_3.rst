@@ -241,7 +241,9 @@ CI
 --
 
 ``.ci/run`` passed from a fresh clone of commit 678633e with an empty HOME
-in 1,092 s, while this run's sign-off of release 1.2 ran beside it. CI now
+in 1,092 s, while this run's sign-off of release 1.2 ran beside it, and
+again from a fresh clone of commit 999b7ea in 1,130 s, beside the runs of
+release 1.2 under the release bars. CI now
 runs release 1.0's function checks and flow and the grade's function checks
 (the 1.2 RTL at 0.8 ns) and flow on both outlines; the function checks of
 the 1.1 and 1.2 RTL at 1.0 ns moved to ``make ci-releases``.
