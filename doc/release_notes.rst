@@ -41,6 +41,9 @@ r21, the grade's development in runs r19 and r20.
    * - the grade's sign-off under the release bars
      - SIGNOFF PASS, 30 checks, figures as recorded
      - SIGNOFF PASS, 30 checks, figures as recorded
+   * - release 1.2's sign-off under the release bars, again
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 30 checks
    * - setup at SS, hold at FF, worst of ``func`` and ``shift``
      - +20.2 ps, +11.6 ps
      - +16.5 ps, +11.8 ps

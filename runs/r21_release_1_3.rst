@@ -77,7 +77,17 @@ grade's two ran side by side, and both ended in SIGNOFF PASS:
   SIGNOFF PASS lpm_slice_1250-base: 30 passed; not applicable: antenna, rebuilt, levels, faults
   SIGNOFF PASS lpm_slice_1250-strip: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-Release 1.2's two runs under the release bars followed them.
+Release 1.2's two runs under the release bars followed them, with the
+configuration whose modes now come from ``signoff/lpm_slice_modes.toml``,
+and ended as in run r17:
+
+::
+
+  SIGNOFF PASS lpm_slice-1.2-base: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS lpm_slice-1.2-strip: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The four runs under the release bars ended at 13:45, 6 h 7 min after the
+clone's run began.
 
 Own checks
 ----------
