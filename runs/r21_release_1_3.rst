@@ -86,7 +86,7 @@ and ended as in run r17:
   SIGNOFF PASS lpm_slice-1.2-base: 30 passed; not applicable: antenna, rebuilt, levels, faults
   SIGNOFF PASS lpm_slice-1.2-strip: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-The four runs under the release bars ended at 13:45, 6 h 7 min after the
+The four runs under the release bars ended at 13:45, 4 h 7 min after the
 clone's run began.
 
 Own checks
