@@ -10,7 +10,7 @@ SYNTH_CMD = SYNTH_TOP=$(TOP) SYNTH_OUT=$(BUILD) SYNTH_THREADS=$(SYNTH_THREADS) \
 	gatesyn tools/synth.tcl
 
 # place and route runs the OpenROAD scripts of flow/
-FLOW_ENV = BUILD=$(BUILD) VARIANT=$(VARIANT) GRADE=$(GRADE) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC)
+FLOW_ENV = BUILD=$(BUILD) VARIANT=$(VARIANT) GRADE=$(GRADE) DERIVATIVE=$(DERIVATIVE) TOP=$(TOP) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC)
 # laypnr's own options stand in a hook file that the flow sources
 PNR_CMD = $(FLOW_ENV) PNR_HOOKS=tools/pnr_hooks.tcl laypnr -threads $(PNR_THREADS) -no_splash -exit
 
