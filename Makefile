@@ -5,7 +5,17 @@ MACROS := fakeram_256x64 fakeram7_64x256 fakeram7_256x256 fakeram7_2048x39
 # speed grade: empty for the 1.0 GHz line, 1250 for the 1.25 GHz grade, which
 # has its own design description, functional constraints and build folder
 GRADE ?=
-ifeq ($(GRADE),)
+# derivative: 16k builds lpm_slice_16k in its one outline, with its own design
+# description and build folder and the constraints of the 1.0 GHz line
+DERIVATIVE ?=
+ifneq ($(DERIVATIVE),)
+override VARIANT := base
+TOP := lpm_slice_$(DERIVATIVE)
+BUILD := build/$(DERIVATIVE)
+DESIGN := design_$(DERIVATIVE).json
+FUNC_SDC ?= constraints/func.sdc
+PICTURE := runs/$(DERIVATIVE)
+else ifeq ($(GRADE),)
 BUILD := build/$(VARIANT)
 DESIGN := design.json
 FUNC_SDC ?= constraints/func.sdc

@@ -1,8 +1,10 @@
-set design lpm_slice
+set design [expr {[info exists ::env(TOP)] ? $::env(TOP) : "lpm_slice"}]
 set build $::env(BUILD)
 set variant $::env(VARIANT)
 # speed grade, empty for the 1.0 GHz line
 set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : ""}]
+# derivative, empty for the released block
+set derivative [expr {[info exists ::env(DERIVATIVE)] ? $::env(DERIVATIVE) : ""}]
 set platform $::env(FLOW_HOME)/platforms/asap7
 
 set thresholds {R L SL}
