@@ -682,3 +682,165 @@ and completion toggles, and the core starts no request while it sees the
 AXI reset, so a toggle left over from before the reset is never taken as a
 new request. A core reset answers a request that reaches the core during
 the reset with SLVERR and performs nothing for it.
+
+Release 2.0
+-----------
+
+The derivative ``lpm_slice_16k`` has the ports, port timing, lookup
+protocol, slot rule, register map, status codes, error log rules and reset
+behaviour of release 1.2, given above. This section gives what differs. A
+word written with 0 in the bits that release 1.2 leaves unused means the
+same in both blocks.
+
+Lookup
+~~~~~~
+
+A root entry of level 2 names leaf ``node[9:0]``. The child of a middle node
+is ``base + p`` modulo 1,024, where ``base`` is the node's 10-bit child
+base. At a leaf *n* (0 to 1,023) the result index is ``16n + p``, in word
+``8n + p[3:1]``. Results leave in the order of their final passes, as
+before.
+
+Memories and words
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Window id
+     - Words
+     - Word width
+     - Window address
+   * - root table
+     - 0
+     - 256
+     - 64
+     - row
+   * - top level
+     - 1
+     - 64
+     - 1024
+     - node
+   * - middle level
+     - 2
+     - 256
+     - 512
+     - node
+   * - leaves
+     - 3
+     - 1,024
+     - 512
+     - leaf; bits 9:8 select bank A, B, C or D, bits 7:0 the row
+   * - results
+     - 4
+     - 8,192
+     - 39
+     - word; bits 12 and 0 select macro ``{w[12], w[0]}``, bits 11:1 the
+       row
+
+Window address bits above a memory's own are ignored, as in release 1.2.
+
+.. list-table:: Root entry
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 9:0
+     - node index (top: bits 5:0, middle: bits 7:0, leaf: bits 9:0)
+   * - 11:10
+     - unused
+   * - 13:12
+     - level: 0 top, 1 middle, 2 leaf, 3 taken as not valid
+   * - 14
+     - valid
+   * - 15
+     - parity over bits 14:0
+
+.. list-table:: Nodes
+   :header-rows: 1
+
+   * - Level
+     - Keys
+     - Child base
+     - Count
+   * - top
+     - payload 991:0
+     - payload 999:992 (middle node)
+     - payload 1004:1000
+   * - middle
+     - payload 479:0
+     - payload 488:480 (bits 8:0) and payload 493 (bit 9) (leaf)
+     - payload 492:489
+   * - leaf
+     - payload 479:0
+     - none
+     - payload 483:480
+
+Payload bits 509:494 of a middle node and the other bits that the table
+leaves out are unused. The column parity and the payload's place in the
+columns are as in release 1.2. Result words keep their layout, and leaf *n*
+owns results ``16n`` to ``16n + 15`` and words ``8n`` to ``8n + 7``.
+
+Registers
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 74
+
+   * - Offset
+     - Name
+     - Contents that differ from release 1.2
+   * - 0x000
+     - ``ID``
+     - ``0x4C50_4D20`` plus ``TOP_KEYS``: 0x4C50_4D3F. Bits 7:5 hold 1,
+       where the released block reads 0.
+   * - 0x014
+     - ``UPDATE``
+     - Bits 9:0 leaf, bit 16 operation. Bits 15:10 are ignored.
+   * - 0x018
+     - ``WINDOW``
+     - Bits 28:16 word address. Bits 2:0 memory id, bit 8 direction and
+       bit 9 inject as before.
+   * - 0x020
+     - ``ERRLOG``
+     - Bits 12:0 word address: a leaf index for memory id 3, a result word
+       for id 4. Bits 15:13 read 0.
+
+A window write to any of the 19 macros, and the error log of a lookup or
+an update, name the word by these addresses.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+Every memory is read and written by slot, as in release 1.2, and each slot
+uses the macros of one pair at most in each cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Update in one pair, lookups in the other pair in neighbouring slots
+     - The lookups read their own pair's leaf and results, which the update
+       does not write, and return results as if no update were running.
+       The read window still accepts no key.
+   * - Update in one pair, lookups of the same leaf
+     - As in release 1.2: the whole old or the whole new leaf and results,
+       by slot.
+   * - Update of leaf *n* and a lookup of leaf *n* + 512 (same row, other
+       pair)
+     - Independent. The lookup sees its own leaf and results unchanged.
+   * - Window write to a bank, lookup reading that bank in a neighbouring
+       slot
+     - By slot: a lookup accepted before the window's slot sees the old
+       word, one accepted after it sees the new word.
+   * - Window write to one bank, lookup reading another bank at the same
+       row
+     - Independent. The lookup sees its own word.
+   * - Parity error in a word of the pair that a lookup does not address
+     - Not seen. No drop, no error event.
+   * - Lookup in one pair and the second pass of a redirect in the other,
+       in neighbouring slots
+     - Independent, each by its own slot.

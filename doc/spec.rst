@@ -1344,3 +1344,321 @@ layout of the same outline as start and keeps ``ports``, ``pins``,
 GHz line, with the same written reasons. The testbench of releases 1.0 to
 1.2 passes unchanged at 0.8 ns, which shows that the grade behaves as
 release 1.2 at every port.
+
+Release 2.0: the 16k derivative
+-------------------------------
+
+A second router ASIC needs slices that hold twice the routes of the released
+block. ``lpm_slice_16k`` is built for it from the sources of release 1.2
+with one RTL patch (``derivative/lpm_slice_16k_rtl.patch``), which doubles
+the leaf and result levels. Its function, ports, port timing, clocks and
+latencies in cycles are those of release 1.2, and only the table capacity
+grows. It has one outline of its own, at 43% utilization and about 2:1, and
+its own design description (``design_16k.json``), build folder
+(``build/16k``, ``make ... DERIVATIVE=16k``) and sign-off configuration.
+Releases 1.0 to 1.3 stay as they are and stay buildable.
+
+.. list-table:: Capacity
+   :header-rows: 1
+
+   * - Item
+     - Released block
+     - Derivative
+   * - leaves
+     - 512, banks A and B
+     - 1,024, banks A to D
+   * - endpoints (15 a leaf)
+     - 7,680
+     - 15,360
+   * - results (16 a leaf)
+     - 8,192
+     - 16,384
+   * - macros
+     - 13
+     - 19
+
+The root table, the top and middle levels, the VRF count and ``TOP_KEYS``
+(31) are unchanged.
+
+Memories and words
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 8 56
+
+   * - Memory
+     - Macro
+     - Count
+     - Arrangement
+   * - leaves
+     - ``fakeram7_256x256``
+     - 8
+     - Leaf *n* lies in bank ``n[9:8]`` (A, B, C, D) at row ``n[7:0]``. Each
+       bank has two macros (A0 and A1 hold columns 0 and 1 of bank A).
+   * - results
+     - ``fakeram7_2048x39``
+     - 4
+     - Word *w* lies in macro R\ *k*, *k* = ``{w[12], w[0]}``, at row
+       ``w[11:1]``.
+
+Leaf *n* owns result words ``8n`` to ``8n + 7``, and ``w[12]`` of these
+words equals ``n[9]``, so a leaf and its results always lie in one pair.
+Pair 0 is banks A and B with R0 and R1, the released memory set, and pair 1
+is banks C and D with R2 and R3. Within its pair a leaf's words lie in rows
+``4n[8:0]`` to ``4n[8:0] + 3`` of both macros, as in the released block.
+
+Every field that holds a leaf index or a result word address grows by one
+bit, into bits that release 1.2 leaves unused, so a word written as for
+release 1.2, with 0 in those bits, means the same in both blocks.
+
+.. list-table:: Widened fields
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Field
+     - Release 1.2
+     - Derivative
+   * - root entry, node index of a leaf
+     - bits 8:0
+     - bits 9:0
+   * - middle node, child base (leaf)
+     - payload 488:480
+     - payload 488:480 as bits 8:0 and payload 493 as bit 9
+   * - middle node, count
+     - payload 492:489
+     - payload 492:489, unchanged
+   * - middle child
+     - ``base + p`` modulo 512
+     - ``base + p`` modulo 1,024
+   * - ``UPDATE`` leaf
+     - bits 8:0
+     - bits 9:0
+   * - ``WINDOW`` word address
+     - bits 27:16
+     - bits 28:16
+   * - ``ERRLOG`` word address
+     - bits 11:0
+     - bits 12:0
+   * - ``ID`` bits 7:5
+     - 0
+     - 1
+
+The count of a middle node keeps its place, because payload bit 489 is the
+count's bit 0 in release 1.2. Had the count moved up to make room for the
+base, a node written as for release 1.2 with base 0x1F0 and count 15 would
+read as base 0x3F0 (a bank D leaf) and count 7 (review case DR-26). ``ID``
+tells the two blocks apart before software writes a leaf above 511, which a
+released slice would take as leaf ``n[8:0]`` (DR-29). The fields are given
+bit by bit in ``interface.rst`` (Release 2.0).
+
+Pipeline
+~~~~~~~~
+
+The ten cycles and the slot rule stay. Cycles 0 to 4 are unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 22 54
+
+   * - Cycle
+     - Stage
+     - SRAM address
+     - Work
+   * - 5
+     - middle index
+     - leaves
+     - The position and the 10-bit child base give leaf *n*. Only the two
+       macros of bank ``n[9:8]`` are enabled.
+   * - 6
+     - leaf compare
+     -
+     - Each pair has its own bank mux and 15 comparators. Only the
+       addressed pair's compare register is clocked.
+   * - 7
+     - leaf index
+     - results
+     - The pair select takes the addressed pair's compare vector and parity
+       flags. Result ``16n + p`` gives word ``8n + p[3:1]``, and only macro
+       ``{n[9], p[1]}`` is enabled, at row ``{n[8:0], p[3:2]}``.
+   * - 8
+     - result read
+     -
+     - The word of the enabled macro is registered beside it. The leak
+       decision takes the kind from the addressed macro's word.
+   * - 9
+     - result decode
+     -
+     - One of four words, then the half select, parity and kind, as before.
+
+Each pair's bank mux and comparator wall stand in the pair's own channel, so
+no 512-bit word crosses from one pair to the other. The wall of the pair
+that is not addressed compares whatever its bank mux shows, its compare
+register is not clocked, and its outputs are not used. Only the addressed
+bank's parity counts, so a parity error in a word of the other pair is never
+a drop and never logged. The clock gate of each pair's compare register is
+opened only for a lookup pass or an update read slot whose leaf lies in that
+pair, which the bank check holds (``make bank-check DERIVATIVE=16k``).
+
+The update unit passes the endpoint through the comparators of its leaf's
+pair and reads and writes the leaf and its eight result words in that
+pair's macros, in the same eight slots as before. The slot rule, the
+redirect distance of nine slots and the ordering of updates with lookups
+are therefore unchanged. A window access reads or writes one word of any of
+the 19 macros in the cycle of its slot in which a lookup reads that memory,
+as before.
+
+Floorplan and outline
+~~~~~~~~~~~~~~~~~~~~~
+
+The data flow runs from west to east, and the macros of each stage face one
+channel that holds the stage's logic. The chip gives each slice a slot of
+about 2:1, so the derivative keeps the released shape and grows in both
+directions.
+
+.. list-table:: Macros, from west to east
+   :header-rows: 1
+   :widths: 14 28 18 40
+
+   * - Stage
+     - Macros
+     - Pins
+     - Channel
+   * - root
+     - root table
+     - east
+     - Key registers, slot arbiter, ``key_ready`` flip-flop.
+   * - top
+     - T0 to T3 in one column
+     - east
+     - ``TOP_KEYS`` comparators.
+   * - middle
+     - M0 above M1
+     - east
+     - 15 comparators.
+   * - leaf pair 0
+     - bank A column (A0 above A1), bank B column
+     - A east, B west
+     - Bank mux and 15 comparators.
+   * - leaf pair 1
+     - bank C column, bank D column
+     - C east, D west
+     - Bank mux and 15 comparators. The leaf index stage stands at the
+       pair's west side, nearest pair 0.
+   * - results
+     - R0 and R1, then R2 and R3
+     - each pair toward its own channel
+     - Result registers. Decode and output registers next to the east pins.
+
+The macros take 48,404.0 um2 (eight leaf and two middle macros of 33.25 x
+84.0 um, four top macros of 33.25 x 46.8 um, four results macros of
+20.33 x 166.6 um and the root table of 16.72 x 42.0 um). With about
+6,000 um2 of cells the core at 43% is about 127,000 um2, near 504 x 252 um.
+The released single row of macro columns would take 364 um and leave 20 um
+for each of seven channels, where the released leaf channel alone needed
+about 37 um (DR-27). The top level therefore stands as one column of four
+macros (187.2 um high) and the middle level as one column of two (168 um),
+which brings the macro columns to 297.5 um and leaves about 206 um for the
+channels, the two leaf channels widest. There is no strip, so the macros
+need not stay above a south band, and the rows beside and below them follow
+the tap rule of the released block.
+
+The update unit, the maintenance sequencer and the AXI target sit north of
+the middle stage, close to the AXI pins. Every port keeps its edge, and
+each edge keeps release 1.2's pin order, so the neighbouring blocks' buses
+keep their order. The clock enters at the middle of the north edge, the
+SRAM clock pins join the register tree, and the power grid is the released
+one, sized for 49.5 mW of SRAMs (3 mW for each of the 18 large macros and
+1.5 mW for the root table) over the larger core.
+
+The floorplan derives the outline from the synthesized netlist at 43%, in
+the same way as the released floorplan counts cells, taps and macros, with a
+core height for a ratio of 2:1. At RTL freeze the derived die joins the
+limits as a goal on die area.
+
+Budgets
+~~~~~~~
+
+The released base routed the redirect decision in 738 ps of the 970 ps that
+a path has. The derivative's core is about 110 um wider, and its decode
+selects one of four result words, which adds about 40 to 60 ps, so the
+redirect keeps about 170 ps. The pair select adds one 2:1 mux on about 20
+bits to the leaf index stage, and pair 1 lies about 105 um further east of
+the middle index stage and the update unit than pair 0, which adds about
+35 ps to the leaf address and update paths. The key port, ``key_ready`` and
+result port paths are local to their stages and keep their released
+budgets. The SRAM power of the IR-drop analysis grows from 31.5 to 49.5 mW
+over a core about 1.5 times larger.
+
+Size
+~~~~
+
+The plan estimated about 28,500 standard cells, against 25,080 for the
+release 1.2 sources, and the sign-off's planned size is 57,000, twice the
+estimate, because synthesis settings alone move the count by half. The
+first synthesis' count corrects the planned size here. Nothing is added or
+cut to meet it (DR-28).
+
+Spare cells
+~~~~~~~~~~~
+
+The derivative is a new layout, so its spares are designed in at
+placement, as in release 1.3: the groups of release 1.3 by unit, and one
+group more for each leaf pair and each result pair.
+
+Tests
+~~~~~
+
+The derivative's testbench is the testbench and reference model of release
+1.2 (the locked files with the 1.1 and 1.2 bench patches) with one patch
+for the capacity (``derivative/lpm_slice_16k_bench.patch``), applied by
+make to the copy. Every run of the release 1.2 testbench stays, with
+tables that use every bank and every results macro, and these cases are
+added.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Case
+     - Expected
+   * - The first and last leaf of each bank (0, 255, 256, 511, 512, 767,
+       768, 1,023), each interval of each
+     - The result of the interval, after 10 cycles.
+   * - A parity error injected into each of the 19 macros, with a lookup
+       in the other pair in the same or the next cycle
+     - A drop with ``res_error`` high for the lookup that reads the bad
+       word, logged with its memory id and word address. The lookup in the
+       other pair returns its own result and nothing else is logged.
+   * - A parity error in a word of one pair that a lookup in the other pair
+       would read at the same row
+     - No drop and no event.
+   * - INSERT and DELETE in both pairs, at leaf 1,023 and leaf 511, among
+       lookups in both pairs
+     - Status codes as in release 1.2. Every lookup sees the whole old or
+       the whole new leaf and results, by its slot, and the other pair is
+       unchanged.
+   * - Window reads and writes at the highest address of every memory
+       (leaf 1,023, result word 8,191) and at the first word of each bank
+       and results macro
+     - The word written reads back. A lookup sees the old or new word by
+       its slot.
+   * - Window write to a bank that a lookup in a neighbouring slot reads
+     - As in release 1.2, by slot.
+   * - Redirects between VRFs whose leaves lie in different pairs, both
+       ways, back to back at full rate
+     - The second pass's result after 19 cycles, no slot lost.
+   * - Middle nodes written in the release 1.2 layout (payload bit 493 0)
+       with odd counts, leading to leaves in both banks of pair 0, and
+       nodes with bit 493 set leading to pair 1 (DR-26)
+     - The leaf that release 1.2's layout names, and the one in pair 1
+       where bit 493 is set.
+   * - ``ID`` read (DR-29)
+     - 0x4C50_4D3F.
+   * - Each reset alone in mid-traffic across all four banks, and an access
+       in the first cycle after it ends
+     - As in release 1.2.
+
+The sustained workload spreads its lookups over all four banks and both
+results pairs, and gives the throughput, the latency figures and the
+activity for power. Mutants and coverage run on the derivative's sources.
