@@ -418,3 +418,87 @@ run r21.
        item.
      - The grade's ``--release`` runs of both outlines
      - closed in r21: both ``--release`` runs of the grade pass with nothing open
+
+Release 2.0 plan
+----------------
+
+Rows DR-26 to DR-29 come from a review of the plan for release 2.0 (the 16k
+derivative, with eight leaf and four results macros, from the 1.2 sources),
+read against the requirements, the released design's word layouts,
+floorplan script and run records, the macro sizes and the derivative's
+proposed limits. Lookups, updates, window accesses and redirects held when
+worked cycle by cycle through pair 1, at the highest leaf and word, and
+with a parity error in the pair that was not addressed. The area, channel,
+redirect and IR-power figures were recomputed and held. The faults lay in
+one word layout, the outline's shape and two details of identity and size.
+Each row stays open until the runs that cover it have passed on the
+derivative.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 27 20 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - DR-26
+     - The plan moved the middle node's count up one bit to widen the child
+       base, but payload bit 489 is the count's bit 0 in release 1.2. A
+       middle node written as for 1.2 with base 0x1F0 and count 15 reads as
+       base 0x3F0 (a bank D leaf instead of bank B) and count 7, so every
+       count halves, odd counts change the pair, and node writers built for
+       1.2 give wrong routes.
+     - medium
+     - The child base takes payload bit 493, which release 1.2 leaves
+       unused, as its bit 9, and the count stays at payload 492:489.
+     - The testbench case with middle nodes in the release 1.2 layout and
+       odd counts, reading leaves in both pairs, and the word tables of the
+       specification and ``interface.rst`` (Release 2.0)
+     - open
+   * - DR-27
+     - The plan set the core height by the leaf stack (about 182 um with
+       tap rows) and also gave 565 x 225 um, which disagree. At 182 um and
+       43% the core is about 690 um wide (3.8:1), off the required shape of
+       about 2:1 and 300 um wider than the released core, which the
+       redirect budget did not allow for. A true 2:1 core (about 504 x 252
+       um) with the released single row of 364 um of macro columns leaves
+       20 um a channel, where the released leaf channel needed 37 um and
+       reached 120% of routable capacity in global routing.
+     - medium
+     - The outline keeps about 2:1. The top level is one column of four
+       macros and the middle level one column of two, which brings the
+       macro columns to 297.5 um and leaves about 206 um for seven
+       channels. The redirect budget is recomputed for a core about 110 um
+       wider.
+     - The floorplan check (shape, utilization within 2 points of 43%), the
+       congestion map and the worst paths by group at placement, and the
+       redirect path in the run records
+     - open
+   * - DR-28
+     - ``cells = 57000`` is the planned size given to the sign-off, whose
+       size check allows 1.5 times it, so the bar is 85,500 cells, three
+       times the estimate of 28,500.
+     - low
+     - No change. The setting is twice the estimate, because synthesis
+       settings alone move the count by half and the estimate comes before
+       the first synthesis. The first synthesis' count is recorded and the
+       planned size in the specification is corrected to it. Nothing is
+       added or cut to meet it.
+     - The sign-off's ``size`` check, and the cell count of the first
+       synthesis in the run records
+     - open
+   * - DR-29
+     - With the register map kept, both slices read ``ID`` as 0x4C504D1F.
+       Software that writes ``UPDATE`` with leaf 600 to a released slice,
+       taking it for the derivative, updates leaf 88 (the 1.2 block
+       decodes bits 8:0) and gets OKAY, and nothing lets it tell the slices
+       apart first.
+     - low
+     - ``ID`` bits 7:5, which read 0 in the released block, hold 1 in the
+       derivative (0x4C504D3F).
+     - The testbench case that reads ``ID`` on the derivative, and the
+       register table of ``interface.rst`` (Release 2.0)
+     - open
