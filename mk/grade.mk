@@ -188,3 +188,26 @@ release-1.2-check-bad:
 	! cmp -s $(RELEASE_1_2)/base/final.def build/cases/start_moved_1.2.def
 	sed 's|$(RELEASE_1_2)/base/final.def|build/cases/start_moved_1.2.def|' $(RELEASE_1_2_SUMS) > build/cases/start_moved_1.2.md5
 	! md5sum --check --strict build/cases/start_moved_1.2.md5
+
+# The grade's final DEFs must come out as in release 1.3's release run.
+RELEASE_1_3_SUMS := eco/release_1.3.md5
+
+.PHONY: release-1.3-check release-1.3-check-bad releases-check
+
+release-1.3-check:
+	md5sum --check --strict $(RELEASE_1_3_SUMS)
+
+# the check must refuse a base layout with one cell moved by one unit
+release-1.3-check-bad:
+	@mkdir -p build/cases
+	awk -f tests/cases/start_moved.awk build/1250/base/final.def > build/cases/start_moved_1.3.def
+	! cmp -s build/1250/base/final.def build/cases/start_moved_1.3.def
+	sed 's|build/1250/base/final.def|build/cases/start_moved_1.3.def|' $(RELEASE_1_3_SUMS) > build/cases/start_moved_1.3.md5
+	! md5sum --check --strict build/cases/start_moved_1.3.md5
+
+# every release rebuilt from the frozen sources and checked against its sums
+releases-check:
+	$(MAKE) signoff-rebuild-1.2
+	$(MAKE) grade-outline-check
+	$(MAKE) signoff-layouts-1250
+	$(MAKE) release-1.3-check
