@@ -2,7 +2,8 @@
 # its own: a copy of the frozen sources with the 1.1, 1.2 and derivative
 # patches, named by design_16k.json.
 DERIVATIVE_SOURCE := build/16k/source
-DERIVATIVE_PATCHES := $(wildcard derivative/lpm_slice_16k_rtl.patch derivative/lpm_slice_16k_bench.patch)
+DERIVATIVE_PATCHES := $(wildcard derivative/lpm_slice_16k_rtl.patch derivative/lpm_slice_16k_bench.patch \
+	derivative/lpm_slice_16k_checks.patch)
 DERIVATIVE_CONFIG := signoff/lpm_slice_16k.toml
 
 .PHONY: source-16k source-1.2
