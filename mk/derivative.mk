@@ -40,3 +40,42 @@ endif
 # testbench runs of the derivative's sources
 bench-16k: source-16k
 	signoff run $(DERIVATIVE_CONFIG) -j 4 --only lock,design,bench --out build/16k/signoff_bench
+
+# Own checks of the derivative's final layout, with the benches of the copy
+DERIVATIVE_LAYOUT := build/16k
+DERIVATIVE_BENCH = SRAM_MODELS="$(addprefix $(DERIVATIVE_SOURCE)/,$(SRAM_MODELS))" \
+	ICG_MODEL=$(DERIVATIVE_SOURCE)/$(ICG_MODEL) XCHECK_TB=$(DERIVATIVE_SOURCE)/$(XCHECK_TB) \
+	SCAN_SOURCES="$(addprefix $(DERIVATIVE_SOURCE)/,$(SCAN_SOURCES))"
+
+.PHONY: own-checks-16k eq-final-16k bank-check-16k bank-check-16k-bad
+
+own-checks-16k:
+	status=0; \
+	$(MAKE) scan-shift DERIVATIVE=16k SCAN_DEF=$(DERIVATIVE_LAYOUT)/final.def \
+	  SCAN_TABLE=$(DERIVATIVE_LAYOUT)/scan_chains.tsv $(DERIVATIVE_BENCH) || status=1; \
+	$(MAKE) check-floorplan DERIVATIVE=16k PLACED_DEF=$(DERIVATIVE_LAYOUT)/final.def || status=1; \
+	$(MAKE) clock-report DERIVATIVE=16k || status=1; \
+	$(MAKE) vt-check VT_NETLIST=$(DERIVATIVE_LAYOUT)/final.v || status=1; \
+	$(MAKE) clock-cells DERIVATIVE=16k || status=1; \
+	$(MAKE) xcheck DERIVATIVE=16k SCAN_DEF=$(DERIVATIVE_LAYOUT)/final.def \
+	  SCAN_TABLE=$(DERIVATIVE_LAYOUT)/scan_chains.tsv $(DERIVATIVE_BENCH) || status=1; \
+	$(MAKE) bank-check-16k || status=1; \
+	$(MAKE) eq-final-16k || status=1; \
+	exit $$status
+
+# the final netlist against the derivative's sources
+eq-final-16k:
+	$(MAKE) eq DERIVATIVE=16k EQ_DEF=$(DERIVATIVE_LAYOUT)/final.def EQ_DIR=$(DERIVATIVE_LAYOUT)/eq_final
+
+# the bank clock-gate check on the derivative's sources, whose leaf stage
+# has a checker for each pair
+DERIVATIVE_BANK = DERIVATIVE=16k BANK_DESIGN=design_16k.json BANK_CHECKERS=5 \
+	SRAM_MODELS="$(addprefix $(DERIVATIVE_SOURCE)/,$(SRAM_MODELS))" ICG_MODEL=$(DERIVATIVE_SOURCE)/$(ICG_MODEL) \
+	BANK_BENCH="$(DERIVATIVE_SOURCE)/model/lpm_model_pkg.sv $(DERIVATIVE_SOURCE)/tb/lpm_slice_tb.sv" \
+	BANK_CHECKER=$(DERIVATIVE_SOURCE)/tb/bank/bank_check.sv BANK_DIR=$(DERIVATIVE_LAYOUT)/bank
+
+bank-check-16k: source-16k
+	$(MAKE) bank-check $(DERIVATIVE_BANK)
+
+bank-check-16k-bad: source-16k
+	$(MAKE) bank-check-bad $(DERIVATIVE_BANK) BANK_BAD_STAGE=$(DERIVATIVE_SOURCE)/rtl/lpm_top_stage.sv

@@ -104,7 +104,10 @@ BANK_DIR ?= $(SIM_DIR)/bank
 BANK_DESIGN ?= design.json
 BANK_PERIOD_NS ?= 1
 BANK_BENCH ?= model/lpm_model_pkg.sv tb/lpm_slice_tb.sv
-BANK_SOURCES = $(SRAM_MODELS) $(ICG_MODEL) $(BANK_BENCH) tb/bank/bank_check.sv
+BANK_CHECKER ?= tb/bank/bank_check.sv
+BANK_SOURCES = $(SRAM_MODELS) $(ICG_MODEL) $(BANK_BENCH) $(BANK_CHECKER)
+# one checker in each lookup stage, two in the derivative's leaf stage
+BANK_CHECKERS ?= 4
 
 .PHONY: bank-check bank-check-bad
 
@@ -119,18 +122,20 @@ bank-check:
 		$(call sim_bench_run,lpm_slice_tb,$(RTL) $(BANK_SOURCES),$$args +period_ns=$(BANK_PERIOD_NS)) > $$log 2>&1 \
 			|| { tail -20 $$log; exit 1; }; \
 		grep -q "^BENCH PASS$$" $$log || { tail -20 $$log; exit 1; }; \
-		test $$(grep -c "^bank check: .*: [0-9]* loads, 0 outside a pass$$" $$log) -eq 4 || { grep "bank" $$log; exit 1; }; \
+		test $$(grep -c "^bank check: .*: [0-9]* loads, 0 outside a pass$$" $$log) -eq $(BANK_CHECKERS) || { grep "bank" $$log; exit 1; }; \
 		grep "^bank check:" $$log | sed "s/^/$$args: /"; \
 	done < $(BANK_DIR)/runs.txt
 	test $$(ls $(BANK_DIR)/*.log | wc -l) -eq $$(grep -c . $(BANK_DIR)/runs.txt)
 	grep -q "u_top_stage.u_bank_check: [1-9][0-9]* loads" $(BANK_DIR)/test=workload.log
 
 # the check must fail when the top stage's bank is clocked in every cycle
+BANK_BAD_STAGE ?= rtl/lpm_top_stage.sv
+
 bank-check-bad: tests/cases/top_bank_always_open.sed
 	@mkdir -p $(BANK_DIR)/bad
-	sed -f $< rtl/lpm_top_stage.sv > $(BANK_DIR)/bad/lpm_top_stage.sv
-	! cmp -s rtl/lpm_top_stage.sv $(BANK_DIR)/bad/lpm_top_stage.sv
-	! $(call sim_bench_run,lpm_slice_tb,$(patsubst rtl/lpm_top_stage.sv,$(BANK_DIR)/bad/lpm_top_stage.sv,$(RTL)) $(BANK_SOURCES),+test=basic +period_ns=1) \
+	sed -f $< $(BANK_BAD_STAGE) > $(BANK_DIR)/bad/lpm_top_stage.sv
+	! cmp -s $(BANK_BAD_STAGE) $(BANK_DIR)/bad/lpm_top_stage.sv
+	! $(call sim_bench_run,lpm_slice_tb,$(patsubst $(BANK_BAD_STAGE),$(BANK_DIR)/bad/lpm_top_stage.sv,$(RTL)) $(BANK_SOURCES),+test=basic +period_ns=1) \
 		> $(BANK_DIR)/bad/test=basic.log 2>&1
 	grep -m 1 "u_top_stage.u_bank_check: bank clocked at .* with no pass for the stage" $(BANK_DIR)/bad/test=basic.log
 
