@@ -43,7 +43,8 @@ GDS_CMD = FLOW_HOME=$(FLOW_HOME) klayout -zz
 GDS_VERSION = klayout -v
 
 FLOW_COMMON := flow/config.tcl flow/variant/$(VARIANT).tcl $(FUNC_SDC) tools/tools.mk Makefile
-FLOORPLAN_INPUTS := flow/floorplan.tcl flow/scan_swap.tcl flow/power_grid.tcl flow/checks.tcl flow/settings/floorplan.tcl
+FLOORPLAN_INPUTS := flow/floorplan.tcl flow/floorplan_procs.tcl flow/arrangement/$(TOP).tcl flow/scan_swap.tcl \
+	flow/power_grid.tcl flow/checks.tcl flow/settings/floorplan.tcl
 PLACE_INPUTS := flow/place.tcl flow/scan_stitch.tcl flow/clock_source.tcl flow/place_spares.tcl flow/spares.tcl \
 	flow/settings/spares.tcl flow/variant/strip.tcl flow/checks.tcl flow/settings/floorplan.tcl flow/settings/place.tcl \
 	flow/settings/route.tcl
