@@ -66,3 +66,17 @@ set grid_m9 {width 1.6 spacing 1.6 pitch 21.6 offset 4.0}
 if {$grade ne ""} {
   set released_layout flow/outline/$variant.def
 }
+
+# The 16k derivative has one outline of the chip's slot ratio and no strip,
+# so no macro keeps clear of the south edge and the middle column stands on
+# it. Its pins take release 1.2's order from the base die of that release,
+# at positions scaled to the new die. The top channel meets the four top
+# macros' read buses from one side, and each leaf pair has a channel of its
+# own between two columns of 512-bit words.
+if {$derivative eq "16k"} {
+  set core_ratio 2.0
+  set macro_floor 0.0
+  set macro_keepout_south 0.0
+  set channel_weights {root 1.0 top 3.0 middle 2.0 leaf0 4.0 leaf1 4.0 result0 0.5 result1 0.5}
+  set pin_order_layout flow/outline/base.def
+}
