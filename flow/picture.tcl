@@ -16,6 +16,10 @@ if {[info exists ::env(PICTURE_HIGHLIGHT)]} {
   set highlight [split [string trim [read $list]] "\n"]
   close $list
 }
+# The viewer leaves out cells under one pixel, so a row of 0.27 um gets at
+# least 1.08 pixels.
+set die [[ord::get_db_block] getDieArea]
+set width [expr {max(1600, int(ceil([$die dx] / 250.0)))}]
 set view {
   foreach name $highlight {
     gui::highlight_inst $name 0
@@ -26,7 +30,8 @@ set view {
   gui::set_display_controls "Shape Types/Routing/*" visible $routing
   gui::set_display_controls "Instances/Physical/*" visible false
   gui::set_display_controls "Misc/Instances/*" visible false
+  gui::set_display_controls "Misc/Regions" visible false
   gui::set_display_controls "Misc/Scale bar" visible true
-  save_image -width 1600 $::env(PICTURE_OUT)
+  save_image -width $::width $::env(PICTURE_OUT)
 }
 gui::show $view false

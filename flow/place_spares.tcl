@@ -39,7 +39,7 @@ proc unit_clock {unit} {
 # the scan enable; the stitch puts it on a chain of that clock.
 set scan_enable [[$block findBTerm scan_en] getNet]
 foreach flop $spare_flops {
-  if {![regexp {^spare_(.+)_(\d+|east)_flop$} [$flop getName] -> unit]} {
+  if {![regexp {^spare_(.+)_(\d+|east|pair\d+)_flop$} [$flop getName] -> unit]} {
     error "spares: [$flop getName] names no unit"
   }
   set clock [unit_clock $unit]

@@ -33,20 +33,26 @@ foreach {kind pattern} $spare_kinds {
 
 # The count comes from the rows of the strip outline. The base holds the
 # same rows above the strip, since the strip keeps its coordinates there.
-set strip_outline_depth [apply {{} {
-  source flow/variant/strip.tcl
-  return $strip_depth
-}}]
-set strip_floor [expr {[[$block getCoreArea] yMin] + round(($strip_outline_depth - $strip_depth) * $dbu)}]
-set strip_row_area 0.0
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box yMin] >= $strip_floor} {
-    set strip_row_area [expr {$strip_row_area + [$box dx] * double([$box dy]) / ($dbu * $dbu)}]
+# A level without a strip takes its count from the settings.
+if {[info exists spare_unit_groups]} {
+  set spare_groups $spare_unit_groups
+  puts "spares: $spare_groups groups by unit"
+} else {
+  set strip_outline_depth [apply {{} {
+    source flow/variant/strip.tcl
+    return $strip_depth
+  }}]
+  set strip_floor [expr {[[$block getCoreArea] yMin] + round(($strip_outline_depth - $strip_depth) * $dbu)}]
+  set strip_row_area 0.0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $strip_floor} {
+      set strip_row_area [expr {$strip_row_area + [$box dx] * double([$box dy]) / ($dbu * $dbu)}]
+    }
   }
+  set spare_groups [expr {max(1, round($strip_row_area / ($spare_pitch * $spare_pitch)))}]
+  puts [format "spares: %d groups for %.0f um2 of the strip's rows" $spare_groups $strip_row_area]
 }
-set spare_groups [expr {max(1, round($strip_row_area / ($spare_pitch * $spare_pitch)))}]
-puts [format "spares: %d groups for %.0f um2 of the strip's rows" $spare_groups $strip_row_area]
 
 # scan flops of each unit, by the unit's instance name
 set unit_flops [dict create]
@@ -181,7 +187,7 @@ foreach unit [lsort [dict keys $unit_groups]] {
 # the east ports, found through the port buffers and inverters.
 proc port_register {bterm} {
   set net [$bterm getNet]
-  for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
     set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -218,4 +224,22 @@ if {$spare_east_group} {
   set centre [list [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}] \
     [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]]
   spare_group spare_result_stage_east [nearest_point $points $centre]
+}
+
+# one group in each channel that a pair of macro columns faces, beside the
+# unit's register nearest the middle of those macros
+foreach {unit pair names} $spare_channel_groups {
+  set x0 Inf
+  set y0 Inf
+  set x1 -Inf
+  set y1 -Inf
+  foreach name $names {
+    set box [[$block findInst $name] getBBox]
+    set x0 [expr {min($x0, [$box xMin])}]
+    set y0 [expr {min($y0, [$box yMin])}]
+    set x1 [expr {max($x1, [$box xMax])}]
+    set y1 [expr {max($y1, [$box yMax])}]
+  }
+  set centre [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]]
+  spare_group spare_${unit}_$pair [nearest_point [dict get $unit_flops $unit] $centre]
 }

@@ -82,7 +82,10 @@ proc report_stage {stage {scenes {slow fast}}} {
 # worst setup path of each group of the plan's budgets
 proc report_groups {stage {scene {}}} {
   set macros [get_cells -hierarchical -filter {ref_name =~ fakeram*}]
-  set leaf_parity [get_pins -hierarchical {u_leaf_stage.error_q*/D u_leaf_stage.ge_q*/D}]
+  set leaf_parity [get_pins -quiet -hierarchical {u_leaf_stage.error_q*/D u_leaf_stage.ge_q*/D
+    u_leaf_stage.u_pair*.error_q*/D u_leaf_stage.u_pair*.ge_q*/D}]
+  set pair_select [get_cells -quiet -hierarchical {u_leaf_stage.u_pair*.error_q* u_leaf_stage.u_pair*.ge_q*
+    u_leaf_stage.index_pair*}]
   set status [get_pins -hierarchical {u_update.upd_wen*/D u_maint.aack*/D}]
   set redirect [get_pins -hierarchical {u_root_stage.redirect_q*/D u_root_stage.key_ready_q*/D}]
   set root_table [get_cells -hierarchical {u_root_stage.u_table.u_macro}]
@@ -98,6 +101,9 @@ proc report_groups {stage {scene {}}} {
     "axi inputs"        [list -from [get_ports {s_axi_*}]] \
     "axi outputs"       [list -to [get_ports {s_axi_*}]] \
     "all"               {}]
+  if {[llength $pair_select]} {
+    set groups [linsert $groups 4 "leaf pair select" [list -from $pair_select]]
+  }
   set lines [list [format "%-18s %9s  %-44s %s" group slack startpoint endpoint]]
   foreach {group selection} $groups {
     set scene_option [expr {$scene eq "" ? {} : [list -scene $scene]}]
