@@ -15,14 +15,22 @@ early:
 	$(SIGNOFF_RUN) -D variant=$(VARIANT) --early $(PLACED_DEF) --out build/$(VARIANT)/early
 
 check-floorplan:
-	VARIANT=$(VARIANT) FLOORPLAN_DEF=$(PLACED_DEF) $(FLOORPLAN_CHECK)
+	VARIANT=$(VARIANT) DERIVATIVE=$(DERIVATIVE) TOP=$(TOP) FLOORPLAN_DEF=$(PLACED_DEF) $(FLOORPLAN_CHECK)
 
-# the check must refuse a west pin in the bottom quarter and a turned macro
+# the check must refuse a west pin in the bottom quarter and a turned macro,
+# and in the derivative a core off 2:1, a bank B macro with its pins east,
+# rows without taps beside a macro and two pins out of release 1.2's order
 floorplan-case:
 	@mkdir -p build/cases
 	! VARIANT=base FLOORPLAN_DEF=tests/cases/floorplan_misses.def $(FLOORPLAN_CHECK) > build/cases/floorplan_misses.log 2>&1
 	grep "MISS port key_valid lies .* in the bottom quarter" build/cases/floorplan_misses.log
 	grep "MISS macro .* is turned (R90)" build/cases/floorplan_misses.log
+	! VARIANT=base DERIVATIVE=16k TOP=lpm_slice_16k FLOORPLAN_DEF=tests/cases/floorplan_16k_misses.def $(FLOORPLAN_CHECK) \
+	  > build/cases/floorplan_16k_misses.log 2>&1
+	grep "MISS core ratio 1.20, the target is 2:1" build/cases/floorplan_16k_misses.log
+	grep "MISS macro u_leaf_stage.u_sram_b0.u_macro has its pins east, not west" build/cases/floorplan_16k_misses.log
+	grep "MISS macro u_leaf_stage.u_sram_b1.u_macro leaves 5.00 um of rows to the south core edge" build/cases/floorplan_16k_misses.log
+	grep "MISS the west pins leave release 1.2's order at key_vrf.1., where key_vrf.0. stands" build/cases/floorplan_16k_misses.log
 
 # Release 1.0's function and flow, then the 1.25 GHz grade's function and
 # flow on both outlines. The grade's sources are release 1.2's, so its

@@ -32,6 +32,28 @@ set pin_floor_share 0.25
 set chain_count 8
 set aclk_chain 7
 set top_signal_layer M7
+set macro_total 13
+
+# The derivative has one outline of 2:1 without a strip, so no macro keeps
+# clear of the south edge, and every gap beside a macro is closed or keeps
+# rows wide enough for taps. Its pins keep release 1.2's order and layers.
+if {$derivative eq "16k"} {
+  set wanted_utilization 43.0
+  set macro_keepout 0.0
+  set macro_total 19
+  set wanted_ratio 2.0
+  set ratio_tolerance 0.1
+  set released_pins flow/outline/base.def
+  set macro_pin_sides {
+    u_root_stage.u_table.u_macro     east
+    u_top_stage.u_sram?.u_macro      east
+    u_middle_stage.u_sram?.u_macro   east
+    u_leaf_stage.u_sram_[ac]?.u_macro east
+    u_leaf_stage.u_sram_[bd]?.u_macro west
+    u_result_stage.u_sram[02].u_macro east
+    u_result_stage.u_sram[13].u_macro west
+  }
+}
 
 # layout
 read_lef $tech_lef
@@ -83,6 +105,14 @@ if {abs($utilization - $wanted_utilization) > $utilization_tolerance} {
 } else {
   done [format "utilization %.1f%%" $utilization]
 }
+if {[info exists wanted_ratio]} {
+  set ratio [expr {[$core dx] / double([$core dy])}]
+  if {abs($ratio - $wanted_ratio) > $ratio_tolerance} {
+    miss [format "core ratio %.2f, the target is %g:1 within %g" $ratio $wanted_ratio $ratio_tolerance]
+  } else {
+    done [format "core ratio %.2f" $ratio]
+  }
+}
 
 # macros
 # R180 is the same as mirroring about both axes, so it keeps the pins on a side edge like the mirrored orientations
@@ -105,10 +135,63 @@ foreach inst [$block getInsts] {
     miss [format "macro %s leaves %.2f um of rows below it, which get no taps" $name $gap]
   }
 }
-if {$macro_count != 13} {
-  miss "$macro_count macros, the design has 13"
+
+# The derivative's macros face their channels as its floorplan table has
+# them, and each gap between a macro and the core edge or the next macro is
+# closed, narrower than the halo that keeps rows away, or wide enough for
+# taps.
+if {[info exists macro_pin_sides]} {
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set name [$inst getName]
+    set wanted ""
+    foreach {pattern side} $macro_pin_sides {
+      if {[string match $pattern $name]} {
+        set wanted $side
+        break
+      }
+    }
+    set side [expr {[$inst getOrient] in {MY R180} ? "east" : "west"}]
+    if {$wanted eq ""} {
+      miss "macro $name has no side in the floorplan"
+    } elseif {$side ne $wanted} {
+      miss "macro $name has its pins $side, not $wanted"
+    }
+    set box [$inst getBBox]
+    lappend boxes $name [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+    foreach {edge gap} [list west [um [expr {[$box xMin] - [$core xMin]}]] east [um [expr {[$core xMax] - [$box xMax]}]] \
+        south [um [expr {[$box yMin] - [$core yMin]}]] north [um [expr {[$core yMax] - [$box yMax]}]]] {
+      if {$gap >= $macro_halo && $gap < $tap_free_gap} {
+        miss [format "macro %s leaves %.2f um of rows to the %s core edge, which get no taps" $name $gap $edge]
+      }
+    }
+  }
+  foreach {name box} $boxes {
+    lassign $box x0 y0 x1 y1
+    foreach {other other_box} $boxes {
+      lassign $other_box ox0 oy0 ox1 oy1
+      if {$y0 < $oy1 && $oy0 < $y1 && $x1 <= $ox0} {
+        set gap [expr {$ox0 - $x1}]
+      } elseif {$x0 < $ox1 && $ox0 < $x1 && $y1 <= $oy0} {
+        set gap [expr {$oy0 - $y1}]
+      } else {
+        continue
+      }
+      if {$gap >= 2 * $macro_halo && $gap < $tap_free_gap + 2 * $macro_halo} {
+        miss [format "macros %s and %s leave %.2f um between them, whose rows get no taps" $name $other $gap]
+      }
+    }
+  }
+  done "macros face their channels, and the rows beside them keep taps"
+}
+
+if {$macro_count != $macro_total} {
+  miss "$macro_count macros, the design has $macro_total"
 } else {
-  done "13 macros, none turned, clear of the south edge"
+  done "$macro_total macros, none turned, clear of the south edge"
 }
 
 # pin sides
@@ -156,6 +239,55 @@ foreach bterm [$block getBTerms] {
   }
 }
 done "$pin_count ports checked for their edge"
+
+# The derivative keeps release 1.2's pin order along each edge, and the
+# layer of every pin, at positions of its own.
+if {[info exists released_pins]} {
+  set channel [open $released_pins]
+  set text [read $channel]
+  close $channel
+  regexp -line {^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $text -> rx0 ry0 rx1 ry1
+  set released [dict create]
+  set pattern {\n\s*- (\S+) \+ NET \S+ \+ DIRECTION \S+ \+ USE SIGNAL\s+\+ PORT\s+}
+  append pattern {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \)}
+  foreach {- name layer left bottom right top x y} [regexp -all -inline $pattern $text] {
+    set edge [expr {$x + $left <= $rx0 ? "west" : $x + $right >= $rx1 ? "east" : $y + $top >= $ry1 ? "north" : "south"}]
+    dict set released $name [list $layer $edge [expr {$edge in {west east} ? $y : $x}]]
+  }
+  if {[dict size $released] != $pin_count} {
+    miss "[dict size $released] pins read from $released_pins, where the layout has $pin_count"
+  }
+  set edges [dict create]
+  dict for {name pin} $released {
+    lassign $pin layer edge position
+    set bterm [$block findBTerm $name]
+    set boxes [expr {$bterm eq "NULL" ? {} : [concat {*}[lmap bpin [$bterm getBPins] { $bpin getBoxes }]]}]
+    if {![llength $boxes]} {
+      miss "port $name of release 1.2 has no pin"
+      continue
+    }
+    set box [lindex $boxes 0]
+    if {[[$box getTechLayer] getName] ne $layer} {
+      miss "port $name lies on [[$box getTechLayer] getName], not $layer as in release 1.2"
+    }
+    set here [expr {$edge in {west east} ? [$box yMin] + [$box yMax] : [$box xMin] + [$box xMax]}]
+    dict lappend edges $edge [list $name $position $here]
+  }
+  dict for {edge pins} $edges {
+    set order [lmap pin [lsort -real -index 2 $pins] {lindex $pin 0}]
+    set wanted [lmap pin [lsort -real -index 1 $pins] {lindex $pin 0}]
+    if {$order ne $wanted} {
+      foreach name $order other $wanted {
+        if {$name ne $other} {
+          miss "the $edge pins leave release 1.2's order at $name, where $other stands in release 1.2"
+          break
+        }
+      }
+    } else {
+      done "[llength $order] $edge pins in release 1.2's order"
+    }
+  }
+}
 
 # routing layers, from every set_routing_layers of the flow and the pin layers
 proc routing_level {name} {
