@@ -22,7 +22,7 @@ report_stage global
 
 # repair on the global routes, hold in both modes
 global_route -start_incremental
-repair_design
+repair_design {*}$route_slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin {*}[tool_options repair_hold]
 add_shift_mode

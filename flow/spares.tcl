@@ -226,8 +226,10 @@ if {$spare_east_group} {
   spare_group spare_result_stage_east [nearest_point $points $centre]
 }
 
-# one group in each channel that a pair of macro columns faces, beside the
-# unit's register nearest the middle of those macros
+# One group stands in the middle of each channel that a pair of macro
+# columns faces, among the rows between their pins. The results stage
+# registers its word after a mux of all four macros, so none of its
+# registers lies in either results channel.
 foreach {unit pair names} $spare_channel_groups {
   set x0 Inf
   set y0 Inf
@@ -241,5 +243,5 @@ foreach {unit pair names} $spare_channel_groups {
     set y1 [expr {max($y1, [$box yMax])}]
   }
   set centre [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]]
-  spare_group spare_${unit}_$pair [nearest_point [dict get $unit_flops $unit] $centre]
+  spare_group spare_${unit}_$pair $centre
 }

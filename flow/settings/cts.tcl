@@ -32,6 +32,15 @@ set late_gate_pattern {\.u_staging\.g_chunk\[\d+\]\.u_gate\.}
 set setup_margin 0
 set hold_margin 10
 
+# Two of the derivative's nets of about 95 um across the band north of the
+# leaf stacks came out of detailed routing with 334 and 377 ps of slew, over
+# the 320 ps limit, so its repair on the global routes keeps 20% of the slew
+# limit in hand.
+set route_slew_margin {}
+if {$derivative ne ""} {
+  set route_slew_margin {-slew_margin 20}
+}
+
 # The grade's repair keeps 10 ps of setup in hand, so that the paths into the
 # root table trade their hold buffers for faster cells while the hold window
 # allows it.
