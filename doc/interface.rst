@@ -690,7 +690,8 @@ The derivative ``lpm_slice_16k`` has the ports, port timing, lookup
 protocol, slot rule, register map, status codes, error log rules and reset
 behaviour of release 1.2, given above. This section gives what differs. A
 word written with 0 in the bits that release 1.2 leaves unused means the
-same in both blocks.
+same in both blocks, except a middle node whose children run past leaf 511,
+which release 1.2 wraps to leaf 0 and the derivative continues at leaf 512.
 
 Lookup
 ~~~~~~

@@ -1410,7 +1410,13 @@ is banks C and D with R2 and R3. Within its pair a leaf's words lie in rows
 
 Every field that holds a leaf index or a result word address grows by one
 bit, into bits that release 1.2 leaves unused, so a word written as for
-release 1.2, with 0 in those bits, means the same in both blocks.
+release 1.2, with 0 in those bits, means the same in both blocks. The one
+exception is a middle node whose children run past leaf 511: release 1.2
+takes ``base + p`` modulo 512 and wraps to leaf 0, where the derivative
+goes on to leaf 512. The control plane never places a node's children
+across that wrap, and the testbench of release 1.2 does so on purpose in
+one table, which the derivative's testbench loads with the leaves that the
+derivative reads.
 
 .. list-table:: Widened fields
    :header-rows: 1
