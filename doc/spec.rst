@@ -1413,10 +1413,10 @@ bit, into bits that release 1.2 leaves unused, so a word written as for
 release 1.2, with 0 in those bits, means the same in both blocks. The one
 exception is a middle node whose children run past leaf 511: release 1.2
 takes ``base + p`` modulo 512 and wraps to leaf 0, where the derivative
-goes on to leaf 512. The control plane never places a node's children
-across that wrap, and the testbench of release 1.2 does so on purpose in
-one table, which the derivative's testbench loads with the leaves that the
-derivative reads.
+goes on to leaf 512. A node writer that uses the wrap must place such a
+node's children below leaf 512 for the derivative. The testbench of release
+1.2 uses the wrap in one table, which the derivative's testbench loads with
+the leaves that the derivative reads.
 
 .. list-table:: Widened fields
    :header-rows: 1
