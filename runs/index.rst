@@ -327,3 +327,12 @@ netlist once routed. A record of each run is linked in the first column.
      - none
      - 0
      - 5,400.5
+   * - ``r22_derivative_first_pass.rst``
+     - cfb565a
+     - 16k derivative, routed, ECO stage, GDS
+     - +104.2
+     - 0
+     - +12.1
+     - none
+     - 0
+     - 6,023.7
