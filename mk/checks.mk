@@ -32,12 +32,10 @@ floorplan-case:
 	grep "MISS macro u_leaf_stage.u_sram_b1.u_macro leaves 5.00 um of rows to the south core edge" build/cases/floorplan_16k_misses.log
 	grep "MISS the west pins leave release 1.2's order at key_vrf.1., where key_vrf.0. stands" build/cases/floorplan_16k_misses.log
 
-# Release 1.0's function and flow, then the 1.25 GHz grade's function and
-# flow on both outlines. The grade's sources are release 1.2's, so its
-# function checks run the 1.2 RTL at 0.8 ns with the locked testbench. The
-# checks of the 1.1 and 1.2 RTL at 1.0 ns left CI for ci-releases to keep it
-# near 20 minutes; the sign-off runs of make signoff, signoff-1.1 and
-# signoff-1.2 hold them too.
+# Release 1.0's function and flow, then the 16k derivative's function and
+# flow. The checks of the 1.1 and 1.2 RTL and of the 1.25 GHz grade left CI
+# for ci-releases to keep it near 20 minutes; the sign-off runs of make
+# signoff, signoff-1.1 and signoff-1.2 hold them too.
 ci:
 	$(SIGNOFF_RUN) --only lock,design,bench,mutants,coverage --out build/ci/signoff
 	$(MAKE) ci-flow VARIANT=base
@@ -49,11 +47,12 @@ ci:
 	$(MAKE) xcheck SCAN_DEF=build/base/global.def
 	$(MAKE) bank-check VARIANT=base
 	$(MAKE) bank-check-bad VARIANT=base
-	$(MAKE) ci-1250
+	$(MAKE) ci-16k
 
 .PHONY: ci-releases
 
 ci-releases:
+	$(MAKE) ci-1250
 	$(MAKE) eco-source
 	signoff run signoff/lpm_slice_eco.toml -j 4 --only lock,design,bench,mutants,coverage --out build/ci/signoff_1.1
 	$(MAKE) eco12-source
@@ -73,3 +72,15 @@ ci-1250:
 	$(GRADE_SIGNOFF_RUN) -D variant=strip --early build/1250/strip/global.def --out build/ci/early_1250_strip
 	$(MAKE) check-floorplan GRADE=1250 VARIANT=base PLACED_DEF=build/1250/base/global.def
 	$(MAKE) check-floorplan GRADE=1250 VARIANT=strip PLACED_DEF=build/1250/strip/global.def
+
+DERIVATIVE_SIGNOFF_RUN := signoff run signoff/lpm_slice_16k.toml -j 4
+
+.PHONY: ci-16k
+
+ci-16k:
+	$(MAKE) source-16k
+	$(DERIVATIVE_SIGNOFF_RUN) --only lock,design,bench,mutants,coverage --out build/ci/signoff_16k
+	$(MAKE) ci-flow DERIVATIVE=16k
+	$(MAKE) eq DERIVATIVE=16k
+	$(DERIVATIVE_SIGNOFF_RUN) --early build/16k/global.def --out build/ci/early_16k
+	$(MAKE) check-floorplan DERIVATIVE=16k PLACED_DEF=build/16k/global.def
