@@ -5,6 +5,7 @@ DERIVATIVE_SOURCE := build/16k/source
 DERIVATIVE_PATCHES := $(wildcard derivative/lpm_slice_16k_rtl.patch derivative/lpm_slice_16k_bench.patch \
 	derivative/lpm_slice_16k_checks.patch)
 DERIVATIVE_CONFIG := signoff/lpm_slice_16k.toml
+DERIVATIVE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design_16k.json"))["files"]))')
 
 .PHONY: source-16k source-1.2
 
@@ -47,7 +48,7 @@ DERIVATIVE_BENCH = SRAM_MODELS="$(addprefix $(DERIVATIVE_SOURCE)/,$(SRAM_MODELS)
 	ICG_MODEL=$(DERIVATIVE_SOURCE)/$(ICG_MODEL) XCHECK_TB=$(DERIVATIVE_SOURCE)/$(XCHECK_TB) \
 	SCAN_SOURCES="$(addprefix $(DERIVATIVE_SOURCE)/,$(SCAN_SOURCES))"
 
-.PHONY: own-checks-16k eq-final-16k bank-check-16k bank-check-16k-bad
+.PHONY: own-checks-16k eq-final-16k bank-check-16k bank-check-16k-bad bank-check-16k-bad-pair
 
 own-checks-16k:
 	status=0; \
@@ -79,3 +80,15 @@ bank-check-16k: source-16k
 
 bank-check-16k-bad: source-16k
 	$(MAKE) bank-check-bad $(DERIVATIVE_BANK) BANK_BAD_STAGE=$(DERIVATIVE_SOURCE)/rtl/lpm_top_stage.sv
+
+# the check must also fail when pair 0's compare register is loaded for a
+# pass to either pair, which changes no port
+bank-check-16k-bad-pair: source-16k tests/cases/leaf_pair0_always_loaded.sed
+	@mkdir -p $(DERIVATIVE_LAYOUT)/bank/bad_pair
+	sed -f tests/cases/leaf_pair0_always_loaded.sed $(DERIVATIVE_SOURCE)/rtl/lpm_leaf_stage.sv \
+		> $(DERIVATIVE_LAYOUT)/bank/bad_pair/lpm_leaf_stage.sv
+	! cmp -s $(DERIVATIVE_SOURCE)/rtl/lpm_leaf_stage.sv $(DERIVATIVE_LAYOUT)/bank/bad_pair/lpm_leaf_stage.sv
+	! $(MAKE) bank-check $(DERIVATIVE_BANK) BANK_DIR=$(DERIVATIVE_LAYOUT)/bank/bad_pair/runs \
+		RTL="$(patsubst $(DERIVATIVE_SOURCE)/rtl/lpm_leaf_stage.sv,$(DERIVATIVE_LAYOUT)/bank/bad_pair/lpm_leaf_stage.sv,$(DERIVATIVE_RTL))" \
+		> $(DERIVATIVE_LAYOUT)/bank/bad_pair/check.log 2>&1
+	grep -m 1 "u_pair0_bank_check: bank clocked at .* with no pass for the stage" $(DERIVATIVE_LAYOUT)/bank/bad_pair/runs/*.log
