@@ -244,7 +244,7 @@ The static IR drop of the grid, with 49.5 mW of SRAMs, is unchecked: the
 sign-off's ir check takes its power from the workload, and the bench of the
 derivative's source copy does not build at RTL f717ec2. DRC, LVS, the
 function checks, power on the workload and the derivative's own checks
-other than the floorplan check were not run. Several people build in
-``build/16k``, and a synthesis of a new RTL patch in the middle of this
-work rebuilt the layout from the floorplan on, which is how the figures
-above came to be those of RTL f717ec2.
+other than the floorplan check were not run in this record; run r23 runs
+them on the same layout. A synthesis of a newer RTL patch during this work
+rebuilt the layout from the floorplan on, so the figures above are those of
+RTL f717ec2.
