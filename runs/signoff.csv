@@ -143,3 +143,21 @@ lpm_slice_1250-strip,setup_slack_ns,0.01651
 lpm_slice_1250-strip,synth_cells,26594
 lpm_slice_1250-strip,timed_endpoints,27430
 lpm_slice_1250-strip,wire_length_um,463798
+lpm_slice_16k,bench_latency,10
+lpm_slice_16k,bench_lost_slots,0
+lpm_slice_16k,bench_redirect_latency,19
+lpm_slice_16k,bench_window_end_ns,26404
+lpm_slice_16k,bench_window_start_ns,20371
+lpm_slice_16k,cell_area_um2,6023.71
+lpm_slice_16k,core_area_um2,124373
+lpm_slice_16k,die_area_um2,127623
+lpm_slice_16k,excepted_endpoints,8
+lpm_slice_16k,exceptions,8
+lpm_slice_16k,hold_slack_ns,0.006643
+lpm_slice_16k,max_delays_ns,1
+lpm_slice_16k,period_ns,1
+lpm_slice_16k,power_mw,117.453
+lpm_slice_16k,setup_slack_ns,0.107173
+lpm_slice_16k,synth_cells,28162
+lpm_slice_16k,timed_endpoints,30104
+lpm_slice_16k,wire_length_um,845521
