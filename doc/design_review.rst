@@ -431,8 +431,8 @@ worked cycle by cycle through pair 1, at the highest leaf and word, and
 with a parity error in the pair that was not addressed. The area, channel,
 redirect and IR-power figures were recomputed and held. The faults lay in
 one word layout, the outline's shape and two details of identity and size.
-Each row stays open until the runs that cover it have passed on the
-derivative.
+Each row stayed open until the runs that cover it had passed on the
+derivative; all four were closed in run r23, on the first full pass.
 
 .. list-table::
    :header-rows: 1
@@ -457,7 +457,7 @@ derivative.
      - The testbench case with middle nodes in the release 1.2 layout and
        odd counts, reading leaves in both pairs, and the word tables of the
        specification and ``interface.rst`` (Release 2.0)
-     - open
+     - closed in r23: the bench's ``+test=capacity`` loads middle nodes in the release 1.2 layout with odd counts 1 to 15 and base 0x1F0, with bit 493 clear and set, and passes on the RTL and the netlists
    * - DR-27
      - The plan set the core height by the leaf stack (about 182 um with
        tap rows) and also gave 565 x 225 um, which disagree. At 182 um and
@@ -476,7 +476,7 @@ derivative.
      - The floorplan check (shape, utilization within 2 points of 43%), the
        congestion map and the worst paths by group at placement, and the
        redirect path in the run records
-     - open
+     - closed in r23: the floorplan check passes at 43.0% and a ratio of 2.00, global routing has no overflow (B1's read pins at 124% of the detailed router's capacity), and the redirect keeps +241.3 ps after routing
    * - DR-28
      - ``cells = 57000`` is the planned size given to the sign-off, whose
        size check allows 1.5 times it, so the bar is 85,500 cells, three
@@ -489,7 +489,7 @@ derivative.
        added or cut to meet it.
      - The sign-off's ``size`` check, and the cell count of the first
        synthesis in the run records
-     - open
+     - closed in r23: the first synthesis has 28,128 cells, the specification's planned size is corrected to about 28,100, and the size check counts 28,151 of 57,000
    * - DR-29
      - With the register map kept, both slices read ``ID`` as 0x4C504D1F.
        Software that writes ``UPDATE`` with leaf 600 to a released slice,
@@ -501,4 +501,4 @@ derivative.
        derivative (0x4C504D3F).
      - The testbench case that reads ``ID`` on the derivative, and the
        register table of ``interface.rst`` (Release 2.0)
-     - open
+     - closed in r23: the bench reads 0x4C504D3F in ``+test=capacity``, and the unknown-output check reads the same

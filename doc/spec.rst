@@ -1602,8 +1602,123 @@ Size
 The plan estimated about 28,500 standard cells, against 25,080 for the
 release 1.2 sources, and the sign-off's planned size is 57,000, twice the
 estimate, because synthesis settings alone move the count by half. The
-first synthesis' count corrects the planned size here. Nothing is added or
-cut to meet it (DR-28).
+first synthesis (RTL patch of commit 4c77098) has 28,128 standard cells, so
+the planned size of the derivative is corrected to about 28,100. The frozen
+RTL synthesizes to 28,162, and the sign-off's size check counts 28,151 of
+the 57,000 planned. Nothing was added or cut to meet a size (DR-28).
+
+Implemented floorplan
+~~~~~~~~~~~~~~~~~~~~~
+
+The floorplan script of each level (``flow/arrangement/``) places the
+macros and pins, and the stage script around it is the released one. From
+the frozen RTL's scan netlist (28,162 cells, 4,724.5 um2, and 402.6 um2 of
+taps) and the macros (48,404.6 um2) the derivative's floorplan takes a core
+of 124,372.8 um2 for 43% and a height for a ratio of 2:1.
+
+.. list-table:: Outline at RTL freeze
+   :header-rows: 1
+
+   * - Figure
+     - Plan
+     - Derived
+   * - core
+     - about 504 x 252 um
+     - 498.528 x 249.480 um (124,372.8 um2)
+   * - die
+     -
+     - 502.848 x 253.800 um (127,622.8 um2)
+   * - utilization of the scan netlist
+     - 43%
+     - 43.0%
+   * - macro columns, channels
+     - 297.5 um, about 206 um
+     - 297.5 um, 201.0 um
+
+.. list-table:: Channels, from west to east (um)
+   :header-rows: 1
+
+   * - root
+     - top
+     - middle
+     - leaf pair 0
+     - leaf pair 1
+     - results pair 0
+     - results pair 1
+   * - 23.0
+     - 33.0
+     - 28.0
+     - 38.0
+     - 38.2
+     - 20.5
+     - 20.5
+
+The pins keep release 1.2's edge, layer and order along each edge, at
+positions scaled from its base die (1.2718 in x, 1.1944 in y), so ``clk``
+stands at the middle of the north edge. The middle column and the results
+macros stand on the south edge, and the leaf stacks in the middle of the
+core height, with banks B and C back to back, so that each pair faces its
+own channel. Three points differ from the plan's table, and each keeps its
+timing (run r22):
+
+- The leaf staging register and the update unit take the addressed pair's
+  512-bit word through a mux between the two pairs, and the update unit
+  writes one 512-bit word to both pairs, so two 512-bit buses cross the
+  abutting B and C columns. The compare words never cross.
+- The results stage registers its word after a mux of all four macros, so
+  its registers stand about 100 to 130 um west of the east pins, not in the
+  results channels. The result ports keep +161 ps.
+- The update unit, the staging registers and the AXI target stand north and
+  south of the B and C columns, and the root stage's registers in the top
+  channel.
+
+During global placement each leaf pair's compare registers and the logic of
+their inputs (about 2,240 cells a pair) are held in the pair's channel by a
+region, which is removed before legalization, and the derivative's
+placement repairs setup as well as slew, because the nets between the
+pairs, the shared registers and the results run 100 to 400 um.
+
+.. list-table:: Worst path of each group at SS after the ECO stage, router's extraction (run r22)
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Group
+     - Slack (ps)
+     - Plan
+   * - SRAM read to register
+     - +109.6
+     - 370 ps of margin in the released block
+   * - into SRAM
+     - +143.2
+     -
+   * - leaf pair select
+     - +175.0
+     - one 2:1 mux more
+   * - update status
+     - +144.1
+     - about 35 ps more for pair 1
+   * - redirect
+     - +241.3
+     - about 170 ps kept
+   * - key port to root table
+     - +159.2
+     - released budget
+   * - ``key_ready``
+     - +201.5
+     - released budget
+   * - result ports
+     - +161.3
+     - released budget
+   * - AXI4-Lite in, out
+     - +613.2, +658.2
+     -
+
+The sign-off of run r23 reads +107.2 ps of setup at SS and +6.6 ps of hold
+at FF, 1.05% of IR drop on VDD and 0.98% on VSS with the SRAMs at 49.5 mW,
+117.5 mW on the workload at TT, 31.3 ps of clock slew at TT and port
+registers within 17.2 ps of the mean arrival. The routed layout has 41,915
+cells (6,023.7 um2 of standard cells) at 44.1% utilization, 4.9% of them
+SLVT.
 
 Spare cells
 ~~~~~~~~~~~
@@ -1668,3 +1783,16 @@ added.
 The sustained workload spreads its lookups over all four banks and both
 results pairs, and gives the throughput, the latency figures and the
 activity for power. Mutants and coverage run on the derivative's sources.
+
+RTL freeze
+~~~~~~~~~~
+
+The derivative's RTL is frozen at commit f717ec2, the last change of
+``derivative/lpm_slice_16k_rtl.patch``. Its first full pass (runs r22 and
+r23) reached GDS and a whole sign-off run with SIGNOFF PASS, and the own
+checks of the released block passed on it, so no further RTL change was
+called for. Later RTL changes need a reason from a report, a review or a
+failing test. The outline that 43% gives the frozen netlist is the one in
+the table above: a die of 502.848 x 253.800 um (127,622.8 um2) and a core
+of 498.528 x 249.480 um (124,372.8 um2) at 43.0%. The die area is the
+figure of the derivative's goal on die area from now on.

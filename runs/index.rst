@@ -336,3 +336,12 @@ netlist once routed. A record of each run is linked in the first column.
      - none
      - 0
      - 6,023.7
+   * - ``r23_derivative_signoff.rst``
+     - f717ec2
+     - 16k derivative, signed off (first whole run), RTL freeze
+     - +107.2
+     - 0
+     - +6.6
+     - none
+     - 0
+     - 6,023.7
