@@ -23,6 +23,23 @@ stage. The strip's is [runs/strip_1250_spares.png](runs/strip_1250_spares.png),
 the routed layouts are `runs/<outline>_1250_routed.png`, and the pictures
 of releases 1.0 to 1.2 are beside them.
 
+## Release 2.0 in progress: the 16k derivative
+
+`lpm_slice_16k` holds twice the leaves and results (eight leaf and four
+result macros, 19 in all) with release 1.2's function, ports, port timing
+and latencies, in one outline of its own at 43% and 2:1. It is built from
+the release 1.2 sources with the patches in `derivative/`, has its own
+design description (`design_16k.json`), sign-off configuration
+(`signoff/lpm_slice_16k.toml`, with its locked limits) and build folder
+(`make gds DERIVATIVE=16k` builds it in `build/16k/`). Its RTL is frozen at
+commit f717ec2, and its first full pass (runs
+[r22](runs/r22_derivative_first_pass.rst) and
+[r23](runs/r23_derivative_signoff.rst)) gave SIGNOFF PASS in a whole
+sign-off run, with setup +107.2 ps at SS, hold +6.6 ps at FF, 1.05% IR
+drop and a die of 502.8 x 253.8 um, and every own check passed. It is not
+released: its closure and release run come next. The specification's
+section on the derivative gives its words, pipeline, floorplan and budgets.
+
 ## Release 1.3: the 1.25 GHz grade
 
 Release 1.3 is commit 99d844e (run r21,
@@ -101,6 +118,15 @@ checks, and the review rows DR-17, DR-18 and DR-20. Releases 1.0 to 1.2
 stay buildable (`make signoff-1.0`, `make signoff-1.1`, `make signoff-1.2`).
 
 Open, and not met by a check:
+
+- The derivative is not released. Its sign-off's DRC deck ran on 266 of
+  the die's 1,326 windows and the rest are unchecked; the sign-off reads
+  FF hold 5.5 ps lower than the router, so it keeps 6.6 ps where the flow
+  aims at 10; its mutants 92 and 97 change no port and survive the
+  sign-off's mutant check (the bank check kills both on the RTL); a middle
+  node whose children run past leaf 511 wraps to leaf 0 in release 1.2 but
+  not in the derivative (run r23, the specification's section on the
+  derivative).
 
 - The grade's DRC: the sign-off's deck runs on a fifth of the die's 10 um
   windows in each draw. With one further draw of each outline it covered
@@ -200,9 +226,10 @@ signoff-1.0` runs its sign-off and own checks again.
 | `rtl/` | SystemVerilog RTL of release 1.0, one module per file |
 | `tb/`, `model/` | self-checking testbench, reference model, SRAM simulation models, scan and unknown-output benches |
 | `eco/` | releases 1.1 and 1.2: the RTL and testbench patches, the derivation of the netlist change, the spare binding of 1.2, the sums of releases 1.0, 1.1 and 1.2 |
-| `design.json`, `design_1250.json` | design descriptions of the 1.0 GHz line and of the 1.25 GHz grade (the 1.2 sources at 0.8 ns) |
+| `design.json`, `design_1250.json`, `design_16k.json` | design descriptions of the 1.0 GHz line, of the 1.25 GHz grade (the 1.2 sources at 0.8 ns) and of the 16k derivative |
+| `derivative/` | the 16k derivative's RTL, testbench and check patches on the 1.2 sources |
 | `constraints/` | SDC of the `func` mode of each line and of the `shift` mode |
-| `flow/` | place-and-route scripts, one per stage, the 1.1 and 1.2 ECO stages among them, their settings by stage and outline, and the grade's outlines (`flow/outline/`) |
+| `flow/` | place-and-route scripts, one per stage, the 1.1 and 1.2 ECO stages among them, the macro and pin arrangement of each level (`flow/arrangement/`), their settings by stage and outline, and the grade's outlines (`flow/outline/`) |
 | `tools/` | everything that names a particular tool: commands, synthesis script, equivalence jobs ([tools/README.rst](tools/README.rst)) |
 | `signoff/` | sign-off configurations of every release and of the grade, the locked limits and the open items |
 | `doc/` | specification, interface, design review, integration notes, release notes |
@@ -225,15 +252,13 @@ description, the testbench, its mutants and coverage, the flow through
 global placement, the equivalence proof of that netlist against the RTL,
 the early sign-off check on the placed design, the floorplan and scan check
 with its bad input, the scan shift simulation, the unknown-output check and
-the bank clock-gate check with its bad input; then, for the 1.25 GHz grade,
-the same function checks on its design description (the testbench at 0.8
-ns), the flow through global placement on both outlines, the proof of the
-strip's netlist against the grade's sources, the early sign-off check of
-both placed outlines and their floorplan and scan check. The function
-checks of the 1.1 and 1.2 RTL at 1.0 ns moved out of CI to `make
-ci-releases`, so that CI stays near 20 minutes: the grade's checks run the
-1.2 RTL with the same locked testbench, and the whole sign-off runs of
-`make signoff`, `make signoff-1.1` and `make signoff-1.2` hold them too.
+the bank clock-gate check with its bad input; then, for the 16k
+derivative, the same function checks on its sources, the flow through
+global placement, the proof of that netlist, the early sign-off check and
+the floorplan and scan check. The checks of the 1.25 GHz grade and of the
+1.1 and 1.2 RTL moved out of CI to `make ci-releases`, so that CI stays
+near 20 minutes; the whole sign-off runs of `make signoff`, `make
+signoff-1.1` and `make signoff-1.2` hold them too.
 
 | Target | What it makes |
 |---|---|
@@ -241,6 +266,8 @@ ci-releases`, so that CI stays near 20 minutes: the grade's checks run the
 | `make gds GRADE=1250 VARIANT=...` | one outline of the 1.25 GHz grade to GDS in `build/1250/<outline>/`; `spares-picture` and `routed-picture` draw it |
 | `make eco-layout VARIANT=...` | the release 1.1 layout of one outline, from its 1.0 database, in `build/release_1.1/<outline>/` |
 | `make eco12-change`, `make eco12-layout VARIANT=...` | the 1.2 change on the spares, compared with `eco/release_1.2/`, and the 1.2 layout of one outline in `build/release_1.2/<outline>/` |
+| `make gds DERIVATIVE=16k`, `make own-checks-16k` | the 16k derivative to GDS in `build/16k/`, and its own checks |
+| `make releases-check` | releases 1.0 to 1.3 rebuilt from their sources, each final DEF checked against its release run's sums |
 | `make signoff` | both outlines of releases 1.0 to 1.2 and of the grade to GDS, the checks of the rebuilt 1.0, 1.1 and 1.2 layouts against their sums and of the grade's outline against the rebuilt 1.2 layouts, the proof of the 1.2 change, a whole sign-off run of each 1.2 outline and then of each outline of the grade, side by side, and the own checks and views of both; `SIGNOFF_FLAGS=--record` records the figures |
 | `make signoff-1.2`, `make signoff-1.1`, `make signoff-1.0` | the same for one earlier release alone, with its own configuration |
 | `make own-checks-1250`, `make views-1250` | the grade's own checks of both outlines, and its hand-off views with their checks |
