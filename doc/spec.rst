@@ -1490,12 +1490,13 @@ The ten cycles and the slot rule stay. Cycles 0 to 4 are unchanged.
    * - 8
      - result read
      -
-     - The word of the enabled macro is registered beside it. The leak
-       decision takes the kind from the addressed macro's word.
+     - The word of the enabled macro is selected from the four and
+       registered. The leak decision takes the kinds of the addressed
+       macro's word through a select of its own.
    * - 9
      - result decode
      -
-     - One of four words, then the half select, parity and kind, as before.
+     - The half select, parity and kind, as before.
 
 Each pair's bank mux and comparator wall stand in the pair's own channel, so
 no 512-bit word crosses from one pair to the other. The wall of the pair
