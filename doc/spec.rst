@@ -491,6 +491,14 @@ not tested there.
      - ``make bank-check``. On a copy of the RTL with the change, which
        ``make bank-check-bad`` builds, the checker fails at the first clock
        edge.
+   * - 92 of the sign-off's draw of the 16k derivative (control logic)
+     - ``pair`` stuck at 0 in ``!pair`` in ``lpm_leaf_stage``, so leaf pair
+       0's compare register is loaded for a pass to either pair.
+     - None. Pair 0's register is used only for a pass whose leaf lies in
+       pair 0, and it is loaded for every such pass.
+     - ``make bank-check-16k``. On a copy of the derivative's RTL with the
+       change, which ``make bank-check-16k-bad-pair`` builds, pair 0's
+       checker fails.
 
 Floorplan
 ---------
@@ -1747,8 +1755,10 @@ added.
    * - The first and last leaf of each bank (0, 255, 256, 511, 512, 767,
        768, 1,023), each interval of each
      - The result of the interval, after 10 cycles.
-   * - A parity error injected into each of the 19 macros, with a lookup
-       in the other pair in the same or the next cycle
+   * - A parity error in a word of each of the 19 macros, by the window's
+       inject bit (every column of the word) or in a power-up word with one
+       bad column, with lookups of the other pair in the slots just before
+       and after the lookup that reads it
      - A drop with ``res_error`` high for the lookup that reads the bad
        word, logged with its memory id and word address. The lookup in the
        other pair returns its own result and nothing else is logged.

@@ -69,7 +69,11 @@ derivative keeps 6.6 ps where the flow meant to keep 10.
 Own checks
 ----------
 
-``make own-checks-16k`` on the same layout:
+``make own-checks-16k`` on the same layout, with the bench patch of commit
+ad86cb4, which runs each case of ``+test=capacity`` in a process of its own
+and changes no expected result. CI at commit 57a5da5 ran the sign-off's
+bench, coverage and mutant checks again with that bench patch: 16 of 16
+bench items, 100% of lines and branches, 30 of 30 and 18 of 20 mutants.
 
 .. list-table::
    :header-rows: 1
@@ -123,3 +127,13 @@ run:
   outline: die and pins of the rebuilt 1.2 layouts (base strip) equal flow/outline
   build/1250/base/final.def: OK
   build/1250/strip/final.def: OK
+
+Not checked
+-----------
+
+Nothing checks that only the addressed bank's two leaf macros are enabled
+in a lookup: it changes no port, and the bank check looks at the compare
+registers' clock gates, not at the SRAM enables. A top-level node has one
+chance in 16 of holding a single bad column at power-up, so the capacity
+run can leave a top macro without a single-column parity case for a given
+start; it prints which one.

@@ -123,10 +123,11 @@ Open, and not met by a check:
   the die's 1,326 windows and the rest are unchecked; the sign-off reads
   FF hold 5.5 ps lower than the router, so it keeps 6.6 ps where the flow
   aims at 10; its mutants 92 and 97 change no port and survive the
-  sign-off's mutant check (the bank check kills both on the RTL); a middle
-  node whose children run past leaf 511 wraps to leaf 0 in release 1.2 but
-  not in the derivative (run r23, the specification's section on the
-  derivative).
+  sign-off's mutant check (the bank check kills both on the RTL); nothing
+  checks that a lookup enables only the addressed bank's leaf macros; a
+  middle node whose children run past leaf 511 wraps to leaf 0 in release
+  1.2 but not in the derivative (run r23, the specification's section on
+  the derivative).
 
 - The grade's DRC: the sign-off's deck runs on a fifth of the die's 10 um
   windows in each draw. With one further draw of each outline it covered
