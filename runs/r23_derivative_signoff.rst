@@ -128,6 +128,14 @@ run:
   build/1250/base/final.def: OK
   build/1250/strip/final.def: OK
 
+CI
+--
+
+``.ci/run`` passed from a fresh clone of commit 5c342f5 with an empty
+``HOME`` in 1,065 s: release 1.0's checks and the derivative's (its bench,
+coverage and mutants, the flow through global placement, the proof of that
+netlist, the early sign-off check and the floorplan check).
+
 Not checked
 -----------
 
