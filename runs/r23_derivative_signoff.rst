@@ -134,7 +134,10 @@ CI
 ``.ci/run`` passed from a fresh clone of commit 5c342f5 with an empty
 ``HOME`` in 1,065 s: release 1.0's checks and the derivative's (its bench,
 coverage and mutants, the flow through global placement, the proof of that
-netlist, the early sign-off check and the floorplan check).
+netlist, the early sign-off check and the floorplan check). ``make
+ci-releases`` then passed in the same clone in 1,100 s: the 1.25 GHz
+grade's checks, which left CI in this commit, and the function checks of
+the 1.1 and 1.2 RTL.
 
 Not checked
 -----------
