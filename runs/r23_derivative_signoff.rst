@@ -148,3 +148,22 @@ registers' clock gates, not at the SRAM enables. A top-level node has one
 chance in 16 of holding a single bad column at power-up, so the capacity
 run can leave a top macro without a single-column parity case for a given
 start; it prints which one.
+
+Weaknesses of the first pass, for the closure that follows:
+
+- Two 512-bit buses cross the abutting B and C columns (the leaf word into
+  the staging register and the update unit, and the update's write word),
+  and the results stage has one register bank after a mux of the four
+  macros, so its registers stand 100 to 130 um west of the east pins and
+  the two results-pair spare groups stand where no results logic is.
+- Global routing peaks at 124% of the detailed router's capacity at B1's
+  read pins, with 1.9% of the die above 100%, and placement runs differed
+  by up to 45 ps at global route.
+- The grid generator left out 218 vias between M4 and M5 where an M5 strap
+  crosses A's pin edge. The sign-off's grid and IR checks pass with them
+  missing.
+- The floorplan's tap estimate is 15% low, because the macros cut the rows
+  into more pieces, and the floorplan check's tolerance of 0.1 on the 2:1
+  ratio is the project's own choice, since the requirements give none.
+- No congestion picture was drawn; the congestion figures are the global
+  router's report.
