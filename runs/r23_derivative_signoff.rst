@@ -159,9 +159,10 @@ Weaknesses of the first pass, for the closure that follows:
 - Global routing peaks at 124% of the detailed router's capacity at B1's
   read pins, with 1.9% of the die above 100%, and placement runs differed
   by up to 45 ps at global route.
-- The grid generator left out 218 vias between M4 and M5 where an M5 strap
-  crosses A's pin edge. The sign-off's grid and IR checks pass with them
-  missing.
+- The grid generator left out 55 vias between M4 and M5 along the root
+  table's pin edge (x = 18.8 um), where its M4 pins meet an M5 strap
+  (PDN-0110 in the floorplan log). The sign-off's grid and IR checks pass
+  with them missing.
 - The floorplan's tap estimate is 15% low, because the macros cut the rows
   into more pieces, and the floorplan check's tolerance of 0.1 on the 2:1
   ratio is the project's own choice, since the requirements give none.

@@ -128,7 +128,7 @@ Open, and not met by a check:
   middle node whose children run past leaf 511 wraps to leaf 0 in release
   1.2 but not in the derivative. Run r23 lists the weaknesses of this
   first pass (buses between the leaf pairs, the results registers' place,
-  a congestion peak of 124% at global route, 218 grid vias left out).
+  a congestion peak of 124% at global route, 55 grid vias left out).
 
 - The grade's DRC: the sign-off's deck runs on a fifth of the die's 10 um
   windows in each draw. With one further draw of each outline it covered
