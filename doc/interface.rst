@@ -209,9 +209,10 @@ Slot rule
 ~~~~~~~~~
 
 In every cycle the root slot is taken, in this order, by a redirect, by a
-maintenance slot, or by a key. ``key_ready`` is high exactly in the cycles
-in which neither a redirect nor a maintenance slot takes the slot and the
-core is out of reset. A redirect takes the root slot in the cycle that ends
+maintenance slot, or by a key. Only a window access (one slot) and an update
+command (eight) take maintenance slots. ``key_ready`` is high exactly in the
+cycles in which neither a redirect nor a maintenance slot takes the slot and
+the core is out of reset. A redirect takes the root slot in the cycle that ends
 at edge *n* + 9 for a key accepted at edge *n*, so ``key_ready`` is low in
 that cycle. No cycle is lost: with ``key_valid`` held high, every root slot
 carries a key, a redirect or a maintenance slot.
@@ -367,7 +368,7 @@ address not listed completes with SLVERR and has no effect. Registers marked
      - RO
      - aclk
      - Bit 0: the core is in reset. Bits 10:8: code of the last update
-       command (reset to 0).
+       command (reset to 0). Other bits read 0.
    * - 0x00C
      - ``ENDPOINT``
      - RW
@@ -384,7 +385,7 @@ address not listed completes with SLVERR and has no effect. Registers marked
      - WO
      - core
      - Starts an update command: bits 8:0 leaf, bit 16 operation (0 INSERT,
-       1 DELETE). Reads return 0.
+       1 DELETE). Other bits are ignored. Reads return 0.
    * - 0x018
      - ``WINDOW``
      - WO
@@ -392,7 +393,7 @@ address not listed completes with SLVERR and has no effect. Registers marked
      - Starts a window access: bits 2:0 memory id, bit 8 direction (0 read
        into the staging register, 1 write from it), bit 9 inject (a write
        inverts every parity bit of the word), bits 27:16 word address.
-       Reads return 0.
+       Other bits are ignored, and so is bit 9 in a read. Reads return 0.
    * - 0x020
      - ``ERRLOG``
      - RO
@@ -406,7 +407,7 @@ address not listed completes with SLVERR and has no effect. Registers marked
      - RO
      - core
      - Bits 15:0: error events since the last clear, saturating at
-       0xFFFF.
+       0xFFFF. Other bits read 0.
    * - 0x028
      - ``ERRCLEAR``
      - WO
@@ -424,9 +425,11 @@ Writes to ``SCRATCH``, ``ENDPOINT``, ``RESULT`` and ``STAGE`` take the bytes
 whose ``wstrb`` bit is set. A write to ``UPDATE`` or ``WINDOW`` with
 ``wstrb`` other than 0xF, or with a memory id above 4, completes with
 SLVERR and has no effect. Writes to read-only registers are ignored and
-complete with OKAY. An unlisted chunk of a ``STAGE`` range is an unlisted
-address. The staging registers are not reset and hold their data through
-both resets.
+complete with OKAY. While the core is in reset (``STATUS`` bit 0 high),
+every access to a core register completes with SLVERR, these included,
+apart from one that the core already holds (Resets). An unlisted chunk of a
+``STAGE`` range is an unlisted address. The staging registers are not reset
+and hold their data through both resets.
 
 Window access
 ~~~~~~~~~~~~~
@@ -449,7 +452,8 @@ by one place, and the new interval that starts at the endpoint gets
 ``RESULT``. The interval below it keeps its result. DELETE removes
 ``ENDPOINT`` from leaf *n*: its interval merges into the one below, which
 keeps its result, and the keys and results above move down by one place.
-Result entries above the new count are not defined after an update.
+Result entries above the new count, keys at or beyond it and the leaf's
+unused payload bits are not defined after an update.
 
 The kind of ``RESULT`` is the only kind that an update checks. An INSERT
 whose ``RESULT`` bits 17:16 are 3 is refused with code 6. DELETE ignores
@@ -550,11 +554,14 @@ Release 1.2 changes no port and no register layout.
 Ordering
 ~~~~~~~~
 
-The target serves one access at a time. It accepts at most one write (its
-address and data) and one read, and holds them until each is answered. When
-both are waiting as it becomes free, the write is served first. Core accesses
-are performed in the order served, one maintenance operation at a time, and
-a write's response or a read's data is returned only after the operation
+The target performs one core access at a time. It accepts at most one
+write (its address and data) and one read, and holds each until its response
+has been taken. When it holds a write and a read that both wait, also when
+both were accepted in one cycle, the write is served first. A new write is
+accepted only after the last write's response has been taken, so a read held
+during a write is served ahead of any later write. Core accesses are
+performed in the order served, one maintenance operation at a time, and a
+write's response or a read's data is returned only after the operation
 ends.
 
 .. list-table:: Requests that meet
@@ -573,8 +580,9 @@ ends.
    * - Maintenance slot and key
      - The maintenance slot takes the slot, ``key_ready`` is low.
    * - AXI access during an update
-     - AXI-domain registers answer at once. A core access waits until the
-       update ends.
+     - A read of an AXI-domain register is answered at once. Any other
+       write waits until the update's response has been taken, and a read of
+       a core register waits until the update ends.
    * - ``STAGE`` write and window access of one memory
      - In the order served. A window read overwrites the whole staging
        register.
@@ -595,10 +603,11 @@ each internal reset follows its pin directly.
    * - *k* + 1
      - The synchronizer output falls. ``key_ready`` is low from here on.
    * - *k* + 2
-     - The lookup registers and the error log are reset. Lookups in flight
-       are discarded without a result, and ``res_valid`` is low from here
-       on. No maintenance operation is started at this edge or later, and
-       no maintenance slot is taken in a cycle that ends after it.
+     - The lookup registers and the error log (``ERRLOG`` and ``ERRCOUNT``)
+       are reset. Lookups in flight are discarded without a result, and
+       ``res_valid`` is low from here on. No maintenance operation is
+       started at this edge or later, and no maintenance slot is taken in a
+       cycle that ends after it.
    * - *k* + 18
      - If ``rst_n`` is still low, the maintenance sequencer, the update
        unit and the maintenance slots in the pipeline are reset.
@@ -799,7 +808,7 @@ Registers
        where the released block reads 0.
    * - 0x014
      - ``UPDATE``
-     - Bits 9:0 leaf, bit 16 operation. Bits 15:10 are ignored.
+     - Bits 9:0 leaf, bit 16 operation. Other bits are ignored.
    * - 0x018
      - ``WINDOW``
      - Bits 28:16 word address. Bits 2:0 memory id, bit 8 direction and
