@@ -13,17 +13,81 @@ Clocking
 ``clk`` runs at 1.0 GHz. ``aclk`` runs at 500 MHz and must be divided from
 the same source as ``clk``, so that it rises with every second rising edge
 of ``clk``. The block has no synchronizer between the two domains. Every
-path between them is timed as synchronous with one core period, so the two
-clocks must reach their pins in phase, and any skew between the pins comes
-out of that period and must be included in the chip's timing of the block.
+path between them is timed as synchronous, with one core period for setup
+and a hold check at the same edge, and the Liberty views hold none of these
+paths, so the chip's timing of the block cannot check them. A skew between
+the two pins counts against them in full: ``aclk`` early takes from the
+setup of the paths into ``aclk`` registers and from the hold of the paths
+out of them, ``aclk`` late from the other two. The chip's clock tree must
+therefore deliver ``aclk`` to its pin no earlier and no later, against
+``clk`` at its pin, than the table allows for the layout, at each corner.
 Both clock pins are near the middle of the north edge.
+
+.. list-table:: Skew between the clock pins that each layout tolerates (ps)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Layout
+     - ``aclk`` early, SS
+     - ``aclk`` early, FF
+     - ``aclk`` late, SS
+     - ``aclk`` late, FF
+   * - 1.0 ``base``
+     - 61.2
+     - 26.0
+     - 56.6
+     - 12.5
+   * - 1.0 ``strip``
+     - 81.1
+     - 30.4
+     - 57.2
+     - 17.5
+   * - 1.1 ``base``
+     - 60.7
+     - 25.7
+     - 57.2
+     - 12.8
+   * - 1.1 ``strip``
+     - 80.9
+     - 30.2
+     - 57.5
+     - 17.6
+   * - 1.2 ``base``
+     - 60.7
+     - 25.7
+     - 57.2
+     - 12.8
+   * - 1.2 ``strip``
+     - 79.6
+     - 29.8
+     - 58.5
+     - 17.9
+   * - 1.3 ``base`` (1.25 GHz)
+     - 56.0
+     - 20.8
+     - 70.4
+     - 22.7
+   * - 1.3 ``strip`` (1.25 GHz)
+     - 79.8
+     - 26.3
+     - 78.5
+     - 35.0
+
+Each figure is the least slack of the paths between the two clocks in that
+layout and corner, with the pins in phase, on the sign-off's extraction and
+with the block's own margins kept (30 ps of setup and 8 ps of hold
+uncertainty, 5% derates), in ``func``; scan shift tolerates the same (run
+r24, ``make crossing-slack-releases``). A hold check binds every figure, and
+the FF figures are the smaller. TT
+was not measured.
 
 The clock insertion delay of each pin, from the pin to the registers, is in
 the Liberty views (``min_clock_tree_path`` and ``max_clock_tree_path``). It
 differs between the two outlines, so the chip's clock tree must be balanced
 again when it changes outline.
 
-In scan shift both clock pins are driven at 100 MHz, in phase.
+In scan shift both clock pins are driven at 100 MHz, in phase within the
+same skew.
 
 Resets
 ------
@@ -222,7 +286,8 @@ The block has full scan in eight chains, from ``scan_in[i]`` to
 ``scan_out[i]``. ``scan_en`` selects shift and opens every clock gate.
 ``scan_mode`` bypasses the reset synchronizers, which are not on the
 chains. During shift ``scan_en``, ``scan_mode`` and both reset pins are
-held high, and both clocks run at 100 MHz in phase.
+held high, and both clocks run at 100 MHz in phase, within the skew of
+Clocking.
 
 .. list-table::
    :header-rows: 1
@@ -742,7 +807,8 @@ periods, the scan chain ends and the reset pins' bound change.
      - ``shift``
 
 ``aclk`` is divided by two from the core clock's source and rises with
-``clk``. In ``func`` a path from ``rst_n`` or ``aresetn`` to the first
+``clk``, within the skew that Clocking gives for the grade's layouts. In
+``func`` a path from ``rst_n`` or ``aresetn`` to the first
 flip-flop of its synchronizer may take at most 800 ps inside the block.
 
 Liberty views

@@ -382,8 +382,10 @@ Clocks and resets
 -----------------
 
 ``clk`` runs at 1.0 GHz. ``aclk`` runs at 500 MHz and is divided outside the
-block from the source of ``clk``, and it arrives in phase with it. The two
-clocks are timed together, and every path between them has one core period.
+block from the source of ``clk``, and it arrives in phase with it, within
+the skew between the pins that ``integration.rst`` (Clocking) allows. The
+two clocks are timed together, and every path between them has one core
+period.
 No clock is asynchronous. A signal that crosses between the domains is held
 for a whole ``aclk`` period, and each request and completion is passed as a
 toggle, so that the core, whose clock rises twice in each ``aclk`` period,

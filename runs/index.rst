@@ -345,3 +345,12 @@ netlist once routed. A record of each run is linked in the first column.
      - none
      - 0
      - 6,023.7
+   * - ``r24_clock_pin_skew.rst``
+     - e3d2fa3
+     - clock pin skew tolerated by the eight released layouts
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

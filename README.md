@@ -112,6 +112,15 @@ after reset, the bank clock-gate check, pins and abstracts against release
 1.2, strip against base, proofs of both final netlists against the grade's
 sources and of strip against base, views); the review rows DR-21 to DR-25.
 
+Closed for every release: the interface manual states the slot, register,
+ordering, reset and update rules that it left open or misstated, and the
+integration notes give the skew between the two clock pins that each
+released layout tolerates, from `aclk` 12.5 ps late at FF in the 1.0 base
+upwards, as the chip's requirement (run
+[r24](runs/r24_clock_pin_skew.rst), `make crossing-slack-releases`, on the
+eight layouts rebuilt by `make releases-check` with their release sums; its
+whole-layout setup and hold equal each release's sign-off figures).
+
 Closed for release 1.2: its sign-off in both outlines under its own
 configuration, the rebuild checks of releases 1.0, 1.1 and 1.2, its own
 checks, and the review rows DR-17, DR-18 and DR-20. Releases 1.0 to 1.2
@@ -128,7 +137,8 @@ Open, and not met by a check:
   middle node whose children run past leaf 511 wraps to leaf 0 in release
   1.2 but not in the derivative. Run r23 lists the weaknesses of this
   first pass (buses between the leaf pairs, the results registers' place,
-  a congestion peak of 124% at global route, 55 grid vias left out).
+  a congestion peak of 124% at global route, 55 grid vias left out). The
+  skew between its clock pins that it tolerates is not measured yet.
 
 - The grade's DRC: the sign-off's deck runs on a fifth of the die's 10 um
   windows in each draw. With one further draw of each outline it covered
@@ -270,6 +280,7 @@ signoff-1.1` and `make signoff-1.2` hold them too.
 | `make eco12-change`, `make eco12-layout VARIANT=...` | the 1.2 change on the spares, compared with `eco/release_1.2/`, and the 1.2 layout of one outline in `build/release_1.2/<outline>/` |
 | `make gds DERIVATIVE=16k`, `make own-checks-16k` | the 16k derivative to GDS in `build/16k/`, and its own checks |
 | `make releases-check` | releases 1.0 to 1.3 rebuilt from their sources, each final DEF checked against its release run's sums |
+| `make crossing-slack-releases` | after `releases-check`: the slack of the paths between `clk` and `aclk` on the eight released layouts at SS and FF, on the sign-off's database and parasitics, and the skew between the clock pins that each tolerates (`make crossing-slack CROSS_BUILD=...` for one layout) |
 | `make signoff` | both outlines of releases 1.0 to 1.2 and of the grade to GDS, the checks of the rebuilt 1.0, 1.1 and 1.2 layouts against their sums and of the grade's outline against the rebuilt 1.2 layouts, the proof of the 1.2 change, a whole sign-off run of each 1.2 outline and then of each outline of the grade, side by side, and the own checks and views of both; `SIGNOFF_FLAGS=--record` records the figures |
 | `make signoff-1.2`, `make signoff-1.1`, `make signoff-1.0` | the same for one earlier release alone, with its own configuration |
 | `make own-checks-1250`, `make views-1250` | the grade's own checks of both outlines, and its hand-off views with their checks |
