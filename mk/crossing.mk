@@ -1,11 +1,9 @@
-# Slack of the paths between clk and aclk on a routed layout, at SS and FF
-# in both modes, one corner and mode a session, and the skew between the two
-# clock pins that the layout tolerates each way (integration notes,
-# Clocking). The layout's database and parasitics are those that the
-# sign-off command exports and extracts in a run of its slack check on the
-# layout, and they are timed in OpenROAD, as the sign-off times them.
-# CROSS_BUILD names the layout's folder, CROSS_CONFIG its sign-off
-# configuration and FUNC_SDC its functional constraints.
+# slack between clk and aclk on a routed layout, and the clock pin skew
+# that it tolerates (integration notes, Clocking)
+# The database and parasitics are those that a sign-off run of the slack
+# check exports and extracts, timed in OpenROAD as the sign-off times them.
+# CROSS_BUILD names the layout's folder and CROSS_CONFIG its sign-off
+# configuration.
 CROSS_BUILD = $(BUILD)
 CROSS_CONFIG = $(SIGNOFF_CONFIG)
 CROSS_CORNERS := ss ff

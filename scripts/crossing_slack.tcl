@@ -1,18 +1,3 @@
-# Slack of the paths between clk and aclk on a routed layout, for the skew
-# that the layout tolerates between its two clock pins. One corner and one
-# mode a session, with the layout's extracted parasitics and its mode's
-# constraints, clocks propagated from the pins in phase.
-#
-# A skew at the pins moves every crossing path's slack by its full amount:
-# aclk early by s takes s from the setup of clk -> aclk paths and from the
-# hold of aclk -> clk paths, and aclk late by s takes it from the other two.
-# The tolerated skew each way is the least of those two slacks.
-#
-# Inputs: CROSS_ODB (the layout's database as the sign-off exports it from
-# the final DEF), CROSS_SPEF (the corner's parasitics from the sign-off's
-# extraction), CROSS_CORNER (ss or ff), CROSS_MODE (func or shift),
-# CROSS_SDC (the mode's constraints), CROSS_OUT (report file). It runs in
-# OpenROAD, whose timer the sign-off uses.
 source flow/config.tcl
 
 set corner $::env(CROSS_CORNER)
@@ -21,11 +6,10 @@ set out $::env(CROSS_OUT)
 set spef $::env(CROSS_SPEF)
 set corner_libs [dict get [list ss $slow_libs ff $fast_libs] $corner]
 
-# The kit's clock gates give the falling arc from CLK to GCLK a condition
-# on ENA and SE, under which the timer passes no edge through a gate whose
-# SE or ENA is held, and leaves its registers untimed: in shift, every gated
-# register. A run-time copy of each sequential library without that
-# condition is read instead.
+# The kit's clock gates put a condition on ENA and SE on their falling CLK
+# to GCLK arc, and the timer then leaves the registers behind a gate whose
+# SE or ENA is held untimed, as every gated register in shift. A run-time
+# copy of each sequential library without that condition is read instead.
 set lib_dir [file rootname $out]_libs
 file mkdir $lib_dir
 foreach lib $corner_libs {
@@ -79,7 +63,7 @@ proc crossing_paths {from to kind} {
     if {![string is double -strict $slack]} {
       error "crossing: unread slack '$slack' on a path from $from to $to"
     }
-    lappend rows [list [expr {$slack}] [get_full_name [get_property $path startpoint]] \
+    lappend rows [list $slack [get_full_name [get_property $path startpoint]] \
       [get_full_name [get_property $path endpoint]]]
   }
   return [lsort -real -index 0 $rows]
@@ -103,11 +87,15 @@ foreach {from to} {clk aclk aclk clk} {
 
 # the whole layout's worst slack in the same session, to set beside its
 # sign-off figures
-set setup_all [expr {[worst_slack -max]}]
-set hold_all [expr {[worst_slack -min]}]
+set setup_all [worst_slack -max]
+set hold_all [worst_slack -min]
 lappend lines [format "%-5s %-2s all paths: worst setup %+8.1f ps, worst hold %+8.1f ps" $mode $corner \
   $setup_all $hold_all]
 
+# tolerated skew
+# A skew at the pins moves the slack of every crossing path by its full
+# amount. aclk early takes it from the clk -> aclk setup and the aclk -> clk
+# hold, and aclk late from the other two.
 set early [expr {min([dict get $worst clk.setup], [dict get $worst aclk.hold])}]
 set late [expr {min([dict get $worst clk.hold], [dict get $worst aclk.setup])}]
 lappend lines [format "%-5s %-2s tolerated at the pins: aclk early %+8.1f ps, aclk late %+8.1f ps" $mode $corner \
