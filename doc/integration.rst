@@ -76,10 +76,10 @@ Both clock pins are near the middle of the north edge.
 Each figure is the least slack of the paths between the two clocks in that
 layout and corner, with the pins in phase, on the sign-off's extraction and
 with the block's own margins kept (30 ps of setup and 8 ps of hold
-uncertainty, 5% derates), in ``func``; scan shift tolerates the same (run
-r24, ``make crossing-slack-releases``). A hold check binds every figure, and
-the FF figures are the smaller. TT
-was not measured.
+uncertainty, 5% derates), in ``func`` (run r24, ``make
+crossing-slack-releases``). Scan shift tolerates the same. A hold check
+binds every figure, and the FF figures are the smaller. TT was not
+measured.
 
 The clock insertion delay of each pin, from the pin to the registers, is in
 the Liberty views (``min_clock_tree_path`` and ``max_clock_tree_path``). It

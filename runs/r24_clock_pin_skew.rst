@@ -34,7 +34,8 @@ Then, with the scripts of commit e3d2fa3, each of the eight layouts got:
 ``make crossing-slack-releases`` then kept the eight sign-off runs, since
 each final DEF had its sum, and made the 32 sessions and the table
 ``build/crossing_releases.tsv`` in 8 min 45 s. Each sign-off run took
-about 7 min.
+about 7 min. The same target, run again with the scripts of commit c60cd4d,
+whose changes are comments and form, gave the same reports byte for byte.
 
 The script reads a run-time copy of each sequential library without the
 condition on the clock gates' falling CLK to GCLK arc (ten arcs a library),

@@ -118,8 +118,8 @@ integration notes give the skew between the two clock pins that each
 released layout tolerates, from `aclk` 12.5 ps late at FF in the 1.0 base
 upwards, as the chip's requirement (run
 [r24](runs/r24_clock_pin_skew.rst), `make crossing-slack-releases`, on the
-eight layouts rebuilt by `make releases-check` with their release sums; its
-whole-layout setup and hold equal each release's sign-off figures).
+eight layouts rebuilt by `make releases-check` with their release sums). The
+measurement reads each layout's whole setup and hold as its sign-off did.
 
 Closed for release 1.2: its sign-off in both outlines under its own
 configuration, the rebuild checks of releases 1.0, 1.1 and 1.2, its own
