@@ -190,6 +190,13 @@ of ``func.sdc`` and runs the script on the 1.0 base at SS. It stopped with
 ``crossing: no setup path from clk to aclk in func at ss`` and wrote no
 report.
 
+CI
+--
+
+``.ci/run`` passed from a fresh clone of commit 046ea43 with an empty
+``HOME`` and ``build/`` at an empty folder, in 706 s from the clone to its
+end. The later commits change comments and documents only.
+
 Not done
 --------
 
