@@ -195,7 +195,8 @@ CI
 
 ``.ci/run`` passed from a fresh clone of commit 046ea43 with an empty
 ``HOME`` and ``build/`` at an empty folder, in 706 s from the clone to its
-end. The later commits change comments and documents only.
+end. The later commits change documents, comments and the form of two lines
+of the crossing script, which CI does not run.
 
 Not done
 --------
